@@ -1,0 +1,220 @@
+============================
+Lorgues-L1D design review
+============================
+
+1 Plan review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. Each worked concrete cases through the
+plan, covering ordinary operation, limits, errors and mode changes, and
+the budgets. The findings are listed in the following table, with the fix now
+in the specification and the test or run that covers it. Testbench runs are
+named by their ``+test`` argument of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 34 33 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A bank hold (each A0 store's write slot, each aged B0 remote read)
+       reaches dispatch and the core's ready two to three edges late across
+       the registered boundary. One hold register keeps one command, so
+       commands are lost or taken twice.
+     - Requests and commands cross on credited links with receive FIFOs of
+       at least four entries. Core ready is registered from the input FIFO.
+       The tag pipeline replays instead of stalling.
+     - Pipeline model. ``+test=store``, stores and loads alternating on
+       all cores, with each response checked.
+   * - DR-2
+     - high
+     - While core 0 issues a local hit every cycle, its misses, remote hits
+       and store acknowledgements never return, because fill writes ranked
+       last and local hits took all return slots. The full fill stage then
+       blocks the lanes and the shared L2 response buffer, and the other
+       cores stop. B0 does not help.
+     - FILL, RETURN and STACK are commands of the core's ordered stream,
+       inserted ahead of new lookups. A remote hit reserves its return slot
+       with an RSLOT.
+     - ``+test=miss``, a miss and a remote hit inside a sustained local-hit
+       stream, with their latency bounded. Pipeline model deadlock check.
+   * - DR-3
+     - high
+     - Two owners send a line to one requester in the same cycle, and one
+       line is lost at the requester's single set of lanes.
+     - ``remote_out`` has two entries, and a remote read is granted only
+       with one free. ``xbar`` passes one source per requester a cycle and
+       holds the others. Each line's fill slot is allocated before its read
+       (SR-5).
+     - ``+test=remote``, two remote hits of one core to two owners on
+       consecutive cycles. Message model.
+   * - DR-4
+     - high
+     - A store replayed on an install in its set is passed by a younger
+       load of its core, which returns the data from before the store. The
+       converse happens through R5.
+     - A replay takes all younger requests of the core with it. The order
+       of one core is stated in *Lorgues-L1D specification*, section 7.1.
+     - Pipeline model, order of one core. ``+test=store``, a store and a
+       load to one line with installs in the same set.
+   * - DR-5
+     - high
+     - A reset of ``clk`` alone loses L2's request credits and deadlocks,
+       lets a response to a tag from before the reset install as a new
+       miss, and overflows the response buffer.
+     - ``l2_link_reset``. L2 clears its credits and drops the responses it
+       owes, and the cluster ignores the link while it is high.
+     - ``+test=reset``, ``rst_n`` with misses and stores in flight, then an
+       access in the first cycle after the reset.
+   * - DR-6
+     - high
+     - The nets crossing the centre line inside a 100 um spine need about
+       5,300 vertical tracks against about 4,400.
+     - The spine's width is derived from that cut at 75% of the vertical
+       tracks, about 160 um.
+     - Top trial floorplan and top trial global route, with no overflow in
+       the centre band and the congestion map in the run record.
+   * - DR-7
+     - high
+     - A partition flipped in y (``u_part1``, ``u_part3``) cannot have both
+       its M4 and its M6 pins on the platform's tracks at any placement.
+     - M6 tracks at offset 0.020 um at both levels, and flipped copies with
+       their top edge at 0.168 um modulo 0.192. The fallback is R0 and MY
+       with a lane register.
+     - Top trial floorplan, all partition pins on track, and the DRC deck
+       on the offset tracks.
+   * - DR-8
+     - medium
+     - A core streaming stores or misses fills the read-merge-write engine
+       with invalidations and installs, and halves the other cores' local
+       hits.
+     - Line valid bits are flip-flops. Invalidations and victim clears take
+       no SRAM cycle, and only installs use ``tag_update``.
+     - ``+test=mixed``, local hits on three cores while the fourth streams
+       stores, with the rate in *Lorgues-L1D specification*, section 13.
+   * - DR-9
+     - medium
+     - A load of a sector missing from a present line takes a second way
+       for the line. A later store updates one copy and leaves the other
+       stale.
+     - R10. A tag match with missing sectors fills the matching way and
+       needs no victim.
+     - Message model with two sectors. ``+test=sector``, loads of sector 0
+       and then sector 2 of one line, and no set holding a line twice.
+   * - DR-10
+     - medium
+     - With all ways of a core disabled, its fills never install or drop,
+       and the core stops after eight misses.
+     - A fill with no eligible way is treated as poisoned. Its line is
+       returned and nothing is installed.
+     - ``+test=config``, all ways of one core disabled under traffic.
+   * - DR-11
+     - medium
+     - A way disabled under traffic receives a fill that chose it before
+       the change and keeps a valid line.
+     - R9. The new mask applies to victim choice at the hold, and fills
+       that hold a way drain before the ways are cleared.
+     - ``+test=config``, a way disabled with misses outstanding, then no
+       hit in that way.
+   * - DR-12
+     - medium
+     - Reading the B0 change as 80 gates and 12 flip-flops per arbiter
+       uses 368 of the 400 cells before any repair.
+     - The figure is for the four arbiters together, a 3-bit age count in
+       each.
+     - B0 ECO run record, cells added and moved against 400.
+   * - DR-13
+     - medium
+     - The spine's south third held four miss queues (about 4,000 um² of
+       flip-flops) beside four tag macros and the lane crossings, at about
+       72% of its free area.
+     - Each miss queue sits beside the replica of its core, and only ``l2_link``
+       stays south. Each third is held to 66% of its free area.
+     - Top trial placement, with the density of each third in the run
+       record.
+   * - DR-14
+     - medium
+     - The partition outline gave 67.5% utilization, not 66%, and left out
+       the hold buffers at the SRAM inputs.
+     - The outline is derived from the placed cell area with hold buffers,
+       and the macros, at 66%. The free-area density is stated beside it.
+     - The project's utilization script on the placed partition, in CI.
+   * - DR-15
+     - medium
+     - The SRAM pins lie along a long edge, 84 um deep into each bank
+       channel, with 534 signals per channel against about 485 tracks in
+       10 um.
+     - Channels of 14 um. South row R0 and MY, north row MX and R180, so
+       the address pins sit at the channel mouths. M5 and M6 over the
+       macros are kept for pin escapes.
+     - Partition trial global route with no overflow in the channels.
+       Routed partition with no violation at any macro pin.
+
+2 Second review
+===============
+
+The pipeline and protocol decisions taken after the plan (credits, fill
+slots, reserved ways, the command stream) had the same review. Its cases
+are listed in the following table. The rules named are those of
+*Lorgues-L1D specification*, section 7.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 34 33 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - high
+     - A fill completes and chooses as victim a way in which another fill
+       of the same core, or a sector fill, is in progress. Two installs
+       land in one way, and its tag and data disagree.
+     - A way is reserved from its victim choice, or from its sector-fill
+       verdict, until it is installed or dropped. Victim choice skips
+       reserved ways, and a configuration change drains them all (R9,
+       R14).
+     - ``+test=races``. Pipeline model.
+   * - SR-2
+     - high
+     - A load directly behind its own core's store, to a line valid only
+       in another core, reads the valid bit before the store's clear and
+       remote-hits the stale copy.
+     - ``line_valid`` is read again at the verdict, with the clears of the
+       same cycle counted. Verdicts of one cycle take effect in core order,
+       and a store poisons fills created earlier in its cycle (R11 to
+       R13).
+     - ``+test=races``. Pipeline model.
+   * - SR-3
+     - high
+     - A remote read is granted ahead of the owner's own STORE, waiting in
+       the owner's command FIFO, and returns the line without the store
+       although its verdict came after it.
+     - The owner holds a remote read while a STORE to the same
+       {set, way} is in its command FIFO or between its read and write.
+       The hold also covers a FILL to that {set, way}, which a remote hit
+       after the install could otherwise pass (R15).
+     - ``+test=races``.
+   * - SR-4
+     - high
+     - A remote hit and the owner's victim clear of the same way cross, and
+       the remote read returns the data of the line refilled into the way.
+     - Victim choice skips ways with an outstanding remote read. Verdicts
+       see the clears of their own cycle (R12, R14).
+     - ``+test=races``. Pipeline model.
+   * - SR-5
+     - high
+     - Partly received lines fill the lane buffers, the lanes stop, and the
+       whole cluster hangs.
+     - A fill slot for the whole line is allocated before any L2 read or
+       remote command, so each sector has its place and the lanes need no
+       FIFO (R16).
+     - ``+test=random``. Message model deadlock check.

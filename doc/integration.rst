@@ -1,0 +1,181 @@
+==============================
+Lorgues-L1D integration notes
+==============================
+
+Lorgues-L1D is delivered as one hard block, ``lorgues_l1d``, first
+estimated at 410 x 502 um on ASAP7, with four hardened partitions inside.
+It needs two clocks, two resets, one supply pair on M7, the scan ports and
+the signals of four cores, one L2 link and one AHB-Lite port. The
+accelerator places 36 of them.
+
+1 Clocks and resets
+===================
+
+The block needs the clocks and resets listed in the following table.
+
+============  =====================  ===================================================
+Port          Provide                Notes
+============  =====================  ===================================================
+``clk``       1.35 GHz               Cluster clock. The cores and L2 must be timed
+                                     against it at the block's pins.
+``hclk``      400 MHz                Fabric clock, asynchronous to ``clk``. It must run
+                                     for the configuration registers to take effect.
+``rst_n``     active low             Asserted at any time, released at any time. It is
+                                     synchronized inside.
+``hresetn``   active low             As ``rst_n``, for the ``hclk`` domain.
+shift clock   100 MHz on both pins   In scan shift only.
+============  =====================  ===================================================
+
+There is no divided clock at any port. Each reset must be held low for at
+least four cycles of its running clock, so that all registers see it at
+a clock edge and the synchronizer can release it.
+
+2 Port timing
+=============
+
+The block is closed against the external delays listed in the following
+table, with ports driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+The chip must meet them at the block's pins. Minimum delays are 0 ps,
+checked at the fast corner.
+
+===============================  ========  ==============  =====================
+Ports                            Clock     Input delay     Output delay
+===============================  ========  ==============  =====================
+``cK_req_*``                     ``clk``   330 ps          330 ps (ready)
+``cK_rsp_*``                     ``clk``                   300 ps
+``l2_*``                         ``clk``   370 ps          370 ps
+``ahb_*``                        ``hclk``  1,000 ps        1,000 ps
+===============================  ========  ==============  =====================
+
+The block's clock insertion delay on ``clk`` is given in its timing views,
+and is to be measured at the top's clock tree synthesis. The paths from
+``rst_n`` to ``cK_req_ready`` and ``l2_link_reset`` are asynchronous at
+assertion and are not timed.
+
+The pins lie on the sides listed in the following table. Their exact
+positions are in the LEF view.
+
+===================================  =============================================
+Ports                                Side
+===================================  =============================================
+core 0 and 1                         west, on ``u_part0`` and ``u_part1``
+core 2 and 3                         east, on ``u_part2`` and ``u_part3``
+L2 link, ``clk``                     south, ``clk`` at the middle
+AHB-Lite, ``hclk``                   north
+===================================  =============================================
+
+3 Reset sequence
+================
+
+The block is brought up in the following order.
+
+1. Start ``clk`` and ``hclk``.
+2. Assert ``rst_n`` and ``hresetn`` for at least four cycles of each clock.
+   ``cK_req_ready`` falls and ``l2_link_reset`` rises as soon as ``rst_n``
+   is asserted.
+3. Release both resets, in either order.
+4. ``cK_req_ready`` rises at the third or fourth ``clk`` edge after the
+   release of ``rst_n`` (two synchronizer stages and the registered ready).
+   A request may be presented from that cycle on.
+5. ``l2_link_reset`` falls once the cluster is out of reset with its
+   response buffer empty, and the link starts (section 5).
+6. The AHB-Lite slave takes transfers from the third ``hclk`` edge after
+   the release of ``hresetn``, and the bus must not address it earlier. The
+   register defaults are sent to the ``clk`` side as a configuration
+   change, and ``STATUS`` reads 1 until it is applied.
+7. Program the registers (section 4).
+
+A reset of either domain alone may be given at any time, with the outcome
+stated in *Lorgues-L1D interface*, section 9.12. Requests accepted
+before a ``rst_n`` reset get no response, and the cores must not wait for
+them.
+
+4 AHB programming
+=================
+
+The registers are ``WAY_DISABLE`` at 0x000, ``SHARING`` at 0x004 and
+``STATUS`` at 0x008, as specified in *Lorgues-L1D interface*, section 4.
+A configuration is set in the following steps.
+
+1. Write ``WAY_DISABLE``. Bit 4K + w disables way w of core K, so 0x8888
+   disables way 3 of every core.
+2. Write ``SHARING``, 1 to serve remote hits or 0 to keep every core
+   private.
+3. Read ``STATUS`` until bit 0 is 0.
+
+Each write that changes a value holds the core ports while the cache
+drains and clears the ways whose setting changed, so changes are best made
+when traffic is light. A write issued while an earlier change is pending
+gets wait states until that change has been applied. Lines in a way that is
+disabled and enabled again are lost, and are read again from L2.
+
+5 L2 link bring-up
+==================
+
+L2 must meet the following conditions.
+
+- It clears its count of the request credits that it has given, and drops
+  the response beats that it owes, while ``l2_link_reset`` is high.
+- After ``l2_link_reset`` falls it gives request credits with
+  ``l2_req_credit`` pulses, at most eight outstanding.
+- It sends a response beat only while it holds a response credit. The
+  cluster gives four credits, one a cycle, after ``l2_link_reset`` falls,
+  and one more for each buffer entry freed.
+- It sends one beat per sector asked for by a read and none for a write,
+  with the read's tag, in any order.
+- It serves the requests for one line in arrival order.
+
+6 Scan
+======
+
+The block has full scan with 20 chains, listed in the following table. In
+test, ``test_mode`` is high, ``scan_en`` is high during shift, and
+``rst_n`` and ``hresetn`` are held high. The two reset synchronizers are
+not on any chain.
+
+================  ========  =================================================
+Chains            Clock     Registers
+================  ========  =================================================
+[4K + 3 : 4K]     ``clk``   the four chains of ``u_partK``, K = 0 to 3
+[18:16]           ``clk``   spine registers of the ``clk`` domain
+[19]              ``hclk``  ``ahb_cfg`` registers of the ``hclk`` domain
+================  ========  =================================================
+
+Shift runs at 100 MHz on ``clk`` and ``hclk``. The chain lengths are to be
+measured at scan insertion.
+
+7 Power
+=======
+
+The supply pins ``VDD`` and ``VSS`` are on M7, over the whole block, at
+0.63 V at the slow corner. The block spends 3% of the supply on static IR
+drop inside, 1.5% in the partitions and 1.5% in the top, so the chip's own
+grid is budgeted separately down to the M7 pins. The macros take 224 mW
+(32 data SRAMs at 6 mW and 8 tag SRAMs at 4 mW). Standard-cell power is to
+be measured from the activity of the sustained workload run.
+
+8 Hand-off views
+================
+
+``make views`` builds the views listed in the following table into
+``build/lorgues_l1d/views/``, for each stepping, the B0 set from the ECO
+database. Views are built files and are not kept in the repository.
+
+==============  ====================================  ==================================
+View            File                                  Made from
+==============  ====================================  ==================================
+GDS             ``lorgues_l1d.gds``                   routed top merged with the
+                                                      partitions and macros
+LEF             ``lorgues_l1d.lef``                   routed top
+Liberty         ``lorgues_l1d_ss.lib``,               routed top with extracted
+                ``lorgues_l1d_ff.lib``,               parasitics, per corner
+                ``lorgues_l1d_tt.lib``
+netlist         ``lorgues_l1d.v``                     routed top, with the partitions
+                                                      as cells
+SPEF            ``lorgues_l1d.spef``                  extraction of the routed top
+SDC             ``lorgues_l1d.func.sdc``,             the block's constraints by mode
+                ``lorgues_l1d.shift.sdc``
+==============  ====================================  ==================================
+
+The timing of the SRAM paths in these views rests on the macros'
+typical-only model with a 10% derate, so it is an estimate.
