@@ -31,9 +31,9 @@ module command_queue
   output logic [SLOT_W-1:0]          head_slot,
   output logic [BANKS-1:0]           head_banks,
 
-  // Queued and arriving stores, for the remote read hold
-  output logic [LC_FIFO:0]           store_valid,
-  output logic [(LC_FIFO+1)*(SET_W+WAY_W)-1:0] store_key
+  // Queued and arriving bank writes, for the remote read hold
+  output logic [LC_FIFO:0]           hold_valid,
+  output logic [(LC_FIFO+1)*(SET_W+WAY_W)-1:0] hold_key
 );
 
   // ---------------------------------------------------------------------------
@@ -52,6 +52,7 @@ module command_queue
   localparam int BANKS_LSB   = OP_LSB + 3;
 
   logic                       bank_op;
+  logic                       push_write;
   logic [BANKS-1:0]           push_banks;
   logic [ENTRY_W-1:0]         push_entry;
   logic [LC_FIFO-1:0]         entry_valid;
@@ -96,15 +97,24 @@ module command_queue
   assign head_slot    = entries[SLOT_LSB    +: SLOT_W];
 
   // ---------------------------------------------------------------------------
-  // Store keys {set, way}
+  // Write keys {set, way}
   // ---------------------------------------------------------------------------
+  // The spine can install a line while its FILL still waits here behind
+  // STOREs, so a FILL holds remote reads as a STORE does. A FILL writes in
+  // the grant cycle that pops it and needs no key beyond the FIFO; a STORE's
+  // key follows it into the access stage.
+  assign push_write = (lc_op == OP_STORE) | (lc_op == OP_FILL);
+
   always_comb begin
     for (int i = 0; i < LC_FIFO; i++) begin
-      store_valid[i]                  = entry_valid[i] & (entries[i*ENTRY_W + OP_LSB +: 3] == OP_STORE);
-      store_key[i*KEY_W +: KEY_W]     = entries[i*ENTRY_W + WAY_LSB +: KEY_W];
+      logic [2:0] op;
+
+      op                              = entries[i*ENTRY_W + OP_LSB +: 3];
+      hold_valid[i]                   = entry_valid[i] & ((op == OP_STORE) | (op == OP_FILL));
+      hold_key[i*KEY_W +: KEY_W]      = entries[i*ENTRY_W + WAY_LSB +: KEY_W];
     end
-    store_valid[LC_FIFO]              = lc_valid & (lc_op == OP_STORE);
-    store_key[LC_FIFO*KEY_W +: KEY_W] = {lc_set, lc_way};
+    hold_valid[LC_FIFO]               = lc_valid & push_write;
+    hold_key[LC_FIFO*KEY_W +: KEY_W]  = {lc_set, lc_way};
   end
 
   // ---------------------------------------------------------------------------

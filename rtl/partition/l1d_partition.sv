@@ -124,8 +124,8 @@ module l1d_partition
   logic                           local_fill;
   logic                           local_last;
 
-  logic [KEYS-1:0]                store_valid;
-  logic [KEYS*KEY_W-1:0]          store_key;
+  logic [KEYS-1:0]                hold_valid;
+  logic [KEYS*KEY_W-1:0]          hold_key;
   logic                           access_store_valid;
   logic [KEY_W-1:0]               access_store_key;
 
@@ -247,12 +247,12 @@ module l1d_partition
     .head_id      (head_id),
     .head_slot    (head_slot),
     .head_banks   (head_banks),
-    .store_valid  (store_valid[LC_FIFO:0]),
-    .store_key    (store_key[(LC_FIFO+1)*KEY_W-1:0])
+    .hold_valid   (hold_valid[LC_FIFO:0]),
+    .hold_key     (hold_key[(LC_FIFO+1)*KEY_W-1:0])
   );
 
-  assign store_valid[KEYS-1]              = access_store_valid;
-  assign store_key[(KEYS-1)*KEY_W +: KEY_W] = access_store_key;
+  assign hold_valid[KEYS-1]                = access_store_valid;
+  assign hold_key[(KEYS-1)*KEY_W +: KEY_W] = access_store_key;
 
   for (genvar g = 0; g < RC_GROUPS; g++) begin : g_remote
     remote_queue #(
@@ -267,8 +267,8 @@ module l1d_partition
       .rc_dest      (rc_dest[g*2 +: 2]),
       .rc_slot      (rc_slot[g*SLOT_W +: SLOT_W]),
       .rc_credit    (rc_credit[g]),
-      .store_valid  (store_valid),
-      .store_key    (store_key),
+      .hold_valid   (hold_valid),
+      .hold_key     (hold_key),
       .grant_last   (remote_last[g]),
       .head_valid   (remote_valid[g]),
       .head_hold    (remote_hold[g]),

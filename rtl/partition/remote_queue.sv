@@ -19,9 +19,9 @@ module remote_queue
   input  logic [SLOT_W-1:0]               rc_slot,
   output logic                            rc_credit,
 
-  // Stores that hold a remote read of the same {set, way}
-  input  logic [KEYS-1:0]                 store_valid,
-  input  logic [KEYS*(SET_W+WAY_W)-1:0]   store_key,
+  // Bank writes that hold a remote read of the same {set, way}
+  input  logic [KEYS-1:0]                 hold_valid,
+  input  logic [KEYS*(SET_W+WAY_W)-1:0]   hold_key,
 
   // Head
   input  logic                            grant_last,
@@ -101,9 +101,9 @@ module remote_queue
     match_second   = 1'b0;
     match_arriving = 1'b0;
     for (int k = 0; k < KEYS; k++) begin
-      match_head     |= store_valid[k] & (store_key[k*KEY_W +: KEY_W] == key_head);
-      match_second   |= store_valid[k] & (store_key[k*KEY_W +: KEY_W] == key_second);
-      match_arriving |= store_valid[k] & (store_key[k*KEY_W +: KEY_W] == key_arriving);
+      match_head     |= hold_valid[k] & (hold_key[k*KEY_W +: KEY_W] == key_head);
+      match_second   |= hold_valid[k] & (hold_key[k*KEY_W +: KEY_W] == key_second);
+      match_arriving |= hold_valid[k] & (hold_key[k*KEY_W +: KEY_W] == key_arriving);
     end
   end
 
