@@ -1,0 +1,122 @@
+# ============================================================================
+# Makefile : layout flow of the partition and the top, stage by stage
+# ============================================================================
+# Run from the repository root: make -f flow/Makefile l1d_partition-place
+
+FLOW_HOME      ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/platform.mk
+include flow/l1d_partition.mk
+include flow/lorgues_l1d.mk
+
+DESIGNS        := l1d_partition lorgues_l1d
+CORNERS        := ss ff tt
+SCRIPTS        := flow/scripts
+
+.DELETE_ON_ERROR:
+.PHONY: $(foreach d,$(DESIGNS),$(addprefix $(d)-,synth floorplan scan grid place report route-trial views images))
+
+# ----------------------------------------------------------------------------
+# Stages of one design
+# ----------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own .odb and
+# .def, so make restarts from the first stage whose inputs changed.
+define STAGES
+$(1)_DIR       := build/$(1)
+$(1)_SDC       := constraints/$(1).func.sdc
+$(1)_SHIFT_SDC := constraints/$(1).shift.sdc
+$(1)_STD_LIBS  := $$(call kit_libs,SS)
+$(1)_LIBS       = $$(foreach m,$$($(1)_MACROS),$$(call SRAM_LIB,$$(m))) $$($(1)_BLOCK_LIBS)
+$(1)_LEFS       = $(TECH_LEF) $(CELL_LEFS) $$(foreach m,$$($(1)_MACROS),$$(call SRAM_LEF,$$(m))) $$($(1)_BLOCK_LEFS)
+
+$(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
+                  LIB_FILES="$$($(1)_STD_LIBS)" MACRO_LIB_FILES="$$($(1)_LIBS)" \
+                  LEF_FILES="$$($(1)_LEFS)" SDC_FILE=$$($(1)_SDC) DONT_USE="$(DONT_USE)" \
+                  TAP_CELL=$(TAP_CELL) FILL_CELLS="$(FILL_CELLS)" RC_SCRIPT=$(RC_SCRIPT) \
+                  LAYERS=$$($(1)_LAYERS) HEIGHT=$$($(1)_HEIGHT) UTIL=$$($(1)_UTIL) \
+                  GROWTH=$$($(1)_GROWTH) FLOORPLAN_SCRIPT=$$($(1)_FLOORPLAN) \
+                  GRID_SCRIPT=$$($(1)_GRID) PLATFORM_DIR=$(PLATFORM_DIR) \
+                  SPINE=$$($(1)_SPINE) CHANNEL=$$($(1)_CHANNEL) EDGE_STRIP=$$($(1)_EDGE_STRIP) \
+                  SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" RESET_INPUTS="$$($(1)_RESETS)" PLACE_DENSITY=$$($(1)_DENSITY)
+
+# The list of sources is a prerequisite too, rewritten only when it changes
+$$(shell mkdir -p $$($(1)_DIR) && echo "$$($(1)_RTL) $$($(1)_BLACKBOXES) $$($(1)_BLOCK_LIBS)" > $$($(1)_DIR)/sources.new \
+  && (cmp -s $$($(1)_DIR)/sources.new $$($(1)_DIR)/sources.list || cp $$($(1)_DIR)/sources.new $$($(1)_DIR)/sources.list))
+
+$$($(1)_DIR)/synth.v: $$($(1)_RTL) $$($(1)_DIR)/sources.list $$($(1)_SDC) $$($(1)_BLOCK_LIBS) $(SYNTH_SCRIPT)
+	@mkdir -p $$(@D)/logs
+	@echo "synthesis of $(1)"
+	@$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  $$(run_synth) > $$(@D)/logs/synth.log 2>&1
+
+$$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/synth.v flow/$(1).mk $$($(1)_FLOORPLAN) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/load.tcl \
+                               $(SCRIPTS)/pins.tcl $(SCRIPTS)/macros.tcl $(SCRIPTS)/tracks.tcl $$($(1)_BLOCK_LEFS)
+	@echo "$$@"
+	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/floorplan.tcl,$$(@D)/logs/floorplan.log) > /dev/null
+
+$$($(1)_DIR)/scan.odb: $$($(1)_DIR)/floorplan.odb $(SCRIPTS)/scan.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/scan.tcl,$$(@D)/logs/scan.log) > /dev/null
+
+$$($(1)_DIR)/grid.odb: $$($(1)_DIR)/scan.odb $$($(1)_GRID) $(SCRIPTS)/grid.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/grid.tcl,$$(@D)/logs/grid.log) > /dev/null
+
+$$($(1)_DIR)/placed.odb: $$($(1)_DIR)/grid.odb $$($(1)_SDC) $(SCRIPTS)/place.tcl $(SCRIPTS)/stitch.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/place.tcl,$$(@D)/logs/place.log) > /dev/null
+
+$$($(1)_DIR)/reports/placed_summary.txt: $$($(1)_DIR)/placed.odb $(SCRIPTS)/report.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) STAGE=placed $$(call run_pnr,$(SCRIPTS)/report.tcl,$$(@D)/../logs/report.log) > /dev/null
+
+$$($(1)_DIR)/route_trial.odb: $$($(1)_DIR)/placed.odb $(SCRIPTS)/route_trial.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/route_trial.tcl,$$(@D)/logs/route_trial.log) > /dev/null
+
+$$($(1)_DIR)/images/placed.png: $$($(1)_DIR)/placed.odb $(SCRIPTS)/images.tcl
+	@mkdir -p $$(@D)
+	@echo "$$@"
+	@$$($(1)_ENV) $$(call run_viewer,$(SCRIPTS)/images.tcl,$$($(1)_DIR)/logs/images.log) > /dev/null
+
+$(1)-synth:       $$($(1)_DIR)/synth.v
+$(1)-floorplan:   $$($(1)_DIR)/floorplan.odb
+$(1)-scan:        $$($(1)_DIR)/scan.odb
+$(1)-grid:        $$($(1)_DIR)/grid.odb
+$(1)-place:       $$($(1)_DIR)/placed.odb
+$(1)-report:      $$($(1)_DIR)/reports/placed_summary.txt
+$(1)-route-trial: $$($(1)_DIR)/route_trial.odb
+$(1)-images:      $$($(1)_DIR)/images/placed.png
+endef
+
+$(foreach d,$(DESIGNS),$(eval $(call STAGES,$(d))))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+# One corner a session, from the constraints less their driving cells, which
+# write_timing_model would count into every arc.
+PART_VIEWS     := build/l1d_partition/views
+
+$(PART_VIEWS)/l1d_partition.sdc: $(l1d_partition_SDC)
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' $< > $@
+
+$(PART_VIEWS)/l1d_partition_%.lib: build/l1d_partition/placed.odb $(PART_VIEWS)/l1d_partition.sdc $(SCRIPTS)/views.tcl
+	@echo "$@"
+	@$(l1d_partition_ENV) CORNER=$* VIEW_SDC=$(PART_VIEWS)/l1d_partition.sdc \
+	  LIB_FILES="$(call kit_libs,$(shell echo $* | tr a-z A-Z))" \
+	  $(call run_pnr,$(SCRIPTS)/views.tcl,build/l1d_partition/logs/views_$*.log) > /dev/null
+
+$(PART_VIEWS)/l1d_partition.lef: $(PART_VIEWS)/l1d_partition_ss.lib
+
+l1d_partition-views: $(foreach c,$(CORNERS),$(PART_VIEWS)/l1d_partition_$(c).lib) $(PART_VIEWS)/l1d_partition.lef
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+partition: l1d_partition-report l1d_partition-route-trial l1d_partition-views l1d_partition-images
+top:       lorgues_l1d-report lorgues_l1d-route-trial lorgues_l1d-images
+
+.PHONY: partition top l1d_partition-views

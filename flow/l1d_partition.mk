@@ -1,0 +1,27 @@
+# ============================================================================
+# l1d_partition.mk : settings of the hardened partition
+# ============================================================================
+
+l1d_partition_RTL        := rtl/common/l1d_pkg.sv \
+                            rtl/common/clock_gate.sv \
+                            rtl/common/sram_256x128.sv \
+                            $(sort $(wildcard rtl/partition/*.sv))
+l1d_partition_BLACKBOXES :=
+l1d_partition_RESETS     := rst_n
+l1d_partition_MACROS     := $(DATA_SRAM)
+l1d_partition_FLOORPLAN  := flow/l1d_partition/floorplan.tcl
+l1d_partition_GRID       := flow/l1d_partition/grid.tcl
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The height carries the inner edge's pins; the width follows from the area.
+# Growth is placed over synthesized cell area (scan, ports, repair, hold).
+l1d_partition_HEIGHT     := 246.24
+l1d_partition_UTIL       := 0.66
+l1d_partition_GROWTH     := 1.20
+l1d_partition_LAYERS     := M2-M6
+l1d_partition_DENSITY    := 0.62
+
+# Scan chains as index and clock port
+l1d_partition_SCAN_CHAINS := 0 clk 1 clk 2 clk 3 clk

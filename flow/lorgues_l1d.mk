@@ -1,0 +1,38 @@
+# ============================================================================
+# lorgues_l1d.mk : settings of the cluster top
+# ============================================================================
+
+# The partition is a black box: its views once written, its RTL ports before
+PART_LIB                 := $(wildcard build/l1d_partition/views/l1d_partition_ss.lib)
+PART_LEF                 := $(wildcard build/l1d_partition/views/l1d_partition.lef)
+
+lorgues_l1d_RTL          := rtl/common/l1d_pkg.sv \
+                            rtl/common/clock_gate.sv \
+                            rtl/common/sync_2ff.sv \
+                            rtl/common/reset_sync.sv \
+                            rtl/common/sram_64x256.sv \
+                            $(if $(PART_LIB),,rtl/partition/l1d_partition.sv) \
+                            $(sort $(wildcard rtl/top/*.sv))
+lorgues_l1d_BLACKBOXES   := $(if $(PART_LIB),,l1d_partition)
+lorgues_l1d_RESETS       := rst_n hresetn
+lorgues_l1d_BLOCK_LIBS   := $(PART_LIB)
+lorgues_l1d_BLOCK_LEFS   := $(PART_LEF)
+lorgues_l1d_MACROS       := $(TAG_SRAM)
+lorgues_l1d_FLOORPLAN    := flow/lorgues_l1d/floorplan.tcl
+lorgues_l1d_GRID         := flow/lorgues_l1d/grid.tcl
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The die follows from the partitions, the spine and the port buffer strips
+lorgues_l1d_SPINE        := 160.0
+lorgues_l1d_CHANNEL      := 8.64
+lorgues_l1d_EDGE_STRIP   := 12.0
+lorgues_l1d_UTIL         := 0.66
+lorgues_l1d_GROWTH       := 1.20
+lorgues_l1d_LAYERS       := M2-M7
+lorgues_l1d_DENSITY      := 0.62
+
+# Scan chains the top stitches itself, as index and clock port; the others
+# pass through the partitions
+lorgues_l1d_SCAN_CHAINS  := 16 clk 17 clk 18 clk 19 hclk

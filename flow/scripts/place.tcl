@@ -1,0 +1,46 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching, repair, detailed placement
+# ============================================================================
+
+source flow/scripts/load.tcl
+source flow/scripts/stitch.tcl
+load_design grid
+read_sdc $::env(SDC_FILE)
+
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(LAYERS)
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+stitch_scan_chains $::env(SCAN_CHAINS)
+
+# ----------------------------------------------------------------------------
+# Ports and repair
+# ----------------------------------------------------------------------------
+# Inputs under case analysis get no buffer from buffer_ports
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+foreach port {scan_en test_mode} {
+  insert_buffer -net [get_name [get_nets -of_objects [get_ports $port]]] \
+    -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+repair_design
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_tns
+
+save_stage placed

@@ -1,0 +1,90 @@
+# ============================================================================
+# report.tcl : timing, area and cell counts of a stage at SS
+# ============================================================================
+
+source flow/scripts/load.tcl
+set stage $::env(STAGE)
+load_design $stage
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+set report $build/reports/${stage}
+
+proc value_of {table key fallback} {
+  expr {[dict exists $table $key] ? [dict get $table $key] : $fallback}
+}
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Timing at SS with derates and uncertainty
+# ----------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 20 -format full -fields {slew cap fanout} \
+  -digits 1 > ${report}_timing.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > ${report}_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 > ${report}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${report}_electrical.rpt
+
+# ----------------------------------------------------------------------------
+# Area and cells
+# ----------------------------------------------------------------------------
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set counts  {}
+set areas   {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  set area   [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match TAPCELL* $name]} {
+    set kind tap
+  } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+    set kind fill
+  } else {
+    set kind cell
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
+      dict incr counts $flavour
+    }
+    if {[regexp {^(SDF|DFF)} $name]} {
+      dict incr counts flop
+    }
+  }
+  dict incr counts $kind
+  dict set areas $kind [expr {[value_of $areas $kind 0.0] + $area}]
+}
+set cell_area  [value_of $areas cell 0.0]
+set tap_area   [value_of $areas tap 0.0]
+set macro_area [value_of $areas macro 0.0]
+set macro_room 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_room [expr {$macro_room + ([$box dx] / double($dbu) + 4) * ([$box dy] / double($dbu) + 4)}]
+  }
+}
+set cells [value_of $counts cell 0]
+
+set summary [open ${report}_summary.txt w]
+puts $summary [format "%-28s %s" stage $stage]
+puts $summary [format "%-28s %.3f x %.3f um" core [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts $summary [format "%-28s %d" cells $cells]
+puts $summary [format "%-28s %d" flops [value_of $counts flop 0]]
+puts $summary [format "%-28s %d" taps [value_of $counts tap 0]]
+puts $summary [format "%-28s %d" macros [value_of $counts macro 0]]
+foreach flavour {R L SL} {
+  set count [value_of $counts $flavour 0]
+  puts $summary [format "%-28s %d (%.1f%%)" "cells ${flavour}VT" $count [expr {100.0 * $count / max(1, $cells)}]]
+}
+puts $summary [format "%-28s %.0f um2" "cell area" $cell_area]
+puts $summary [format "%-28s %.0f um2" "macro area" $macro_area]
+puts $summary [format "%-28s %.1f%%" utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $summary [format "%-28s %.1f%%" "density outside macros" \
+  [expr {100 * ($cell_area + $tap_area) / ($core_area - $macro_room)}]]
+puts $summary [format "%-28s %.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "%-28s %.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "%-28s %.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $summary
+
+puts [exec cat ${report}_summary.txt]

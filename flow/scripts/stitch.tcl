@@ -1,0 +1,133 @@
+# ============================================================================
+# stitch.tcl : scan chains stitched by location
+# ============================================================================
+
+# The clock port that reaches a flop's clock pin, through buffers and gates
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Flops in serpentine order: strips of the die from south to north, each
+# walked west to east and back in turn
+proc serpentine {flops strips} {
+  set die [[ord::get_db_block] getDieArea]
+  set strip_height [expr {double([$die dy]) / $strips}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set strip [expr {min($strips - 1, int(($y - [$die yMin]) / $strip_height))}]
+    set along [expr {$strip % 2 ? -$x : $x}]
+    lappend keyed [list $strip $along $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lindex $item 2
+  }
+}
+
+# Stitches the scan flops of each clock into its chains: chains is a list of
+# {index clock}, and each chain of one clock takes an equal run of its flops
+proc stitch_scan_chains {chains} {
+  set block [ord::get_db_block]
+  set by_clock {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend by_clock [clock_source $inst] $inst
+    }
+  }
+  set per_clock {}
+  foreach {index clock} $chains {
+    dict lappend per_clock $clock $index
+  }
+  dict for {clock indexes} $per_clock {
+    if {![dict exists $by_clock $clock]} {
+      error "no scan flops on clock $clock"
+    }
+    set ordered [serpentine [dict get $by_clock $clock] [expr {8 * [llength $indexes]}]]
+    set count   [llength $ordered]
+    set share   [expr {int(ceil(double($count) / [llength $indexes]))}]
+    set start   0
+    foreach index $indexes {
+      set chain [lrange $ordered $start [expr {$start + $share - 1}]]
+      incr start $share
+      link_chain $index $chain
+      puts "scan chain $index on $clock: [llength $chain] flops"
+    }
+  }
+}
+
+proc link_chain {index chain} {
+  set block [ord::get_db_block]
+
+  # The chain ends at whichever of its two ends lies nearer its scan output
+  set port_box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+  set distance {}
+  foreach end [list [lindex $chain 0] [lindex $chain end]] {
+    lassign [$end getLocation] x y
+    lappend distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
+  }
+  if {[lindex $distance 0] < [lindex $distance 1]} {
+    set chain [lreverse $chain]
+  }
+
+  # A chain must not end on the first stage of a synchronizer
+  if {[llength $chain] > 1 && [string match *stage1* [[lindex $chain end] getName]]} {
+    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+  }
+
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst $chain {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain_${index}_[$inst getId]"]
+      $output connect $previous
+    }
+  }
+
+  # The scan output leaves its tie and takes the last flop of the chain
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tied getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+}

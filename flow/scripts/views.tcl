@@ -1,0 +1,17 @@
+# ============================================================================
+# views.tcl : abstract and timing view of the placed partition, one corner
+# ============================================================================
+
+source flow/scripts/load.tcl
+load_design placed
+read_sdc $::env(VIEW_SDC)
+estimate_parasitics -placement
+
+set corner $::env(CORNER)
+set views  $build/views
+file mkdir $views
+
+write_timing_model -library_name ${design}_${corner} $views/${design}_${corner}.lib
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
