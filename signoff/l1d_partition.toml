@@ -23,3 +23,60 @@ name = "fakeram_256x128"
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Outer edge: the top's core budgets. Inner edge: 40% of the period inside
+# each level and 20% for the channel and spine (444.7 ps outside), lanes 25%
+# in the owner and the requester (555 ps outside). Scan passes straight
+# through to the top's scan ports.
+[[timing.port]]
+name      = "c_req_ready"
+output_ns = [0.0, 0.330]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name     = "c_req_*"
+input_ns = [0.0, 0.330]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 10
+
+[[timing.port]]
+name      = "c_rsp_*"
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name     = "ro_taken"
+input_ns = [0.0, 0.4447]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 10
+
+[[timing.port]]
+name      = "ro_*"
+output_ns = [0.0, 0.555]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name     = "ri_*"
+input_ns = [0.0, 0.555]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 10
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.4447]
+output_ns = [0.0, 0.4447]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
