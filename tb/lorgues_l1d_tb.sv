@@ -1,0 +1,1626 @@
+// ============================================================================
+// lorgues_l1d_tb.sv : self-checking testbench of the cluster cache
+// ============================================================================
+
+module lorgues_l1d_tb;
+
+  import l1d_reference_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+  localparam logic [11:0] REG_WAY_DISABLE = 12'h000;
+  localparam logic [11:0] REG_SHARING     = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+
+  localparam real   HCLK_PERIOD   = 2.5;
+  localparam real   HCLK_OFFSET   = 0.3;
+  localparam real   SAMPLE_DELAY  = 0.02;
+
+  localparam int    TAG_SHARED    = 'h0040;
+  localparam int    TAG_PRIVATE   = 'h0100;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+  real    period_ns;
+  real    high_ns;
+  logic   clk;
+  logic   hclk;
+  logic   rst_n;
+  logic   hresetn;
+
+  // ===========================================================================
+  // Ports
+  // ===========================================================================
+  logic            req_valid   [4];
+  logic            req_ready   [4];
+  logic            req_write   [4];
+  logic [39:0]     req_addr    [4];
+  logic [3:0]      req_sectors [4];
+  logic [5:0]      req_id      [4];
+  logic [255:0]    req_wdata   [4];
+  logic [31:0]     req_wstrb   [4];
+
+  logic            rsp_valid   [4];
+  logic            rsp_write   [4];
+  logic [5:0]      rsp_id      [4];
+  logic [3:0]      rsp_sectors [4];
+  logic [1023:0]   rsp_data    [4];
+
+  logic            l2_req_valid;
+  logic            l2_req_write;
+  logic [34:0]     l2_req_addr;
+  logic [3:0]      l2_req_sectors;
+  logic [4:0]      l2_req_tag;
+  logic [255:0]    l2_req_wdata;
+  logic [31:0]     l2_req_wstrb;
+  logic            l2_req_credit;
+  logic            l2_rsp_valid;
+  logic [4:0]      l2_rsp_tag;
+  logic [1:0]      l2_rsp_sector;
+  logic [255:0]    l2_rsp_data;
+  logic            l2_rsp_credit;
+  logic            l2_link_reset;
+
+  logic            ahb_hsel;
+  logic [11:0]     ahb_haddr;
+  logic [1:0]      ahb_htrans;
+  logic            ahb_hwrite;
+  logic [2:0]      ahb_hsize;
+  logic [2:0]      ahb_hburst;
+  logic [3:0]      ahb_hprot;
+  logic [31:0]     ahb_hwdata;
+  logic            ahb_hready;
+  logic            ahb_hreadyout;
+  logic            ahb_hresp;
+  logic [31:0]     ahb_hrdata;
+
+  logic            scan_en;
+  logic            test_mode;
+  logic [19:0]     scan_in;
+  logic [19:0]     scan_out;
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+  lorgues_l1d dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+
+    .c0_req_valid    (req_valid[0]),
+    .c0_req_ready    (req_ready[0]),
+    .c0_req_write    (req_write[0]),
+    .c0_req_addr     (req_addr[0]),
+    .c0_req_sectors  (req_sectors[0]),
+    .c0_req_id       (req_id[0]),
+    .c0_req_wdata    (req_wdata[0]),
+    .c0_req_wstrb    (req_wstrb[0]),
+    .c0_rsp_valid    (rsp_valid[0]),
+    .c0_rsp_write    (rsp_write[0]),
+    .c0_rsp_id       (rsp_id[0]),
+    .c0_rsp_sectors  (rsp_sectors[0]),
+    .c0_rsp_data     (rsp_data[0]),
+
+    .c1_req_valid    (req_valid[1]),
+    .c1_req_ready    (req_ready[1]),
+    .c1_req_write    (req_write[1]),
+    .c1_req_addr     (req_addr[1]),
+    .c1_req_sectors  (req_sectors[1]),
+    .c1_req_id       (req_id[1]),
+    .c1_req_wdata    (req_wdata[1]),
+    .c1_req_wstrb    (req_wstrb[1]),
+    .c1_rsp_valid    (rsp_valid[1]),
+    .c1_rsp_write    (rsp_write[1]),
+    .c1_rsp_id       (rsp_id[1]),
+    .c1_rsp_sectors  (rsp_sectors[1]),
+    .c1_rsp_data     (rsp_data[1]),
+
+    .c2_req_valid    (req_valid[2]),
+    .c2_req_ready    (req_ready[2]),
+    .c2_req_write    (req_write[2]),
+    .c2_req_addr     (req_addr[2]),
+    .c2_req_sectors  (req_sectors[2]),
+    .c2_req_id       (req_id[2]),
+    .c2_req_wdata    (req_wdata[2]),
+    .c2_req_wstrb    (req_wstrb[2]),
+    .c2_rsp_valid    (rsp_valid[2]),
+    .c2_rsp_write    (rsp_write[2]),
+    .c2_rsp_id       (rsp_id[2]),
+    .c2_rsp_sectors  (rsp_sectors[2]),
+    .c2_rsp_data     (rsp_data[2]),
+
+    .c3_req_valid    (req_valid[3]),
+    .c3_req_ready    (req_ready[3]),
+    .c3_req_write    (req_write[3]),
+    .c3_req_addr     (req_addr[3]),
+    .c3_req_sectors  (req_sectors[3]),
+    .c3_req_id       (req_id[3]),
+    .c3_req_wdata    (req_wdata[3]),
+    .c3_req_wstrb    (req_wstrb[3]),
+    .c3_rsp_valid    (rsp_valid[3]),
+    .c3_rsp_write    (rsp_write[3]),
+    .c3_rsp_id       (rsp_id[3]),
+    .c3_rsp_sectors  (rsp_sectors[3]),
+    .c3_rsp_data     (rsp_data[3]),
+
+    .l2_req_valid    (l2_req_valid),
+    .l2_req_write    (l2_req_write),
+    .l2_req_addr     (l2_req_addr),
+    .l2_req_sectors  (l2_req_sectors),
+    .l2_req_tag      (l2_req_tag),
+    .l2_req_wdata    (l2_req_wdata),
+    .l2_req_wstrb    (l2_req_wstrb),
+    .l2_req_credit   (l2_req_credit),
+    .l2_rsp_valid    (l2_rsp_valid),
+    .l2_rsp_tag      (l2_rsp_tag),
+    .l2_rsp_sector   (l2_rsp_sector),
+    .l2_rsp_data     (l2_rsp_data),
+    .l2_rsp_credit   (l2_rsp_credit),
+    .l2_link_reset   (l2_link_reset),
+
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  l2_model u_l2 (
+    .clk          (clk),
+    .link_reset   (l2_link_reset),
+    .req_valid    (l2_req_valid),
+    .req_write    (l2_req_write),
+    .req_addr     (l2_req_addr),
+    .req_sectors  (l2_req_sectors),
+    .req_tag      (l2_req_tag),
+    .req_wdata    (l2_req_wdata),
+    .req_wstrb    (l2_req_wstrb),
+    .req_credit   (l2_req_credit),
+    .rsp_valid    (l2_rsp_valid),
+    .rsp_tag      (l2_rsp_tag),
+    .rsp_sector   (l2_rsp_sector),
+    .rsp_data     (l2_rsp_data),
+    .rsp_credit   (l2_rsp_credit)
+  );
+
+  ahb_master u_ahb (
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (ahb_hsel),
+    .haddr      (ahb_haddr),
+    .htrans     (ahb_htrans),
+    .hwrite     (ahb_hwrite),
+    .hsize      (ahb_hsize),
+    .hburst     (ahb_hburst),
+    .hprot      (ahb_hprot),
+    .hwdata     (ahb_hwdata),
+    .hready     (ahb_hready),
+    .hreadyout  (ahb_hreadyout),
+    .hresp      (ahb_hresp),
+    .hrdata     (ahb_hrdata)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+  typedef struct {
+    bit          write;
+    bit [39:0]   address;
+    bit [3:0]    sectors;
+    bit [255:0]  wdata;
+    bit [31:0]   wstrb;
+    longint      not_before;
+    int          serial;
+  } core_request_t;
+
+  string          test_name;
+  int             seed;
+  longint         watchdog_cycles;
+  int             stall_cycles;
+  random_source   random;
+
+  longint         cycle;
+  bit             judging;
+  bit             in_clk_reset;
+  bit             finishing;
+  event           stepped;
+
+  core_request_t  request_queue [4][$];
+  core_request_t  presented     [4];
+  bit             presenting    [4];
+  longint         presented_since [4];
+  int             presented_id  [4];
+  bit             id_busy       [4][64];
+  int             id_serial     [4][64];
+  int             next_id       [4];
+  int             serial_count;
+  longint         accept_cycle_of [int];
+  longint         done_cycle_of   [int];
+  longint         load_responses  [4];
+  longint         store_acks      [4];
+  longint         first_accept_after_reset;
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.7407;
+    high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    forever begin
+      #(high_ns) clk = 1'b1;
+      #(period_ns - high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(HCLK_OFFSET);
+    forever begin
+      #(HCLK_PERIOD / 2.0) hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0) hclk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ===========================================================================
+  // Core ports, stepped just after the falling edge for the next rising edge
+  // ===========================================================================
+  function automatic void drive_idle(int core);
+    req_valid[core]   = 1'b0;
+    req_write[core]   = 1'b0;
+    req_addr[core]    = '0;
+    req_sectors[core] = '0;
+    req_id[core]      = '0;
+    req_wdata[core]   = '0;
+    req_wstrb[core]   = '0;
+  endfunction
+
+  function automatic int allocate_id(int core);
+    int id;
+    for (int i = 0; i < 64; i++) begin
+      id = (next_id[core] + i) % 64;
+      if (!id_busy[core][id]) begin
+        next_id[core]     = (id + 1) % 64;
+        id_busy[core][id] = 1;
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void take_response(int core);
+    longint accepted;
+    int     id;
+    if (rsp_valid[core] !== 1'b1) begin
+      if (rsp_valid[core] !== 1'b0)
+        fail($sformatf("cycle %0d core %0d: rsp_valid is unknown", cycle, core));
+      return;
+    end
+    accepted = reference_model.response(core, rsp_write[core], rsp_id[core], rsp_sectors[core], rsp_data[core],
+                                        cycle + 1);
+    if (accepted < 0)
+      return;
+    id = int'(rsp_id[core]);
+    if (id_busy[core][id]) begin
+      done_cycle_of[id_serial[core][id]] = cycle + 1;
+      id_busy[core][id] = 0;
+    end
+    if (rsp_write[core])
+      store_acks[core]++;
+    else
+      load_responses[core]++;
+  endfunction
+
+  function automatic void present(int core);
+    int id;
+
+    if (!presenting[core] && request_queue[core].size() > 0 && request_queue[core][0].not_before <= cycle) begin
+      id = allocate_id(core);
+      if (id >= 0) begin
+        presented[core]       = request_queue[core].pop_front();
+        presented_id[core]    = id;
+        presenting[core]      = 1;
+        presented_since[core] = cycle;
+        id_serial[core][id]   = presented[core].serial;
+      end
+    end
+
+    if (!presenting[core]) begin
+      drive_idle(core);
+      return;
+    end
+
+    req_valid[core]   = 1'b1;
+    req_write[core]   = presented[core].write;
+    req_addr[core]    = presented[core].address;
+    req_sectors[core] = presented[core].sectors;
+    req_id[core]      = 6'(presented_id[core]);
+    req_wdata[core]   = presented[core].wdata;
+    req_wstrb[core]   = presented[core].wstrb;
+
+    if (in_clk_reset) begin
+      if (req_ready[core] !== 1'b0)
+        fail($sformatf("cycle %0d core %0d: ready is %b while rst_n is low", cycle, core, req_ready[core]));
+      return;
+    end
+
+    if (req_ready[core] === 1'b1) begin
+      reference_model.accept(core, presented_id[core], presented[core].write, presented[core].address,
+                             presented[core].sectors, presented[core].wdata, presented[core].wstrb, cycle + 1);
+      accept_cycle_of[presented[core].serial] = cycle + 1;
+      if (first_accept_after_reset < 0)
+        first_accept_after_reset = cycle + 1;
+      presenting[core] = 0;
+    end else if (req_ready[core] !== 1'b0)
+      fail($sformatf("cycle %0d core %0d: ready is unknown", cycle, core));
+  endfunction
+
+  function automatic void check_progress();
+    longint since;
+    string  text;
+    for (int core = 0; core < 4; core++) begin
+      text = reference_model.oldest_outstanding(core, since);
+      if (since >= 0 && cycle - since > stall_cycles) begin
+        fail($sformatf("cycle %0d: no response for %0d cycles: %s", cycle, cycle - since, text));
+        finish_run();
+      end
+      if (presenting[core] && !in_clk_reset && cycle - presented_since[core] > stall_cycles) begin
+        fail($sformatf("cycle %0d core %0d: request not accepted for %0d cycles", cycle, core,
+                       cycle - presented_since[core]));
+        finish_run();
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    #(SAMPLE_DELAY);
+    if (judging) begin
+      for (int core = 0; core < 4; core++)
+        if (!in_clk_reset)
+          take_response(core);
+      for (int core = 0; core < 4; core++)
+        present(core);
+      if (cycle % 64 == 0)
+        check_progress();
+      if (error_count >= max_errors)
+        finish_run();
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: test '%s' still running at cycle %0d", test_name, cycle));
+        finish_run();
+      end
+    end
+    -> stepped;
+  end
+
+  // ===========================================================================
+  // Run end
+  // ===========================================================================
+  function automatic void finish_run();
+    if (finishing)
+      return;
+    finishing = 1;
+    run_over  = 1;
+    $display("test %s: %0d cycles, %0d loads checked (%0d sectors with a racing store's data), %0d stores acknowledged, %0d L2 reads, %0d L2 writes",
+             test_name, cycle, reference_model.loads_checked, reference_model.racing_sectors,
+             reference_model.stores_acknowledged, u_l2.reads_total, u_l2.writes_total);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+      $fatal(1, "test %s failed", test_name);
+    end
+  endfunction
+
+  // ===========================================================================
+  // Requests
+  // ===========================================================================
+  function automatic int issue(int core, bit write, bit [39:0] address, bit [3:0] sectors, bit [255:0] wdata,
+                               bit [31:0] wstrb, longint not_before);
+    core_request_t request;
+    request.write      = write;
+    request.address    = address;
+    request.sectors    = sectors;
+    request.wdata      = wdata;
+    request.wstrb      = wstrb;
+    request.not_before = not_before;
+    request.serial     = serial_count;
+    serial_count++;
+    request_queue[core].push_back(request);
+    return request.serial;
+  endfunction
+
+  // Offset bits below the line are ignored by the cache, so they carry noise
+  function automatic int load(int core, bit [39:0] line, bit [3:0] sectors = 4'hF, longint not_before = 0);
+    bit [39:0] address;
+    address      = line;
+    address[6:0] = 7'(random.next());
+    return issue(core, 1'b0, address, sectors, '0, '0, not_before);
+  endfunction
+
+  function automatic int store(int core, bit [39:0] line, int sector, bit [31:0] wstrb = '1,
+                               longint not_before = 0);
+    bit [39:0] address;
+    bit [3:0]  sectors;
+    address      = line;
+    address[6:0] = 7'(random.next());
+    sectors      = 4'b0001 << sector;
+    return issue(core, 1'b1, address, sectors, random.sector_data(), wstrb, not_before);
+  endfunction
+
+  function automatic bit [31:0] random_strobe();
+    if (random.chance(60))
+      return '1;
+    return random.next() | 32'h0000_0001;
+  endfunction
+
+  function automatic bit [3:0] random_sectors();
+    bit [3:0] sectors;
+    if (random.chance(50))
+      return 4'hF;
+    sectors = 4'(random.next());
+    if (sectors == 4'h0)
+      sectors = 4'h1 << random.below(4);
+    return sectors;
+  endfunction
+
+  function automatic bit done(int serial);
+    return done_cycle_of.exists(serial);
+  endfunction
+
+  function automatic longint latency(int serial);
+    if (!done_cycle_of.exists(serial) || !accept_cycle_of.exists(serial))
+      return -1;
+    return done_cycle_of[serial] - accept_cycle_of[serial];
+  endfunction
+
+  function automatic bit quiet();
+    for (int core = 0; core < 4; core++)
+      if (request_queue[core].size() != 0 || presenting[core])
+        return 0;
+    return reference_model.idle() && u_l2.beats_owed() == 0 && u_l2.reads_outstanding() == 0;
+  endfunction
+
+  // ===========================================================================
+  // Waiting
+  // ===========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(stepped);
+  endtask
+
+  task automatic wait_done(int serial, string what);
+    int waited = 0;
+    while (!done(serial) && waited < stall_cycles) begin
+      @(stepped);
+      waited++;
+    end
+    if (!done(serial)) begin
+      fail($sformatf("cycle %0d: %s not answered after %0d cycles", cycle, what, waited));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_quiet();
+    int waited = 0;
+    @(stepped);
+    while (!quiet() && waited < 4 * stall_cycles) begin
+      @(stepped);
+      waited++;
+    end
+    if (!quiet()) begin
+      fail($sformatf("cycle %0d: traffic did not drain (%0d stores not on the link, %0d L2 beats owed)", cycle,
+                     reference_model.stores_waiting_for_link(), u_l2.beats_owed()));
+      finish_run();
+    end
+  endtask
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  task automatic expect_reads(int core, bit [39:0] line, int prior, int added, string what);
+    int after;
+    after = u_l2.read_count(core, line);
+    if (after - prior != added)
+      fail($sformatf("cycle %0d: %s: core %0d made %0d L2 reads of line %h, expected %0d", cycle, what, core,
+                     after - prior, line, added));
+  endtask
+
+  task automatic expect_latency_at_most(int serial, int bound, string what);
+    longint value;
+    value = latency(serial);
+    $display("%s: %0d cycles (bound %0d)", what, value, bound);
+    if (value < 0 || value > bound)
+      fail($sformatf("%s took %0d cycles, bound %0d", what, value, bound));
+  endtask
+
+  function automatic void check_memory_image();
+    foreach (reference_model.sector_history[sector_addr])
+      if (u_l2.read_sector(sector_addr) != reference_model.memory_image(sector_addr))
+        fail($sformatf("L2 memory of sector %h differs from the reference image", sector_addr));
+  endfunction
+
+  // ===========================================================================
+  // Configuration port
+  // ===========================================================================
+  task automatic wait_config_applied();
+    logic [31:0] status;
+    int          polls = 0;
+    do begin
+      u_ahb.read(REG_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b0 && polls < 400);
+    if (status[0] !== 1'b0)
+      fail($sformatf("cycle %0d: configuration change not applied after %0d polls", cycle, polls));
+  endtask
+
+  task automatic set_config(logic [11:0] register, logic [31:0] value);
+    u_ahb.write(register, value);
+    wait_config_applied();
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+  task automatic cluster_reset(int cycles);
+    longint low_from;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n        = 1'b0;
+    in_clk_reset = 1;
+    low_from     = cycle + 1;
+    repeat (cycles)
+      @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n        = 1'b1;
+    $display("rst_n low at edges %0d to %0d", low_from, cycle);
+    reference_model.cluster_reset(cycle);
+    for (int core = 0; core < 4; core++)
+      for (int id = 0; id < 64; id++)
+        id_busy[core][id] = presenting[core] && presented_id[core] == id;
+    in_clk_reset             = 0;
+    first_accept_after_reset = -1;
+  endtask
+
+  task automatic fabric_reset(int cycles, bit write_during_reset);
+    @(posedge hclk);
+    #(HCLK_PERIOD / 4.0);
+    hresetn = 1'b0;
+    if (write_during_reset)
+      u_ahb.write_in_reset(REG_WAY_DISABLE, 32'h0000_FFFF, cycles - 1);
+    else
+      repeat (cycles)
+        @(posedge hclk);
+    @(posedge hclk);
+    #(HCLK_PERIOD / 4.0);
+    hresetn = 1'b1;
+  endtask
+
+  // ===========================================================================
+  // Address sets
+  // ===========================================================================
+  function automatic bit [39:0] private_line(int core, int index, int set);
+    return line_address(TAG_PRIVATE + 16 * core + index, set);
+  endfunction
+
+  function automatic bit [39:0] shared_line(int index, int set);
+    return line_address(TAG_SHARED + index, set);
+  endfunction
+
+  task automatic warm(int core, bit [39:0] lines[$], bit [3:0] sectors = 4'hF);
+    foreach (lines[i])
+      void'(load(core, lines[i], sectors));
+  endtask
+
+  // Random loads and stores over a small pool, so that cores meet on lines
+  task automatic random_traffic(int operations, int tags, int sets, int store_percent, int idle_percent);
+    longint start;
+    bit [39:0] line;
+    for (int core = 0; core < 4; core++) begin
+      start = cycle + 1;
+      for (int i = 0; i < operations; i++) begin
+        start++;
+        if (random.chance(idle_percent))
+          start += 1 + random.below(4);
+        line = shared_line(random.below(tags), random.below(sets));
+        if (random.chance(store_percent))
+          void'(store(core, line, random.below(4), random_strobe(), start));
+        else
+          void'(load(core, line, random_sectors(), start));
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Test: sustained local hits on all four cores
+  // ===========================================================================
+  task automatic test_workload();
+    bit [39:0] lines[4][$];
+    int        stream;
+    int        window;
+    longint    prior[4];
+    longint    total;
+    longint    reads;
+    real       rate;
+
+    stream = 1200;
+    void'($value$plusargs("stream=%d", stream));
+
+    for (int core = 0; core < 4; core++) begin
+      for (int i = 0; i < 16; i++)
+        lines[core].push_back(private_line(core, 0, 4 * i + core));
+      warm(core, lines[core]);
+    end
+    wait_quiet();
+
+    reads = u_l2.reads_total;
+    for (int core = 0; core < 4; core++)
+      for (int i = 0; i < stream; i++)
+        void'(load(core, lines[core][i % 16]));
+
+    wait_cycles(40);
+    for (int core = 0; core < 4; core++)
+      prior[core] = load_responses[core];
+    window = stream - 100;
+    wait_cycles(window);
+
+    total = 0;
+    for (int core = 0; core < 4; core++) begin
+      $display("core %0d: %0d local-hit loads in %0d cycles", core, load_responses[core] - prior[core], window);
+      total += load_responses[core] - prior[core];
+    end
+    rate = real'(total) / real'(4 * window);
+    $display("FIGURE hit_loads_per_core_cycle %0.3f", rate);
+    wait_quiet();
+
+    if (u_l2.reads_total != reads)
+      fail($sformatf("local-hit workload made %0d L2 reads", u_l2.reads_total - reads));
+  endtask
+
+  // ===========================================================================
+  // Test: hit latencies without contention
+  // ===========================================================================
+  task automatic test_latency();
+    bit [39:0] line;
+    int        serial;
+    int        prior;
+    int        owner;
+    longint    local_worst;
+    longint    remote_worst;
+    longint    miss_worst;
+
+    local_worst  = 0;
+    remote_worst = 0;
+    miss_worst   = 0;
+    u_l2.set_latency(20);
+
+    for (int core = 0; core < 4; core++) begin
+      line   = private_line(core, 1, 8 + core);
+      serial = load(core, line);
+      wait_done(serial, "latency miss");
+      wait_quiet();
+      if (latency(serial) > miss_worst)
+        miss_worst = latency(serial);
+      wait_cycles(20);
+
+      for (int variant = 0; variant < 3; variant++) begin
+        prior = u_l2.read_count(core, line);
+        serial = load(core, line, variant == 0 ? 4'hF : (variant == 1 ? 4'b0100 : 4'b1001));
+        wait_done(serial, "latency local hit");
+        expect_reads(core, line, prior, 0, "local hit");
+        $display("core %0d local hit sectors variant %0d: %0d cycles", core, variant, latency(serial));
+        if (latency(serial) > local_worst)
+          local_worst = latency(serial);
+        wait_cycles(12);
+      end
+    end
+
+    for (int core = 0; core < 4; core++) begin
+      owner  = (core + 1) % 4;
+      line   = private_line(owner, 2, 16 + core);
+      serial = load(owner, line);
+      wait_done(serial, "latency owner miss");
+      wait_quiet();
+      wait_cycles(20);
+
+      prior = u_l2.read_count(core, line);
+      serial = load(core, line);
+      wait_done(serial, "latency remote hit");
+      expect_reads(core, line, prior, 0, "remote hit");
+      $display("core %0d remote hit from core %0d: %0d cycles", core, owner, latency(serial));
+      if (latency(serial) > remote_worst)
+        remote_worst = latency(serial);
+      wait_quiet();
+      wait_cycles(20);
+
+      // after the remote fill the line is local
+      serial = load(core, line, 4'b0010);
+      wait_done(serial, "latency hit after remote fill");
+      expect_reads(core, line, prior, 0, "hit after remote fill");
+      if (latency(serial) > local_worst)
+        local_worst = latency(serial);
+      wait_cycles(12);
+    end
+
+    $display("miss latency: %0d cycles with L2 latency %0d", miss_worst, u_l2.latency);
+    $display("FIGURE local_hit_cycles %0d", local_worst);
+    $display("FIGURE remote_hit_cycles %0d", remote_worst);
+  endtask
+
+  // ===========================================================================
+  // Test: remote hits, several owners to one requester
+  // ===========================================================================
+  task automatic test_remote();
+    bit [39:0] line[4];
+    bit [39:0] lines[$];
+    int        prior[4];
+    int        serial;
+    longint    start;
+
+    u_l2.set_latency(16);
+
+    // lines owned by cores 1, 2 and 3, two of them in one set
+    line[1] = private_line(1, 0, 10);
+    line[2] = private_line(2, 0, 10);
+    line[3] = private_line(3, 0, 11);
+    line[0] = private_line(0, 0, 12);
+    for (int core = 0; core < 4; core++)
+      void'(load(core, line[core]));
+    wait_quiet();
+
+    // three owners to core 0 on consecutive cycles
+    start = cycle + 2;
+    for (int owner = 1; owner < 4; owner++) begin
+      prior[owner] = u_l2.read_count(0, line[owner]);
+      void'(load(0, line[owner], 4'hF, start));
+    end
+    wait_quiet();
+    for (int owner = 1; owner < 4; owner++)
+      expect_reads(0, line[owner], prior[owner], 0, "remote hits of three owners to one requester");
+
+    // every core reads another core's line in the same cycle
+    for (int core = 0; core < 4; core++)
+      line[core] = private_line(core, 1, 20 + core);
+    for (int core = 0; core < 4; core++)
+      void'(load(core, line[core]));
+    wait_quiet();
+    start = cycle + 2;
+    for (int core = 0; core < 4; core++) begin
+      prior[core] = u_l2.read_count(core, line[(core + 1) % 4]);
+      void'(load(core, line[(core + 1) % 4], 4'hF, start));
+    end
+    wait_quiet();
+    for (int core = 0; core < 4; core++)
+      expect_reads(core, line[(core + 1) % 4], prior[core], 0, "remote hits in one cycle");
+
+    // two owners to one requester while both owners stream local hits
+    line[1] = private_line(1, 2, 24);
+    line[2] = private_line(2, 2, 25);
+    void'(load(1, line[1]));
+    void'(load(2, line[2]));
+    wait_quiet();
+    start = cycle + 2;
+    for (int i = 0; i < 40; i++) begin
+      void'(load(1, line[1], 4'hF, start));
+      void'(load(2, line[2], 4'hF, start));
+    end
+    prior[1] = u_l2.read_count(3, line[1]);
+    prior[2] = u_l2.read_count(3, line[2]);
+    void'(load(3, line[1], 4'hF, start + 10));
+    void'(load(3, line[2], 4'hF, start + 10));
+    wait_quiet();
+    expect_reads(3, line[1], prior[1], 0, "remote hit under owner traffic");
+    expect_reads(3, line[2], prior[2], 0, "remote hit under owner traffic");
+
+    // owner holding part of the line
+    line[0] = shared_line(0, 26);
+    void'(load(1, line[0], 4'b0010));
+    wait_quiet();
+    prior[2] = u_l2.read_count(2, line[0]);
+    void'(load(2, line[0], 4'b0010));
+    wait_quiet();
+    expect_reads(2, line[0], prior[2], 0, "remote hit on the owner's only sector");
+    prior[3] = u_l2.read_count(3, line[0]);
+    void'(load(3, line[0], 4'b0011));
+    wait_quiet();
+    expect_reads(3, line[0], prior[3], 1, "load of a sector no owner holds");
+
+    // remote hits into a full set of the requester
+    for (int i = 0; i < 4; i++)
+      lines.push_back(private_line(0, 4 + i, 27));
+    warm(0, lines);
+    for (int i = 0; i < 3; i++)
+      void'(load(1 + i, shared_line(8 + i, 27)));
+    wait_quiet();
+    start = cycle + 2;
+    for (int i = 0; i < 3; i++)
+      void'(load(0, shared_line(8 + i, 27), 4'hF, start));
+    warm(0, lines);
+    for (int i = 0; i < 3; i++)
+      void'(load(0, shared_line(8 + i, 27)));
+    wait_quiet();
+
+    // store by an owner after core 0 took a copy, then loads by everyone
+    serial = store(1, shared_line(8, 27), 1);
+    wait_done(serial, "store after remote fill");
+    for (int core = 0; core < 4; core++)
+      void'(load(core, shared_line(8, 27)));
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Test: misses and fills, with L2 returning sectors interleaved
+  // ===========================================================================
+  task automatic test_miss();
+    bit [39:0] lines[$];
+    bit [39:0] line;
+    int        waited;
+    int        prior;
+    longint    start;
+
+    // sector 0 of five lines first
+    u_l2.set_latency(30);
+    u_l2.order   = L2_ORDER_SECTOR_FIRST;
+    u_l2.hold    = 1;
+    start = cycle + 2;
+    for (int i = 0; i < 4; i++)
+      void'(load(0, private_line(0, 0, 20 + i), 4'hF, start));
+    void'(load(1, private_line(1, 0, 20), 4'hF, start));
+    waited = 0;
+    while (u_l2.reads_outstanding() < 5 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_l2.reads_outstanding() != 5)
+      fail($sformatf("five misses did not reach L2 (%0d did)", u_l2.reads_outstanding()));
+    wait_cycles(40);
+    u_l2.hold = 0;
+    wait_quiet();
+
+    // the lines are now local
+    for (int i = 0; i < 4; i++) begin
+      prior = u_l2.read_count(0, private_line(0, 0, 20 + i));
+      void'(load(0, private_line(0, 0, 20 + i)));
+      wait_quiet();
+      expect_reads(0, private_line(0, 0, 20 + i), prior, 0, "hit after interleaved fill");
+    end
+
+    // more lines than ways in one set, random sectors, random beat order
+    u_l2.order = L2_ORDER_RANDOM;
+    u_l2.set_latency(6, 30);
+    for (int i = 0; i < 7; i++)
+      lines.push_back(private_line(2, i, 30));
+    for (int round = 0; round < 3; round++)
+      foreach (lines[i])
+        void'(load(2, lines[i], random_sectors()));
+    wait_quiet();
+
+    // two cores miss one line in the same cycle
+    line  = shared_line(1, 31);
+    start = cycle + 2;
+    void'(load(0, line, 4'hF, start));
+    void'(load(3, line, 4'hF, start));
+    wait_quiet();
+
+    // one core misses a line twice in a row, then asks for more sectors
+    line  = shared_line(2, 32);
+    start = cycle + 2;
+    void'(load(1, line, 4'b0001, start));
+    void'(load(1, line, 4'b0001, start));
+    void'(load(1, line, 4'b0110, start));
+    void'(load(1, line, 4'b1111, start));
+    wait_quiet();
+
+    // misses from all cores over many lines
+    u_l2.order = L2_ORDER_SECTOR_FIRST;
+    for (int core = 0; core < 4; core++) begin
+      start = cycle + 1;
+      for (int i = 0; i < 60; i++)
+        void'(load(core, shared_line(3 + random.below(8), 33 + random.below(4)), random_sectors(),
+                   start + random.below(3) * i / 2));
+    end
+    wait_quiet();
+
+    // fast in-order L2
+    u_l2.order = L2_ORDER_ARRIVAL;
+    u_l2.set_latency(2);
+    for (int core = 0; core < 4; core++)
+      for (int i = 0; i < 12; i++)
+        void'(load(core, private_line(core, 8 + i, 40 + core), random_sectors()));
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Test: stores, per-core order and invalidation races
+  // ===========================================================================
+  task automatic test_store();
+    bit [39:0] own[4][$];
+    bit [39:0] common[$];
+    bit [39:0] line;
+    longint    start;
+
+    u_l2.set_latency(15);
+    u_l2.order   = L2_ORDER_RANDOM;
+
+    for (int i = 0; i < 4; i++)
+      common.push_back(shared_line(i, 44 + i));
+    for (int core = 0; core < 4; core++) begin
+      for (int i = 0; i < 4; i++)
+        own[core].push_back(private_line(core, i, 40 + i));
+      warm(core, own[core]);
+      warm(core, common);
+    end
+    wait_quiet();
+
+    // stores and loads alternating on every core
+    for (int core = 0; core < 4; core++) begin
+      start = cycle + 2;
+      for (int i = 0; i < 120; i++) begin
+        line = random.chance(50) ? own[core][random.below(4)] : common[random.below(4)];
+        void'(store(core, line, random.below(4), random_strobe(), start));
+        line = random.chance(50) ? line : (random.chance(50) ? own[core][random.below(4)] : common[random.below(4)]);
+        void'(load(core, line, random_sectors(), start));
+      end
+    end
+    wait_quiet();
+
+    // store then load with installs in the same set
+    for (int round = 0; round < 4; round++) begin
+      for (int core = 0; core < 4; core++) begin
+        line  = private_line(core, 8, 50 + core);
+        start = cycle + 2;
+        void'(load(core, line, 4'hF, start));
+        void'(store(core, line, round, random_strobe(), start));
+        void'(load(core, private_line(core, 9 + 2 * round, 50 + core), 4'hF, start));
+        void'(load(core, line, 4'hF, start));
+        void'(store(core, line, 3 - round, random_strobe(), start));
+        void'(load(core, private_line(core, 10 + 2 * round, 50 + core), random_sectors(), start));
+        void'(load(core, line, 4'b0001 << (3 - round), start));
+        void'(store(core, line, round, '1, start));
+        void'(load(core, line, 4'hF, start));
+      end
+      wait_quiet();
+    end
+
+    // one core stores to a line that the other three read every cycle
+    line  = common[0];
+    start = cycle + 2;
+    for (int i = 0; i < 40; i++) begin
+      void'(store(0, line, i % 4, random_strobe(), start + 2 * i));
+      for (int core = 1; core < 4; core++)
+        void'(load(core, line, random_sectors(), start + i));
+    end
+    wait_quiet();
+
+    // two cores store one sector in the same cycle, the others read it
+    for (int i = 0; i < 8; i++) begin
+      line  = common[1 + i % 3];
+      start = cycle + 2;
+      void'(store(i % 4, line, i % 4, random_strobe(), start));
+      void'(store((i + 1) % 4, line, i % 4, random_strobe(), start));
+      void'(load((i + 2) % 4, line, 4'hF, start));
+      void'(load((i + 3) % 4, line, 4'hF, start + 1));
+      wait_cycles(3);
+    end
+    wait_quiet();
+
+    // stores to lines that no core holds
+    for (int core = 0; core < 4; core++)
+      for (int i = 0; i < 6; i++)
+        void'(store(core, shared_line(16 + i, 48), i % 4, random_strobe()));
+    wait_quiet();
+    for (int core = 0; core < 4; core++)
+      for (int i = 0; i < 6; i++)
+        void'(load(core, shared_line(16 + i, 48)));
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Test: a miss and a remote hit inside local-hit streams, and a store stream
+  // beside three local-hit streams
+  // ===========================================================================
+  task automatic test_mixed();
+    bit [39:0] lines[4][$];
+    bit [39:0] remote;
+    bit [39:0] missing[2];
+    int        miss_serial[2];
+    int        remote_serial;
+    int        store_serial;
+    int        stream;
+    int        window;
+    longint    prior[4];
+    longint    total;
+    real       rate;
+
+    u_l2.set_latency(20);
+    u_l2.order   = L2_ORDER_ARRIVAL;
+
+    for (int core = 0; core < 4; core++) begin
+      for (int i = 0; i < 16; i++)
+        lines[core].push_back(private_line(core, 0, 4 * i + core));
+      warm(core, lines[core]);
+    end
+    remote     = private_line(1, 3, 33);
+    missing[0] = private_line(0, 4, 34);
+    missing[1] = private_line(0, 5, 35);
+    void'(load(1, remote));
+    wait_quiet();
+
+    // core 0: one line a cycle, with two misses, a remote hit and a store among them
+    for (int i = 0; i < 400; i++) begin
+      if (i == 100)
+        miss_serial[0] = load(0, missing[0]);
+      else if (i == 180)
+        remote_serial = load(0, remote);
+      else if (i == 260)
+        store_serial = store(0, lines[0][3], 2);
+      else if (i == 300)
+        miss_serial[1] = load(0, missing[1], 4'b0110);
+      else
+        void'(load(0, lines[0][i % 16]));
+    end
+    wait_quiet();
+    expect_latency_at_most(miss_serial[0], u_l2.latency + 40, "miss inside a local-hit stream");
+    expect_latency_at_most(miss_serial[1], u_l2.latency + 40, "sector miss inside a local-hit stream");
+    expect_latency_at_most(remote_serial, 40, "remote hit inside a local-hit stream");
+    expect_latency_at_most(store_serial, 60, "store acknowledgement inside a local-hit stream");
+
+    // core 3 streams stores while cores 0 to 2 stream local hits
+    stream = 800;
+    void'($value$plusargs("stream=%d", stream));
+    for (int i = 0; i < stream; i++) begin
+      for (int core = 0; core < 3; core++)
+        void'(load(core, lines[core][i % 16]));
+      void'(store(3, i % 3 == 0 ? private_line(3, 6, i % 64) : lines[3][i % 16], i % 4,
+                  random.chance(30) ? random_strobe() : '1));
+    end
+    wait_cycles(40);
+    for (int core = 0; core < 4; core++)
+      prior[core] = core < 3 ? load_responses[core] : store_acks[core];
+    window = stream - 200;
+    wait_cycles(window);
+    total = 0;
+    for (int core = 0; core < 3; core++)
+      total += load_responses[core] - prior[core];
+    rate = real'(total) / real'(3 * window);
+    $display("FIGURE store_stream_hit_loads_per_core_cycle %0.3f", rate);
+    $display("FIGURE store_stream_stores_per_cycle %0.3f", real'(store_acks[3] - prior[3]) / real'(window));
+    if (rate < 0.9)
+      fail($sformatf("local hits of three cores fell to %0.3f a cycle beside a store stream", rate));
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Test: sector fills into the way that holds the line
+  // ===========================================================================
+  task automatic test_sector();
+    bit [39:0] line;
+    int        prior;
+    int        serial;
+    longint    start;
+
+    u_l2.set_latency(15);
+    u_l2.order   = L2_ORDER_RANDOM;
+
+    // sector 0, then sector 2, then both
+    line = shared_line(0, 5);
+    void'(load(0, line, 4'b0001));
+    wait_quiet();
+    void'(load(0, line, 4'b0100));
+    wait_quiet();
+    expect_reads(0, line, 0, 2, "sector 0 then sector 2");
+    prior = u_l2.read_count(0, line);
+    serial = load(0, line, 4'b0101);
+    wait_quiet();
+    expect_reads(0, line, prior, 0, "sectors 0 and 2 after two sector fills");
+    $display("hit after two sector fills: %0d cycles", latency(serial));
+
+    // fill the other ways of the set, then store and reload
+    for (int i = 1; i < 4; i++)
+      void'(load(0, shared_line(i, 5)));
+    wait_quiet();
+    start = cycle + 2;
+    void'(store(0, line, 0, random_strobe(), start));
+    void'(load(0, line, 4'b0001, start));
+    void'(load(0, line, 4'b0101, start));
+    void'(store(0, line, 2, random_strobe(), start));
+    void'(load(0, line, 4'b0101, start));
+    wait_quiet();
+    expect_reads(0, line, prior, 0, "stores and loads of a sector-filled line");
+    for (int core = 1; core < 4; core++)
+      void'(load(core, line, 4'b0101));
+    void'(load(0, line, 4'hF));
+    void'(load(0, shared_line(4, 5)));
+    void'(load(0, line, 4'hF));
+    wait_quiet();
+
+    // sector 0 then sector 2 on consecutive cycles
+    line  = shared_line(5, 6);
+    start = cycle + 2;
+    void'(load(1, line, 4'b0001, start));
+    void'(load(1, line, 4'b0100, start));
+    wait_quiet();
+    expect_reads(1, line, 0, 2, "sector 0 then sector 2 on consecutive cycles");
+    void'(load(1, line, 4'b0101));
+    wait_quiet();
+    expect_reads(1, line, 0, 2, "sectors 0 and 2 after back-to-back sector fills");
+
+    // sectors spread over two cores
+    line = shared_line(6, 7);
+    void'(load(2, line, 4'b0010));
+    wait_quiet();
+    prior = u_l2.read_count(3, line);
+    void'(load(3, line, 4'b0010));
+    wait_quiet();
+    expect_reads(3, line, prior, 0, "remote hit on one sector");
+    void'(load(3, line, 4'b0011));
+    wait_quiet();
+    expect_reads(3, line, prior, 1, "sector fill of a line taken from another core");
+    void'(load(3, line, 4'b1111));
+    void'(load(2, line, 4'b1111));
+    wait_quiet();
+
+    // a store racing a sector fill
+    u_l2.set_latency(40);
+    line = shared_line(7, 8);
+    void'(load(0, line, 4'b0001));
+    wait_quiet();
+    start = cycle + 2;
+    void'(load(0, line, 4'b0100, start));
+    void'(store(1, line, 2, random_strobe(), start + 4));
+    void'(load(1, line, 4'b0100, start + 5));
+    wait_quiet();
+    for (int core = 0; core < 4; core++)
+      void'(load(core, line, 4'b0101));
+    wait_quiet();
+
+    // random sector loads in one set by all cores
+    u_l2.set_latency(5, 20);
+    for (int core = 0; core < 4; core++)
+      for (int i = 0; i < 40; i++)
+        void'(load(core, shared_line(8 + random.below(6), 9), 4'b0001 << random.below(4)));
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Test: way disables and sharing under traffic
+  // ===========================================================================
+  task automatic test_config();
+    logic [31:0] value;
+    bit   [39:0] line;
+    bit   [39:0] kept[2];
+    int          prior;
+    int          waited;
+
+    u_l2.set_latency(12);
+
+    // registers
+    u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_0000, "WAY_DISABLE at reset");
+    u_ahb.read_expect(REG_SHARING,     32'h0000_0001, "SHARING at reset");
+    u_ahb.read_expect(REG_STATUS,      32'h0000_0000, "STATUS at reset");
+    u_ahb.read_expect(12'h00C,         32'h0000_0000, "unused register");
+    u_ahb.write(12'h00C, 32'hFFFF_FFFF);
+    u_ahb.read_expect(12'h00C,         32'h0000_0000, "unused register after a write");
+    u_ahb.write(REG_WAY_DISABLE, 32'hFFFF_A5A5);
+    u_ahb.read(REG_STATUS, value);
+    $display("STATUS just after a change: %h", value);
+    wait_config_applied();
+    u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_A5A5, "WAY_DISABLE word write");
+    u_ahb.write(12'h001, 32'h0000_3C00, 3'd0);
+    wait_config_applied();
+    u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_3CA5, "WAY_DISABLE byte write");
+    u_ahb.write(12'h002, 32'hFFFF_0000, 3'd1);
+    wait_config_applied();
+    u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_3CA5, "WAY_DISABLE upper halfword write");
+    u_ahb.write(REG_WAY_DISABLE, 32'h0000_0001);
+    u_ahb.write(REG_WAY_DISABLE, 32'h0000_0000);
+    wait_config_applied();
+    u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_0000, "WAY_DISABLE after two writes in a row");
+
+    // sharing off: a line held by core 1 is a miss for core 0
+    line = shared_line(0, 60);
+    void'(load(1, line));
+    wait_quiet();
+    set_config(REG_SHARING, 32'h0);
+    prior = u_l2.read_count(0, line);
+    void'(load(0, line));
+    wait_quiet();
+    expect_reads(0, line, prior, 1, "load with sharing off");
+    set_config(REG_SHARING, 32'h1);
+    u_ahb.read_expect(REG_SHARING, 32'h1, "SHARING");
+    prior = u_l2.read_count(2, line);
+    void'(load(2, line));
+    wait_quiet();
+    expect_reads(2, line, prior, 0, "remote hit with sharing on again");
+
+    // only way 0 of core 0, then that way too while a miss is out
+    set_config(REG_WAY_DISABLE, 32'h0000_000E);
+    kept[0] = private_line(0, 0, 61);
+    kept[1] = private_line(0, 1, 61);
+    void'(load(0, kept[0]));
+    wait_quiet();
+    prior = u_l2.read_count(0, kept[0]);
+    void'(load(0, kept[0]));
+    wait_quiet();
+    expect_reads(0, kept[0], prior, 0, "hit in the one enabled way");
+
+    u_l2.set_latency(80);
+    random_traffic(60, 4, 4, 25, 20);
+    void'(load(0, kept[1]));
+    waited = 0;
+    while (u_l2.read_count(0, kept[1]) == 0 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    u_ahb.write(REG_WAY_DISABLE, 32'h0000_000F);
+    wait_config_applied();
+    wait_quiet();
+    u_l2.set_latency(12);
+    set_config(REG_SHARING, 32'h0);
+    for (int i = 0; i < 2; i++) begin
+      prior = u_l2.read_count(0, kept[i]);
+      void'(load(0, kept[i]));
+      wait_quiet();
+      expect_reads(0, kept[i], prior, 1, "load after its way was disabled");
+    end
+    set_config(REG_SHARING, 32'h1);
+
+    // all ways of core 2 disabled under traffic
+    random_traffic(150, 6, 4, 30, 20);
+    wait_cycles(60);
+    u_ahb.write(REG_WAY_DISABLE, 32'h0000_0F00);
+    wait_cycles(100);
+    u_ahb.write(REG_SHARING, 32'h0);
+    wait_cycles(100);
+    u_ahb.write(REG_SHARING, 32'h1);
+    wait_config_applied();
+    wait_quiet();
+
+    set_config(REG_SHARING, 32'h0);
+    line   = shared_line(1, 62);
+    prior = u_l2.read_count(2, line);
+    void'(load(2, line));
+    wait_quiet();
+    void'(load(2, line));
+    wait_quiet();
+    expect_reads(2, line, prior, 2, "loads of a core with every way disabled");
+
+    // single ways of every core, changed under traffic, then all enabled
+    set_config(REG_SHARING, 32'h1);
+    random_traffic(150, 6, 4, 30, 20);
+    wait_cycles(50);
+    u_ahb.write(REG_WAY_DISABLE, 32'h0000_1248);
+    wait_cycles(120);
+    u_ahb.write(REG_WAY_DISABLE, 32'h0000_8421);
+    wait_cycles(120);
+    u_ahb.write(REG_WAY_DISABLE, 32'h0000_0000);
+    wait_config_applied();
+    wait_quiet();
+    u_ahb.read_expect(REG_WAY_DISABLE, 32'h0, "WAY_DISABLE at the end");
+  endtask
+
+  // ===========================================================================
+  // Test: resets of each clock domain alone, in mid-traffic
+  // ===========================================================================
+  task automatic test_reset();
+    bit [39:0]   line;
+    int          prior;
+    int          serial;
+    longint      released;
+
+    u_l2.set_latency(30, 10);
+    u_l2.order          = L2_ORDER_RANDOM;
+    u_l2.noise_in_reset = 1;
+
+    line = private_line(0, 0, 2);
+    void'(load(0, line));
+    wait_quiet();
+
+    // rst_n alone, with misses and stores in flight
+    random_traffic(200, 6, 4, 35, 10);
+    wait_cycles(150);
+    $display("clk reset at cycle %0d: %0d L2 reads outstanding, %0d stores not yet on the link", cycle,
+             u_l2.reads_outstanding(), reference_model.stores_waiting_for_link());
+    fork
+      cluster_reset(8);
+      begin
+        wait_cycles(2);
+        u_ahb.write(REG_SHARING, 32'h0);
+      end
+    join
+    released = cycle;
+    wait_cycles(2);
+    for (int core = 0; core < 4; core++)
+      if (!presenting[core] && request_queue[core].size() == 0)
+        $display("note: core %0d had no request waiting when the reset ended", core);
+    wait_quiet();
+    $display("first request after the clk reset accepted %0d cycles after it ended", first_accept_after_reset - released);
+    wait_config_applied();
+    u_ahb.read_expect(REG_SHARING, 32'h0, "SHARING written during the clk reset");
+
+    // the cache is empty after the reset
+    prior = u_l2.read_count(0, line);
+    void'(load(0, line));
+    wait_quiet();
+    expect_reads(0, line, prior, 1, "load after the clk reset");
+    set_config(REG_SHARING, 32'h1);
+
+    // hresetn alone, under traffic
+    set_config(REG_WAY_DISABLE, 32'h0000_00F0);
+    set_config(REG_SHARING, 32'h0);
+    random_traffic(150, 6, 4, 30, 10);
+    wait_cycles(60);
+    fabric_reset(4, 1);
+    u_ahb.read_expect(REG_STATUS, 32'h1, "STATUS in the first cycle after hresetn, defaults on their way");
+    u_ahb.read_expect(REG_WAY_DISABLE, 32'h0, "WAY_DISABLE after hresetn");
+    u_ahb.read_expect(REG_SHARING, 32'h1, "SHARING after hresetn");
+    wait_config_applied();
+    wait_quiet();
+    line = shared_line(12, 3);
+    void'(load(1, line));
+    wait_quiet();
+    prior = u_l2.read_count(2, line);
+    void'(load(2, line));
+    wait_quiet();
+    expect_reads(2, line, prior, 0, "remote hit after hresetn restored sharing");
+
+    // rst_n again while core 0 streams stores, then read them back
+    u_l2.latency_spread = 0;
+    for (int i = 0; i < 60; i++)
+      void'(store(0, shared_line(i % 6, 4), i % 4, random_strobe()));
+    random_traffic(40, 6, 4, 20, 0);
+    wait_cycles(30);
+    cluster_reset(3);
+    wait_quiet();
+    for (int core = 0; core < 4; core++)
+      for (int i = 0; i < 6; i++)
+        void'(load(core, shared_line(i, 4)));
+    wait_quiet();
+
+    // a request presented through a reset and in the first cycle after it
+    serial = load(3, shared_line(1, 4));
+    cluster_reset(4);
+    released = cycle;
+    wait_done(serial, "load presented through a clk reset");
+    $display("load presented through the reset accepted %0d cycles after it ended",
+             accept_cycle_of[serial] - released);
+  endtask
+
+  // ===========================================================================
+  // Test: races from the review of the ordering rules
+  // ===========================================================================
+  task automatic test_races();
+    bit [39:0] line;
+    bit [39:0] victims[$];
+    longint    start;
+
+    u_l2.set_latency(14);
+    u_l2.order   = L2_ORDER_RANDOM;
+
+    // store then load by one core, to a line that only another core holds
+    for (int gap = 0; gap < 3; gap++)
+      for (int sector = 0; sector < 4; sector += 3) begin
+        line = shared_line(gap * 2 + sector, 13);
+        void'(load(1, line));
+        if (sector == 3)
+          void'(load(2, line));
+        wait_quiet();
+        start = cycle + 2;
+        void'(store(0, line, sector, random_strobe(), start));
+        void'(load(0, line, sector == 0 ? 4'hF : 4'b1000, start + gap));
+        void'(load(0, line, 4'hF, start + gap + 1));
+        wait_quiet();
+      end
+
+    // store by the owner, then a remote load by another core a cycle later
+    for (int gap = 0; gap < 4; gap++) begin
+      line = shared_line(8 + gap, 14);
+      void'(load(1, line));
+      wait_quiet();
+      start = cycle + 2;
+      void'(store(1, line, gap % 4, random_strobe(), start));
+      void'(load(2, line, 4'hF, start + 1 + gap / 2));
+      if (gap == 3)
+        void'(load(3, line, 4'hF, start + 1));
+      wait_quiet();
+      for (int i = 0; i < 3; i++)
+        for (int core = 1; core < 4; core++)
+          void'(load(core, line));
+      wait_quiet();
+    end
+
+    // remote hits racing victim clears in the owner's set
+    for (int offset = 0; offset < 8; offset++) begin
+      victims.delete();
+      for (int i = 0; i < 4; i++)
+        victims.push_back(shared_line(16 + i, 16 + offset));
+      warm(1, victims);
+      wait_quiet();
+      start = cycle + 2;
+      for (int i = 0; i < 3; i++)
+        void'(load(1, shared_line(20 + i, 16 + offset), 4'hF, start));
+      for (int i = 0; i < 4; i++)
+        void'(load(0, victims[i], 4'hF, start + offset));
+      if (offset % 2 == 1)
+        void'(store(2, victims[offset % 4], 1, random_strobe(), start + offset));
+      wait_quiet();
+      for (int i = 0; i < 4; i++)
+        void'(load(0, victims[i]));
+      wait_quiet();
+    end
+
+    // sector 0 of five lines first while remote hits go on
+    u_l2.set_latency(20);
+    u_l2.order   = L2_ORDER_SECTOR_FIRST;
+    void'(load(3, shared_line(30, 24)));
+    wait_quiet();
+    u_l2.hold = 1;
+    start     = cycle + 2;
+    for (int i = 0; i < 3; i++)
+      void'(load(2, shared_line(31 + i, 24 + i), 4'hF, start));
+    for (int i = 0; i < 2; i++)
+      void'(load(1, shared_line(34 + i, 24 + i), 4'hF, start));
+    void'(load(0, shared_line(30, 24), 4'hF, start));
+    void'(load(2, shared_line(30, 24), 4'hF, start + 1));
+    wait_cycles(60);
+    u_l2.hold = 0;
+    wait_quiet();
+
+    // stores by two cores to one line while the other two miss and hit it
+    for (int round = 0; round < 6; round++) begin
+      line  = shared_line(40 + round % 2, 25);
+      start = cycle + 2;
+      void'(store(round % 4, line, round % 4, random_strobe(), start));
+      void'(load((round + 1) % 4, line, random_sectors(), start));
+      void'(store((round + 2) % 4, line, (round + 1) % 4, random_strobe(), start + 1));
+      void'(load((round + 3) % 4, line, random_sectors(), start + 1));
+      void'(load(round % 4, line, 4'hF, start + 1));
+      wait_cycles(4);
+    end
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Test: constrained random over a small pool of lines
+  // ===========================================================================
+  task automatic test_random();
+    int operations;
+
+    operations = 400;
+    void'($value$plusargs("operations=%d", operations));
+
+    u_l2.order          = (seed % 2 == 1) ? L2_ORDER_RANDOM : L2_ORDER_SECTOR_FIRST;
+    u_l2.set_latency(4 + random.below(12), 10 + random.below(30));
+    u_l2.gap_percent    = random.below(20);
+    u_l2.credit_delay   = 1 + random.below(4) + 4 * (seed % 2);
+    $display("random: seed %0d, L2 order %0d, latency %0d to %0d, beat gaps %0d%%, credit delay %0d", seed,
+             u_l2.order, u_l2.latency, u_l2.latency + u_l2.latency_spread, u_l2.gap_percent, u_l2.credit_delay);
+
+    random_traffic(operations, 6, 4, 30, 15);
+    for (int change = 0; change < 4; change++) begin
+      wait_cycles(100 + random.below(150));
+      if (random.chance(50))
+        u_ahb.write(REG_WAY_DISABLE, random.next() & random.next() & 32'h0000_FFFF);
+      else
+        u_ahb.write(REG_SHARING, {31'h0, random.chance(60)});
+    end
+    u_ahb.write(REG_WAY_DISABLE, 32'h0);
+    u_ahb.write(REG_SHARING, 32'h1);
+    wait_config_applied();
+    wait_quiet();
+    random_traffic(operations / 4, 6, 4, 30, 15);
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Main sequence
+  // ===========================================================================
+  initial begin
+    error_count      = 0;
+    max_errors       = 10;
+    run_over         = 0;
+    finishing        = 0;
+    judging          = 0;
+    in_clk_reset     = 0;
+    cycle            = 0;
+    serial_count     = 0;
+    first_accept_after_reset = -1;
+    for (int core = 0; core < 4; core++) begin
+      presenting[core]      = 0;
+      presented_since[core] = 0;
+      presented_id[core]    = 0;
+      next_id[core]         = 0;
+      load_responses[core]  = 0;
+      store_acks[core]      = 0;
+      for (int id = 0; id < 64; id++) begin
+        id_busy[core][id]   = 0;
+        id_serial[core][id] = 0;
+      end
+      drive_idle(core);
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+      watchdog_cycles = 60000;
+    if (!$value$plusargs("stall=%d", stall_cycles))
+      stall_cycles = 3000;
+    void'($value$plusargs("max_errors=%d", max_errors));
+
+    random          = new(seed);
+    reference_model = new();
+    reference_model.check_unrequested = $test$plusargs("check_unrequested");
+
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    rst_n     = 1'b0;
+    hresetn   = 1'b0;
+
+    // both resets from the start; outputs are judged once they have acted
+    repeat (4)
+      @(posedge clk);
+    u_l2.random = new(seed + 1000);
+    u_l2.active = 1;
+    repeat (4)
+      @(posedge hclk);
+    repeat (4)
+      @(posedge clk);
+    @(posedge hclk);
+    #(HCLK_PERIOD / 4.0);
+    hresetn = 1'b1;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n   = 1'b1;
+    judging = 1;
+
+    // the defaults reach the clk side after both synchronizers
+    $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    repeat (8)
+      @(posedge hclk);
+    wait_config_applied();
+    case (test_name)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "remote":   test_remote();
+      "miss":     test_miss();
+      "store":    test_store();
+      "mixed":    test_mixed();
+      "sector":   test_sector();
+      "config":   test_config();
+      "reset":    test_reset();
+      "races":    test_races();
+      "random":   test_random();
+      default:    fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    wait_quiet();
+    check_memory_image();
+    finish_run();
+  end
+
+endmodule
