@@ -616,6 +616,10 @@ module lorgues_l1d_tb;
     @(posedge hclk);
     #(HCLK_PERIOD / 4.0);
     hresetn = 1'b1;
+
+    // The slave leaves reset at the second hclk edge after the release
+    repeat (2)
+      @(posedge hclk);
   endtask
 
   // ===========================================================================

@@ -4,6 +4,7 @@
 
 module reset_sync (
   input  logic clk,
+  input  logic test_mode,
   input  logic rst_in_n,
   output logic rst_out_n
 );
@@ -23,6 +24,7 @@ module reset_sync (
     end
   end
 
-  assign rst_out_n = stage2;
+  // Scan test drives the reset straight from the pin
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
 
 endmodule

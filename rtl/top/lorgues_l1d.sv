@@ -125,15 +125,28 @@ module lorgues_l1d (
 
   reset_sync u_clk_reset_sync (
     .clk       (clk),
+    .test_mode (test_mode),
     .rst_in_n  (rst_n),
     .rst_out_n (rst_sync_n)
   );
 
   reset_sync u_hclk_reset_sync (
     .clk       (hclk),
+    .test_mode (test_mode),
     .rst_in_n  (hresetn),
     .rst_out_n (hrst_sync_n)
   );
+
+  // Core ports
+  // The partitions' ready is registered and falls one edge after the reset;
+  // the synchronized reset asserts at once, so no request is taken at the
+  // first edge of a reset.
+  logic [3:0] part_req_ready;
+
+  assign c0_req_ready = part_req_ready[0] && rst_sync_n;
+  assign c1_req_ready = part_req_ready[1] && rst_sync_n;
+  assign c2_req_ready = part_req_ready[2] && rst_sync_n;
+  assign c3_req_ready = part_req_ready[3] && rst_sync_n;
 
   // ==========================================================================
   // Spine nets, core K in bits [K*W +: W]
@@ -377,7 +390,7 @@ module lorgues_l1d (
     .scan_in        (scan_in[3:0]),
     .scan_out       (scan_out[3:0]),
     .c_req_valid    (c0_req_valid),
-    .c_req_ready    (c0_req_ready),
+    .c_req_ready    (part_req_ready[0]),
     .c_req_write    (c0_req_write),
     .c_req_addr     (c0_req_addr),
     .c_req_sectors  (c0_req_sectors),
@@ -434,7 +447,7 @@ module lorgues_l1d (
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4]),
     .c_req_valid    (c1_req_valid),
-    .c_req_ready    (c1_req_ready),
+    .c_req_ready    (part_req_ready[1]),
     .c_req_write    (c1_req_write),
     .c_req_addr     (c1_req_addr),
     .c_req_sectors  (c1_req_sectors),
@@ -491,7 +504,7 @@ module lorgues_l1d (
     .scan_in        (scan_in[11:8]),
     .scan_out       (scan_out[11:8]),
     .c_req_valid    (c2_req_valid),
-    .c_req_ready    (c2_req_ready),
+    .c_req_ready    (part_req_ready[2]),
     .c_req_write    (c2_req_write),
     .c_req_addr     (c2_req_addr),
     .c_req_sectors  (c2_req_sectors),
@@ -548,7 +561,7 @@ module lorgues_l1d (
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12]),
     .c_req_valid    (c3_req_valid),
-    .c_req_ready    (c3_req_ready),
+    .c_req_ready    (part_req_ready[3]),
     .c_req_write    (c3_req_write),
     .c_req_addr     (c3_req_addr),
     .c_req_sectors  (c3_req_sectors),

@@ -1,0 +1,108 @@
+// ============================================================================
+// line_valid.sv : line valid bits of all cores, sets and ways
+// ============================================================================
+
+module line_valid
+  import l1d_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // Lookup reads, one per core
+  input  logic [CORES*SET_W-1:0]      look_set,
+  output logic [CORES*CORES*WAYS-1:0] look_valid,
+
+  // Victim choice read
+  input  logic [1:0]                  fill_core,
+  input  logic [SET_W-1:0]            fill_set,
+  output logic [WAYS-1:0]             fill_valid,
+
+  // Store invalidations (R3)
+  input  logic [CORES-1:0]            store_valid,
+  input  logic [CORES*SET_W-1:0]      store_set,
+  input  logic [CORES*CORES*WAYS-1:0] store_mask,
+
+  // Victim clear
+  input  logic                        victim_valid,
+  input  logic [1:0]                  victim_core,
+  input  logic [SET_W-1:0]            victim_set,
+  input  logic [WAY_W-1:0]            victim_way,
+
+  // Install
+  input  logic                        install_valid,
+  input  logic [1:0]                  install_core,
+  input  logic [SET_W-1:0]            install_set,
+  input  logic [WAY_W-1:0]            install_way,
+
+  // Configuration change (R9)
+  input  logic                        config_clear,
+  input  logic [CORES*WAYS-1:0]       config_mask
+);
+
+  localparam int BITS = CORES * WAYS;
+
+  // --------------------------------------------------------------------------
+  // Next state
+  // --------------------------------------------------------------------------
+  // Every write arrives from a register one cycle ahead of the edge that
+  // applies it. Reads return the value after that edge, so a lookup or
+  // victim choice in the same cycle already sees the write.
+  logic [BITS-1:0] valid_q    [SETS];
+  logic [BITS-1:0] valid_next [SETS];
+
+  always_comb begin
+    for (int s = 0; s < SETS; s++) begin
+      logic [BITS-1:0] clear;
+      logic [BITS-1:0] set_bits;
+
+      clear    = '0;
+      set_bits = '0;
+
+      for (int k = 0; k < CORES; k++) begin
+        if (store_valid[k] && store_set[k * SET_W +: SET_W] == SET_W'(s)) begin
+          clear = clear | store_mask[k * BITS +: BITS];
+        end
+      end
+
+      if (victim_valid && victim_set == SET_W'(s)) begin
+        clear[{victim_core, victim_way}] = 1'b1;
+      end
+
+      if (config_clear) begin
+        clear = clear | config_mask;
+      end
+
+      if (install_valid && install_set == SET_W'(s)) begin
+        set_bits[{install_core, install_way}] = 1'b1;
+      end
+
+      valid_next[s] = (valid_q[s] & ~clear) | set_bits;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SETS; s++) begin
+      if (!rst_n) begin
+        valid_q[s] <= '0;
+      end
+      else begin
+        valid_q[s] <= valid_next[s];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reads
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int k = 0; k < CORES; k++) begin
+      look_valid[k * BITS +: BITS] = valid_next[look_set[k * SET_W +: SET_W]];
+    end
+  end
+
+  logic [BITS-1:0] fill_row;
+
+  assign fill_row   = valid_next[fill_set];
+  assign fill_valid = fill_row[fill_core * WAYS +: WAYS];
+
+endmodule

@@ -1,0 +1,99 @@
+// ============================================================================
+// miss_queue.sv : one core's L2 reads and write-through stores
+// ============================================================================
+
+module miss_queue
+  import l1d_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Push at the verdict
+  input  logic                   push,
+  input  logic                   push_write,
+  input  logic [34:0]            push_addr,
+  input  logic [SECTORS-1:0]     push_sectors,
+  input  logic [4:0]             push_tag,
+  input  logic [SECTOR_BITS-1:0] push_wdata,
+  input  logic [STRB_W-1:0]      push_wstrb,
+  input  logic [ID_W-1:0]        push_id,
+  input  logic [7:0]             push_seq,
+  output logic                   full,
+
+  // Head toward l2_link
+  output logic                   mq_valid,
+  output logic                   mq_write,
+  output logic [34:0]            mq_addr,
+  output logic [SECTORS-1:0]     mq_sectors,
+  output logic [4:0]             mq_tag,
+  output logic [SECTOR_BITS-1:0] mq_wdata,
+  output logic [STRB_W-1:0]      mq_wstrb,
+  output logic [ID_W-1:0]        mq_id,
+  output logic [7:0]             mq_seq,
+  input  logic                   mq_pop
+);
+
+  typedef struct packed {
+    logic                   write;
+    logic [34:0]            addr;
+    logic [SECTORS-1:0]     sectors;
+    logic [4:0]             tag;
+    logic [SECTOR_BITS-1:0] wdata;
+    logic [STRB_W-1:0]      wstrb;
+    logic [ID_W-1:0]        id;
+    logic [7:0]             seq;
+  } entry_t;
+
+  entry_t     entries [MISS_Q];
+  logic [2:0] head;
+  logic [2:0] tail;
+  logic [3:0] count;
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[tail] <= '{write:   push_write,
+                         addr:    push_addr,
+                         sectors: push_sectors,
+                         tag:     push_tag,
+                         wdata:   push_wdata,
+                         wstrb:   push_wstrb,
+                         id:      push_id,
+                         seq:     push_seq};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head  <= '0;
+      tail  <= '0;
+      count <= '0;
+    end
+    else begin
+      head  <= head + 3'(mq_pop);
+      tail  <= tail + 3'(push);
+      count <= count + 4'(push) - 4'(mq_pop);
+    end
+  end
+
+  assign full = count == 4'(MISS_Q);
+
+  // --------------------------------------------------------------------------
+  // Head
+  // --------------------------------------------------------------------------
+  assign mq_valid   = count != '0;
+  assign mq_write   = entries[head].write;
+  assign mq_addr    = entries[head].addr;
+  assign mq_sectors = entries[head].sectors;
+  assign mq_tag     = entries[head].tag;
+  assign mq_wdata   = entries[head].wdata;
+  assign mq_wstrb   = entries[head].wstrb;
+  assign mq_id      = entries[head].id;
+  assign mq_seq     = entries[head].seq;
+
+endmodule
