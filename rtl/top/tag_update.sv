@@ -135,6 +135,7 @@ module tag_update
 
   // Merge of the way's 32 bits
   always_comb begin
+    logic [2:0]  index;
     logic [7:0]  base;
     logic [31:0] field;
 
@@ -145,7 +146,8 @@ module tag_update
       read_word = rdata_a[merge_entry.core * 256 +: 256];
     end
 
-    base  = {merge_entry.core[0], merge_entry.way, 5'd0};
+    index = {merge_entry.core[0], merge_entry.way};
+    base  = {index, 5'd0};
     field = read_word[base +: 32];
 
     if (merge_entry.merge) begin
@@ -155,8 +157,15 @@ module tag_update
       field = {merge_entry.sectors, merge_entry.tag, 1'b0};
     end
 
-    merged_word             = read_word;
-    merged_word[base +: 32] = field;
+    // Each position is written under a constant select. A variable
+    // part-select here becomes a shift by a negative amount in the netlist,
+    // and simulation of that netlist put the field at bit 0 for every way.
+    merged_word = read_word;
+    for (int f = 0; f < 8; f++) begin
+      if (index == 3'(f)) begin
+        merged_word[f * 32 +: 32] = field;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
