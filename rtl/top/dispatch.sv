@@ -50,8 +50,11 @@ module dispatch
   output logic [SET_W-1:0]                 look_set,
   output logic [TAG_W-1:0]                 compare_tag,
   output logic [SECTORS-1:0]               compare_sectors,
-  input  logic [CORES*WAYS-1:0]            hit_match,
-  input  logic [CORES*WAYS-1:0]            hit_cover,
+  output logic [CORES*WAYS-1:0]            compare_valid,
+  input  logic [CORES*WAYS-1:0]            hit_valid,
+  input  logic [CORES*WAYS-1:0]            hit_full,
+  input  logic [CORES-1:0]                 hit_core_valid,
+  input  logic [CORES-1:0]                 hit_core_full,
   input  logic                             lookup_block,
 
   // Compare-stage reads of line_valid and the install checks (R2)
@@ -125,6 +128,11 @@ module dispatch
   output logic                             touch_valid,
   output logic [SET_W-1:0]                 touch_set,
   output logic [WAY_W-1:0]                 touch_way,
+
+  // Sector fill reservation, registered
+  output logic                             reserve_valid,
+  output logic [SET_W-1:0]                 reserve_set,
+  output logic [WAY_W-1:0]                 reserve_way,
 
   // Configuration and link
   input  logic                             hold,
@@ -213,6 +221,7 @@ module dispatch
   assign compare_tag     = c_tag;
   assign compare_sectors = c_sectors;
   assign check_set       = c_set;
+  assign compare_valid   = check_valid & ~way_disable;
   assign compare_line    = c_line;
   assign compare_store   = c_valid && c_write;
 
@@ -249,7 +258,6 @@ module dispatch
   logic [SECTORS-1:0]    v_sectors;
   logic [ID_W-1:0]       v_id;
   logic                  v_write;
-  logic [BITS-1:0]       v_line_valid;
   logic                  v_install;
   logic [FILL_SLOTS-1:0] v_pending;
   logic [CORES-1:0]      v_same_verdict;
@@ -262,7 +270,6 @@ module dispatch
     v_sectors      <= c_sectors;
     v_id           <= c_id;
     v_write        <= c_write;
-    v_line_valid   <= check_valid & ~way_disable;
     v_install      <= check_install;
     v_pending      <= c_pending;
     v_same_verdict <= c_same_verdict;
@@ -285,36 +292,37 @@ module dispatch
   assign pipe_empty    = !c_valid && !v_valid;
 
   // ==========================================================================
-  // Verdict: hits
+  // Verdict, hits
   // ==========================================================================
-  // A store accepted in the previous cycle clears its line in every other
-  // core at the next edge; this lookup sees that clear already.
-  logic [BITS-1:0]    kill;
-  logic [BITS-1:0]    valid_now;
-  logic [BITS-1:0]    hit;
-  logic [BITS-1:0]    full;
-  logic [WAYS-1:0]    own_hit;
-  logic [WAYS-1:0]    own_full;
-  logic               own_line;
-  logic               local_full;
-  logic [WAY_W-1:0]   own_way;
+  // A store accepted in the previous cycle clears its line in the other
+  // cores at the next edge, after this hit vector was taken. Behind a store
+  // of its own core, a lookup ignores the other cores' copies. Behind a
+  // store of another core, it replays.
+  logic [BITS-1:0]  hit;
+  logic [BITS-1:0]  full;
+  logic [WAYS-1:0]  own_hit;
+  logic             own_line;
+  logic             local_full;
+  logic [WAY_W-1:0] own_way;
+  logic             own_store_before;
+  logic             other_store_before;
 
   always_comb begin
-    kill = '0;
+    other_store_before = 1'b0;
     for (int k = 0; k < CORES; k++) begin
-      if (v_same_verdict[k] && all_store_valid[k]) begin
-        kill = kill | ~(BITS'(4'hF) << (WAYS * k));
+      if (k != CORE && v_same_verdict[k] && all_store_valid[k]) begin
+        other_store_before = 1'b1;
       end
     end
   end
 
-  assign valid_now  = v_line_valid & ~kill;
-  assign hit        = hit_match & valid_now;
-  assign full       = hit & hit_cover;
+  assign own_store_before = v_same_verdict[CORE] && all_store_valid[CORE];
+
+  assign hit        = hit_valid;
+  assign full       = hit_full;
   assign own_hit    = hit[CORE * WAYS +: WAYS];
-  assign own_full   = full[CORE * WAYS +: WAYS];
-  assign own_line   = |own_hit;
-  assign local_full = |own_full;
+  assign own_line   = hit_core_valid[CORE];
+  assign local_full = hit_core_full[CORE];
 
   always_comb begin
     own_way = '0;
@@ -325,7 +333,7 @@ module dispatch
     end
   end
 
-  // Remote owner: lowest core number with every requested sector
+  // Remote owner, the lowest core number with every requested sector
   logic [CORES-1:0] remote_core;
   logic [CORES-1:0] remote_first;
   logic             remote_hit;
@@ -333,7 +341,7 @@ module dispatch
 
   always_comb begin
     for (int k = 0; k < CORES; k++) begin
-      remote_core[k] = (k != CORE) && sharing && (|full[k * WAYS +: WAYS]);
+      remote_core[k] = (k != CORE) && sharing && !own_store_before && hit_core_full[k];
     end
   end
 
@@ -366,7 +374,7 @@ module dispatch
   end
 
   // ==========================================================================
-  // Verdict: outcome
+  // Verdict, outcome
   // ==========================================================================
   logic do_read;
   logic do_sector;
@@ -430,7 +438,7 @@ module dispatch
   end
 
   // Fill slot
-  logic             slot_free;
+  logic              slot_free;
   logic [SLOT_W-1:0] free_slot;
 
   assign slot_free = !(&slot_busy);
@@ -452,22 +460,20 @@ module dispatch
   assign queue_ok  = !mq_full && link_ready;
   assign stores_ok = stores_open != 4'd8;
 
+  // Each outcome's resources are ready early, and the outcome only selects.
+  logic store_ok;
+  logic fill_ok;
+  logic remote_ok;
   logic ok;
 
-  always_comb begin
-    if (do_store) begin
-      ok = stream_free && queue_ok && stores_ok;
-    end
-    else if (do_read) begin
-      ok = stream_free;
-    end
-    else if (do_remote) begin
-      ok = slot_free && remote_credit && remote_stream;
-    end
-    else begin
-      ok = slot_free && queue_ok;
-    end
-  end
+  assign store_ok  = stream_free && queue_ok && stores_ok;
+  assign fill_ok   = slot_free && queue_ok;
+  assign remote_ok = slot_free && remote_stream && remote_credit;
+
+  assign ok = (do_store && store_ok)
+           || (do_read && stream_free)
+           || ((do_sector || do_miss) && fill_ok)
+           || (do_remote && remote_ok);
 
   // ==========================================================================
   // Replay
@@ -484,6 +490,7 @@ module dispatch
   assign replay = v_valid && (v_install
                            || (pending && !(own_line && local_full))
                            || lower_store
+                           || other_store_before
                            || hold
                            || !ok);
   assign accept = v_valid && !replay;
@@ -491,11 +498,21 @@ module dispatch
   // ==========================================================================
   // Pointers and credits
   // ==========================================================================
-  logic cmd_issue;
-  logic remote_issue;
+  // The verdict arrives late in the cycle, so every count it moves is
+  // prepared both ways and the verdict only selects.
+  logic             cmd_issue;
+  logic             remote_issue;
+  logic [PTR_W-1:0] retire_next;
+  logic [PTR_W-1:0] issue_next;
+  logic [2:0]       lc_base;
+  logic [2:0]       lc_base_less;
 
   assign cmd_issue    = accept && (do_read || do_store);
   assign remote_issue = accept && do_remote;
+  assign retire_next  = retire_ptr + PTR_W'(1);
+  assign issue_next   = issue_ptr + PTR_W'(issue);
+  assign lc_base      = lc_count + 3'(lc_credit_q) - 3'(fill_take || stack_take);
+  assign lc_base_less = lc_base - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -510,22 +527,38 @@ module dispatch
     end
     else begin
       write_ptr     <= write_ptr + PTR_W'(sp_req_valid);
-      retire_ptr    <= retire_ptr + PTR_W'(accept);
       sp_req_credit <= accept;
       lc_credit_q   <= lc_credit;
       rc_credit_q   <= rc_credit;
       prev_alloc    <= accept && needs_slot;
 
+      if (accept) begin
+        retire_ptr <= retire_next;
+      end
+
       if (replay) begin
         issue_ptr <= v_ptr;
       end
       else begin
-        issue_ptr <= issue_ptr + PTR_W'(issue);
+        issue_ptr <= issue_next;
       end
 
-      lc_count <= lc_count + 3'(lc_credit_q)
-                           - 3'(fill_take || stack_take || cmd_issue)
-                           - 3'(remote_issue);
+      if (cmd_issue || remote_issue) begin
+        lc_count <= lc_base_less;
+      end
+      else begin
+        lc_count <= lc_base;
+      end
+    end
+  end
+
+  logic [2:0] rc_base      [3];
+  logic [2:0] rc_base_less [3];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      rc_base[i]      = rc_count[i] + 3'(rc_credit_q[i]);
+      rc_base_less[i] = rc_base[i] - 3'd1;
     end
   end
 
@@ -534,9 +567,11 @@ module dispatch
       if (!rst_n) begin
         rc_count[i] <= 3'(RC_FIFO);
       end
+      else if (remote_issue && remote_first[(CORE + 1 + i) % CORES]) begin
+        rc_count[i] <= rc_base_less[i];
+      end
       else begin
-        rc_count[i] <= rc_count[i] + 3'(rc_credit_q[i])
-                                   - 3'(remote_issue && remote_first[(CORE + 1 + i) % CORES]);
+        rc_count[i] <= rc_base[i];
       end
     end
   end
@@ -573,7 +608,8 @@ module dispatch
         end
       end
 
-      if (push) begin
+      // The tail entry is free, so it takes the verdict's fields every cycle
+      if (!list_valid[i][list_tail[i]]) begin
         list_set[i][list_tail[i]] <= v_set;
         list_way[i][list_tail[i]] <= remote_way_sel;
       end
@@ -597,6 +633,9 @@ module dispatch
   logic [SECTORS-1:0] stack_fifo_sectors [8];
   logic [3:0]         stack_head;
   logic [3:0]         stack_tail;
+  logic [3:0]         stores_after_take;
+
+  assign stores_after_take = stores_open - 4'(stack_take);
 
   assign stack_ready = stack_head != stack_tail;
 
@@ -616,7 +655,12 @@ module dispatch
     else begin
       stack_head  <= stack_head + 4'(stack_take);
       stack_tail  <= stack_tail + 4'(stack_valid);
-      stores_open <= stores_open + 4'(accept && do_store) - 4'(stack_take);
+      if (accept && do_store) begin
+        stores_open <= stores_after_take + 4'd1;
+      end
+      else begin
+        stores_open <= stores_after_take;
+      end
     end
   end
 
@@ -658,8 +702,8 @@ module dispatch
   // ==========================================================================
   // Command stream register
   // ==========================================================================
-  // Order of priority: RSLOT, fill or return, store acknowledgement, then
-  // the verdict's own command.
+  // RSLOT goes first, then a fill or return, a store acknowledgement and
+  // last the verdict's own command.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lc_valid <= 1'b0;
@@ -764,25 +808,29 @@ module dispatch
   assign mq_push_id      = v_id;
 
   // ==========================================================================
-  // Store and touch events
+  // Store, touch and reservation events
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_valid <= 1'b0;
-      touch_valid <= 1'b0;
+      store_valid   <= 1'b0;
+      touch_valid   <= 1'b0;
+      reserve_valid <= 1'b0;
     end
     else begin
-      store_valid <= accept && do_store;
-      touch_valid <= accept && (do_read || (do_store && store_local));
+      store_valid   <= accept && do_store;
+      touch_valid   <= accept && (do_read || (do_store && store_local));
+      reserve_valid <= accept && do_sector;
     end
   end
 
   always_ff @(posedge clk) begin
-    store_set  <= v_set;
-    store_tag  <= v_tag;
-    store_mask <= hit & ~(BITS'(4'hF) << (WAYS * CORE));
-    touch_set  <= v_set;
-    touch_way  <= own_way;
+    store_set   <= v_set;
+    store_tag   <= v_tag;
+    store_mask  <= hit & ~(BITS'(4'hF) << (WAYS * CORE));
+    touch_set   <= v_set;
+    touch_way   <= own_way;
+    reserve_set <= v_set;
+    reserve_way <= own_way;
   end
 
 endmodule

@@ -42,10 +42,18 @@ module fill_ctrl
   input  logic [CORES*SET_W-1:0]                touch_set,
   input  logic [CORES*WAY_W-1:0]                touch_way,
 
-  // Remote reads not yet granted, per owner core
+  // Remote reads not yet granted, per owner core, and those sent this cycle
   input  logic [CORES*3*RC_FIFO-1:0]            remote_valid,
   input  logic [CORES*3*RC_FIFO*SET_W-1:0]      remote_set,
   input  logic [CORES*3*RC_FIFO*WAY_W-1:0]      remote_way,
+  input  logic [CORES*RC_GROUPS-1:0]            remote_new_valid,
+  input  logic [CORES*RC_GROUPS*SET_W-1:0]      remote_new_set,
+  input  logic [CORES*RC_GROUPS*WAY_W-1:0]      remote_new_way,
+
+  // Sector fill reservations made at the last edge
+  input  logic [CORES-1:0]                      reserve_valid,
+  input  logic [CORES*SET_W-1:0]                reserve_set,
+  input  logic [CORES*WAY_W-1:0]                reserve_way,
 
   // Line valid read and victim clear
   output logic [1:0]                            lv_core,
@@ -121,8 +129,8 @@ module fill_ctrl
   logic [SECTORS-1:0]  arrived  [SLOTS];
   logic [ID_W-1:0]     id       [SLOTS];
 
-  logic [CORES-1:0]          release_q;
-  logic [CORES*SLOT_W-1:0]   release_slot_q;
+  logic [CORES-1:0]        release_q;
+  logic [CORES*SLOT_W-1:0] release_slot_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,14 +142,20 @@ module fill_ctrl
     release_slot_q <= release_slot;
   end
 
-  // Pipeline events used by the table
+  // Pipeline state used by the table
   logic               pick_valid;
   logic [INDEX_W-1:0] pick_index;
+  logic [SLOTS-1:0]   pick_onehot;
   logic               act_valid;
   logic               act_load;
   logic               act_take;
   logic               act_fill;
+  logic               act_new;
+  logic               act_clear;
   logic [INDEX_W-1:0] act_index;
+  logic [1:0]         act_core;
+  logic [SET_W-1:0]   act_set;
+  logic [WAY_W-1:0]   act_way;
   logic [INDEX_W-1:0] choose_index;
   logic               choose_fill;
   logic               choose_clear;
@@ -154,19 +168,18 @@ module fill_ctrl
     for (int s = 0; s < SLOTS; s++) begin
       poison_hit[s] = 1'b0;
       for (int k = 0; k < CORES; k++) begin
-        if (store_valid[k]
-            && store_tag[k * TAG_W +: TAG_W] == tag[s]
-            && store_set[k * SET_W +: SET_W] == set[s]) begin
-          poison_hit[s] = 1'b1;
-        end
+        poison_hit[s] = poison_hit[s]
+                     || (store_valid[k]
+                         && store_tag[k * TAG_W +: TAG_W] == tag[s]
+                         && store_set[k * SET_W +: SET_W] == set[s]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic alloc;
-      logic done;
+      logic       alloc;
+      logic       done;
       int         core;
       logic [1:0] local_slot;
 
@@ -205,7 +218,7 @@ module fill_ctrl
           released[s] <= 1'b1;
         end
 
-        if (pick_valid && pick_index == INDEX_W'(s)) begin
+        if (pick_valid && pick_onehot[s]) begin
           decided[s] <= 1'b1;
         end
 
@@ -221,7 +234,7 @@ module fill_ctrl
           arrived[s] <= arrived[s] | arrive_sectors[core * SECTORS +: SECTORS];
         end
 
-        if (act_load && choose_index == INDEX_W'(s) && choose_clear) begin
+        if (act_new && act_clear && act_index == INDEX_W'(s)) begin
           reserved[s] <= 1'b1;
         end
 
@@ -233,16 +246,15 @@ module fill_ctrl
     end
   end
 
-  // Fields written at allocation, and the victim way when it is chosen
+  // Fields of a free slot follow its core's verdict stage every cycle, so
+  // the late allocation only sets the flags. The victim way is written in
+  // the first act cycle.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      int         core;
-      logic [1:0] local_slot;
+      int core;
+      core = s / FILL_SLOTS;
 
-      core       = s / FILL_SLOTS;
-      local_slot = 2'(s % FILL_SLOTS);
-
-      if (alloc_valid[core] && alloc_slot[core * SLOT_W +: SLOT_W] == local_slot) begin
+      if (!busy[s]) begin
         sector[s] <= alloc_sector[core];
         way[s]    <= alloc_way[core * WAY_W +: WAY_W];
         tag[s]    <= alloc_tag[core * TAG_W +: TAG_W];
@@ -250,79 +262,84 @@ module fill_ctrl
         want[s]   <= alloc_sectors[core * SECTORS +: SECTORS];
         id[s]     <= alloc_id[core * ID_W +: ID_W];
       end
-      else if (act_load && choose_index == INDEX_W'(s) && choose_clear) begin
-        way[s] <= choose_way;
+      else if (act_new && act_clear && act_index == INDEX_W'(s)) begin
+        way[s] <= act_way;
       end
     end
   end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_busy[s]                  = busy[s];
-      slot_live[s]                  = live[s];
-      slot_tag[s * TAG_W +: TAG_W]  = tag[s];
-      slot_set[s * SET_W +: SET_W]  = set[s];
+      slot_busy[s]                 = busy[s];
+      slot_live[s]                 = live[s];
+      slot_tag[s * TAG_W +: TAG_W] = tag[s];
+      slot_set[s * SET_W +: SET_W] = set[s];
     end
   end
 
   // ==========================================================================
-  // Pick: one complete slot, round robin over the cluster
+  // Pick one complete slot, round robin over the cluster
   // ==========================================================================
+  // Completion is registered first, and a slot picked in the meantime is
+  // masked by its decided flag.
   logic [SLOTS-1:0]   complete;
+  logic [SLOTS-1:0]   complete_q;
+  logic [SLOTS-1:0]   candidate;
+  logic [SLOTS-1:0]   upper;
   logic [INDEX_W-1:0] pointer;
+  logic               s0_valid;
+  logic               s0_free;
   logic               s1_valid;
   logic               s1_advance;
   logic               s1_free;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      complete[s] = busy[s] && !decided[s] && rslot[s] && (arrived[s] == want[s]);
+      complete[s]  = busy[s] && !decided[s] && rslot[s] && (arrived[s] == want[s]);
+      candidate[s] = complete_q[s] && !decided[s];
+      upper[s]     = candidate[s] && (INDEX_W'(s) >= pointer);
     end
   end
-
-  always_comb begin
-    pick_valid = 1'b0;
-    pick_index = '0;
-    for (int n = SLOTS - 1; n >= 0; n--) begin
-      logic [INDEX_W-1:0] index;
-      index = pointer + INDEX_W'(n);
-      if (complete[index]) begin
-        pick_valid = s1_free;
-        pick_index = index;
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Stage 1: read line valids and replacement state
-  // ==========================================================================
-  logic [INDEX_W-1:0] s1_index;
-  logic [2:0]         plru [CORES][SETS];
-
-  logic               s2_valid;
-  logic               s2_advance;
-  logic               s2_free;
-  logic [INDEX_W-1:0] s2_index;
-  logic [WAYS-1:0]    s2_lv;
-  logic [2:0]         s2_plru;
-
-  assign s1_free    = !s1_valid || s1_advance;
-  assign s1_advance = s1_valid && s2_free;
-  assign lv_core    = s1_index[3:2];
-  assign lv_set     = set[s1_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
+      complete_q <= '0;
+    end
+    else begin
+      complete_q <= complete;
+    end
+  end
+
+  // Lowest candidate at or above the pointer, else the lowest of all
+  always_comb begin
+    logic [SLOTS-1:0] source;
+
+    source      = (upper != '0) ? upper : candidate;
+    pick_index  = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pick_onehot[s] = source[s] && ((source & SLOTS'((1 << s) - 1)) == '0);
+      pick_index     = pick_index | (INDEX_W'(s) & {INDEX_W{pick_onehot[s]}});
+    end
+    pick_valid = (candidate != '0) && s0_free;
+  end
+
+  // ==========================================================================
+  // Stage 0, the picked slot's set
+  // ==========================================================================
+  logic [SLOTS-1:0]   s0_onehot;
+  logic [INDEX_W-1:0] s0_index;
+  logic [SET_W-1:0]   s0_set;
+
+  assign s0_free = !s0_valid || s1_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
       pointer  <= '0;
     end
     else begin
-      if (s1_free) begin
-        s1_valid <= pick_valid;
-      end
-      if (s2_free) begin
-        s2_valid <= s1_valid;
+      if (s0_free) begin
+        s0_valid <= pick_valid;
       end
       if (pick_valid) begin
         pointer <= pick_index + INDEX_W'(1);
@@ -332,24 +349,115 @@ module fill_ctrl
 
   always_ff @(posedge clk) begin
     if (pick_valid) begin
-      s1_index <= pick_index;
+      s0_onehot <= pick_onehot;
+      s0_index  <= pick_index;
     end
-    if (s1_advance) begin
-      s2_index <= s1_index;
-      s2_lv    <= lv_valid;
-      s2_plru  <= plru[s1_index[3:2]][set[s1_index]];
+  end
+
+  always_comb begin
+    s0_set = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      s0_set = s0_set | (set[s] & {SET_W{s0_onehot[s]}});
     end
   end
 
   // ==========================================================================
-  // Stage 2: victim choice
+  // Stage 1, line valids, replacement state and exclusions
+  // ==========================================================================
+  // Each stage copies the slot fields it needs, so that no stage starts
+  // with a sixteen-way multiplexer.
+  logic [INDEX_W-1:0] s1_index;
+  logic [SET_W-1:0]   s1_set;
+  logic [2:0]         plru [CORES][SETS];
+
+  logic               s2_valid;
+  logic               s2_ready;
+  logic               s2_advance;
+  logic               s2_free;
+  logic [INDEX_W-1:0] s2_index;
+  logic [SET_W-1:0]   s2_set;
+  logic [TAG_W-1:0]   s2_tag;
+  logic [WAY_W-1:0]   s2_way;
+  logic               s2_sector;
+  logic               s2_poison;
+  logic [WAYS-1:0]    s2_lv;
+  logic [2:0]         s2_plru;
+  logic [WAYS-1:0]    s2_excluded;
+
+  assign s1_free    = !s1_valid || s1_advance;
+  assign s1_advance = s1_valid && s2_free;
+  assign lv_core    = s1_index[3:2];
+  assign lv_set     = s1_set;
+
+  // Ways reserved by another fill or read by another core, from the tables.
+  // Every core's mask is formed and the fill's core selects at the end.
+  logic [WAYS-1:0] core_excluded [CORES];
+  logic [WAYS-1:0] s1_excluded;
+
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      core_excluded[c] = '0;
+
+      for (int t = 0; t < FILL_SLOTS; t++) begin
+        logic [INDEX_W-1:0] index;
+        logic               hit;
+        index            = INDEX_W'(c * FILL_SLOTS + t);
+        hit              = busy[index] && reserved[index] && set[index] == s1_set;
+        core_excluded[c] = core_excluded[c] | ({WAYS{hit}} & (WAYS'(1) << way[index]));
+      end
+
+      for (int e = 0; e < LIST; e++) begin
+        int n;
+        logic hit;
+        n                = c * LIST + e;
+        hit              = remote_valid[n] && remote_set[n * SET_W +: SET_W] == s1_set;
+        core_excluded[c] = core_excluded[c] | ({WAYS{hit}} & (WAYS'(1) << remote_way[n * WAY_W +: WAY_W]));
+      end
+    end
+  end
+
+  assign s1_excluded = core_excluded[s1_index[3:2]];
+
+  always_ff @(posedge clk) begin
+    if (s0_valid && s1_free) begin
+      s1_index <= s0_index;
+      s1_set   <= s0_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s2_ready <= 1'b0;
+    end
+    else begin
+      if (s1_free) begin
+        s1_valid <= s0_valid;
+      end
+      if (s2_free) begin
+        s2_valid <= s1_valid;
+      end
+      s2_ready <= s2_valid && !s2_advance;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2, victim choice
   // ==========================================================================
   // Victim choice skips disabled ways, ways reserved by another fill (until
   // its install is written) and ways with a remote read not yet granted
   // (R6). An invalid way goes first, then the pseudo-LRU way.
+  //
+  // The tables were read in stage 1. What they gained since comes from the
+  // verdicts of the last stage-1 cycle (later lookups of this set replay,
+  // R2) and from the fill in act. Stage 2 takes at least two cycles. The
+  // first collects those into the registered mask, and the choice then
+  // adds only the fill in act, which may have entered act at this edge.
   logic [1:0]       s2_core;
-  logic [SET_W-1:0] s2_set;
   logic [WAYS-1:0]  disabled;
+  logic [WAYS-1:0]  recent;
+  logic [WAYS-1:0]  act_excluded;
   logic [WAYS-1:0]  excluded;
   logic [WAYS-1:0]  eligible;
   logic [WAYS-1:0]  empty;
@@ -358,26 +466,51 @@ module fill_ctrl
   logic [WAY_W-1:0] first_eligible;
 
   assign s2_core  = s2_index[3:2];
-  assign s2_set   = set[s2_index];
   assign disabled = way_disable[s2_core * WAYS +: WAYS];
 
-  always_comb begin
-    excluded = '0;
+  logic [WAYS-1:0] core_recent [CORES];
 
-    for (int t = 0; t < FILL_SLOTS; t++) begin
-      logic [INDEX_W-1:0] index;
-      index = {s2_core, 2'(t)};
-      if (busy[index] && reserved[index] && set[index] == s2_set) begin
-        excluded[way[index]] = 1'b1;
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      core_recent[c] = '0;
+
+      for (int g = 0; g < RC_GROUPS; g++) begin
+        int n;
+        logic hit;
+        n              = c * RC_GROUPS + g;
+        hit            = remote_new_valid[n] && remote_new_set[n * SET_W +: SET_W] == s2_set;
+        core_recent[c] = core_recent[c] | ({WAYS{hit}} & (WAYS'(1) << remote_new_way[n * WAY_W +: WAY_W]));
+      end
+
+      if (reserve_valid[c] && reserve_set[c * SET_W +: SET_W] == s2_set) begin
+        core_recent[c] = core_recent[c] | (WAYS'(1) << reserve_way[c * WAY_W +: WAY_W]);
+      end
+
+      if (act_valid && act_clear && act_core == 2'(c) && act_set == s2_set) begin
+        core_recent[c] = core_recent[c] | (WAYS'(1) << act_way);
       end
     end
+  end
 
-    for (int e = 0; e < LIST; e++) begin
-      int n;
-      n = s2_core * LIST + e;
-      if (remote_valid[n] && remote_set[n * SET_W +: SET_W] == s2_set) begin
-        excluded[remote_way[n * WAY_W +: WAY_W]] = 1'b1;
-      end
+  assign recent       = core_recent[s2_core];
+  assign act_excluded = (act_valid && act_clear && act_core == s2_core && act_set == s2_set)
+                      ? (WAYS'(1) << act_way) : '0;
+  assign excluded     = s2_excluded | act_excluded;
+
+  always_ff @(posedge clk) begin
+    if (s1_advance) begin
+      s2_index    <= s1_index;
+      s2_set      <= s1_set;
+      s2_tag      <= tag[s1_index];
+      s2_way      <= way[s1_index];
+      s2_sector   <= sector[s1_index];
+      s2_poison   <= poison[s1_index];
+      s2_lv       <= lv_valid;
+      s2_plru     <= plru[s1_index[3:2]][s1_set];
+      s2_excluded <= s1_excluded;
+    end
+    else begin
+      s2_excluded <= s2_excluded | recent;
     end
   end
 
@@ -398,17 +531,19 @@ module fill_ctrl
     end
   end
 
+  // A poison that lands during stage 2 is caught in act, at the cost of a
+  // victim cleared for nothing.
   always_comb begin
     choose_index = s2_index;
     choose_fill  = 1'b0;
     choose_clear = 1'b0;
-    choose_way   = way[s2_index];
+    choose_way   = s2_way;
 
-    if (poison[s2_index]) begin
+    if (s2_poison) begin
       choose_fill = 1'b0;
     end
-    else if (sector[s2_index]) begin
-      choose_fill = s2_lv[way[s2_index]] && !disabled[way[s2_index]];
+    else if (s2_sector) begin
+      choose_fill = s2_lv[s2_way] && !disabled[s2_way];
     end
     else if (eligible != '0) begin
       choose_fill  = 1'b1;
@@ -425,24 +560,35 @@ module fill_ctrl
     end
   end
 
+  // Store accepted in this cycle to the line in stage 2
+  logic s2_store_hit;
+
+  always_comb begin
+    s2_store_hit = 1'b0;
+    for (int k = 0; k < CORES; k++) begin
+      if (store_valid[k]
+          && store_tag[k * TAG_W +: TAG_W] == s2_tag
+          && store_set[k * SET_W +: SET_W] == s2_set) begin
+        s2_store_hit = 1'b1;
+      end
+    end
+  end
+
   assign s2_free    = !s2_valid || s2_advance;
-  assign s2_advance = s2_valid && (!act_valid || act_take);
+  assign s2_advance = s2_valid && s2_ready && (!act_valid || act_take);
   assign act_load   = s2_advance;
 
   // ==========================================================================
-  // Act: victim clear, then FILL or RETURN into the core's stream
+  // Act, victim clear, then FILL or RETURN into the core's stream
   // ==========================================================================
-  // A store accepted while the decision waits for the stream poisons it
-  // here, turning the FILL into a RETURN.
-  logic [1:0]         act_core;
-  logic [SET_W-1:0]   act_set;
-  logic [WAY_W-1:0]   act_way;
+  // A store accepted in the last cycle of stage 1 poisons the decision on
+  // its way into act, turning the FILL into a RETURN. No later store to the
+  // set reaches its verdict while the fill is in stages 1 to act (R2).
   logic [TAG_W-1:0]   act_tag;
-  logic               act_clear;
+  logic [SECTORS-1:0] act_sectors;
+  logic [ID_W-1:0]    act_id;
   logic               act_merge;
-  logic               act_new;
   logic               act_poison;
-  logic               late_poison;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -462,32 +608,20 @@ module fill_ctrl
 
   always_ff @(posedge clk) begin
     if (act_load) begin
-      act_index  <= choose_index;
-      act_core   <= s2_core;
-      act_set    <= s2_set;
-      act_way    <= choose_way;
-      act_tag    <= tag[s2_index];
-      act_clear  <= choose_clear;
-      act_merge  <= sector[s2_index];
-      act_poison <= !choose_fill || poison_hit[s2_index];
-    end
-    else if (late_poison) begin
-      act_poison <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    late_poison = 1'b0;
-    for (int k = 0; k < CORES; k++) begin
-      if (store_valid[k]
-          && store_tag[k * TAG_W +: TAG_W] == act_tag
-          && store_set[k * SET_W +: SET_W] == act_set) begin
-        late_poison = 1'b1;
-      end
+      act_index   <= choose_index;
+      act_core    <= s2_core;
+      act_set     <= s2_set;
+      act_way     <= choose_way;
+      act_tag     <= s2_tag;
+      act_sectors <= want[s2_index];
+      act_id      <= id[s2_index];
+      act_clear   <= choose_clear;
+      act_merge   <= s2_sector;
+      act_poison  <= !choose_fill || poison[s2_index] || s2_store_hit;
     end
   end
 
-  assign act_fill = !act_poison && !late_poison;
+  assign act_fill = !act_poison;
   assign act_take = |fill_take;
 
   always_comb begin
@@ -499,8 +633,8 @@ module fill_ctrl
   assign fill_op      = act_fill ? OP_FILL : OP_RETURN;
   assign fill_set     = act_set;
   assign fill_way     = act_way;
-  assign fill_sectors = want[act_index];
-  assign fill_id      = id[act_index];
+  assign fill_sectors = act_sectors;
+  assign fill_id      = act_id;
   assign fill_slot    = act_index[1:0];
 
   assign install_push    = act_take && act_fill;
@@ -509,7 +643,7 @@ module fill_ctrl
   assign install_set     = act_set;
   assign install_way     = act_way;
   assign install_tag     = act_tag;
-  assign install_sectors = want[act_index];
+  assign install_sectors = act_sectors;
   assign install_merge   = act_merge;
 
   assign victim_valid = act_valid && act_clear;
@@ -561,7 +695,7 @@ module fill_ctrl
     for (int k = 0; k < CORES; k++) begin
       logic [SET_W-1:0] probe;
       probe        = check_set[k * SET_W +: SET_W];
-      check_hit[k] = (s1_valid && set[s1_index] == probe)
+      check_hit[k] = (s1_valid && s1_set == probe)
                   || (s2_valid && s2_set == probe)
                   || (act_valid && act_set == probe);
     end
@@ -571,8 +705,8 @@ module fill_ctrl
   // Configuration change (R9)
   // ==========================================================================
   // The new way mask applies to victim choice and hits at once. Lookups stop
-  // until the tag pipelines are empty and no way is reserved; then the valid
-  // bits of every way whose setting changed are cleared.
+  // until the tag pipelines are empty and no way is reserved, and then the
+  // valid bits of every way whose setting changed are cleared.
   typedef enum logic [1:0] {
     CFG_IDLE,
     CFG_DRAIN,

@@ -47,38 +47,36 @@ module line_valid
   // Every write arrives from a register one cycle ahead of the edge that
   // applies it. Reads return the value after that edge, so a lookup or
   // victim choice in the same cycle already sees the write.
-  logic [BITS-1:0] valid_q    [SETS];
-  logic [BITS-1:0] valid_next [SETS];
+  logic [BITS-1:0] valid_q [SETS];
 
-  always_comb begin
-    for (int s = 0; s < SETS; s++) begin
-      logic [BITS-1:0] clear;
-      logic [BITS-1:0] set_bits;
+  function automatic logic [BITS-1:0] updated(input logic [BITS-1:0]  row,
+                                              input logic [SET_W-1:0] set);
+    logic [BITS-1:0] clear;
+    logic [BITS-1:0] set_bits;
 
-      clear    = '0;
-      set_bits = '0;
+    clear    = '0;
+    set_bits = '0;
 
-      for (int k = 0; k < CORES; k++) begin
-        if (store_valid[k] && store_set[k * SET_W +: SET_W] == SET_W'(s)) begin
-          clear = clear | store_mask[k * BITS +: BITS];
-        end
-      end
-
-      if (victim_valid && victim_set == SET_W'(s)) begin
-        clear[{victim_core, victim_way}] = 1'b1;
-      end
-
-      if (config_clear) begin
-        clear = clear | config_mask;
-      end
-
-      if (install_valid && install_set == SET_W'(s)) begin
-        set_bits[{install_core, install_way}] = 1'b1;
-      end
-
-      valid_next[s] = (valid_q[s] & ~clear) | set_bits;
+    for (int k = 0; k < CORES; k++) begin
+      logic hit;
+      hit   = store_valid[k] && store_set[k * SET_W +: SET_W] == set;
+      clear = clear | ({BITS{hit}} & store_mask[k * BITS +: BITS]);
     end
-  end
+
+    if (victim_valid && victim_set == set) begin
+      clear = clear | (BITS'(1) << {victim_core, victim_way});
+    end
+
+    if (config_clear) begin
+      clear = clear | config_mask;
+    end
+
+    if (install_valid && install_set == set) begin
+      set_bits = BITS'(1) << {install_core, install_way};
+    end
+
+    return (row & ~clear) | set_bits;
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SETS; s++) begin
@@ -86,7 +84,7 @@ module line_valid
         valid_q[s] <= '0;
       end
       else begin
-        valid_q[s] <= valid_next[s];
+        valid_q[s] <= updated(valid_q[s], SET_W'(s));
       end
     end
   end
@@ -94,15 +92,26 @@ module line_valid
   // --------------------------------------------------------------------------
   // Reads
   // --------------------------------------------------------------------------
+  // The row is read first and the writes of this cycle applied to it, which
+  // keeps the set compares beside the read multiplexer.
   always_comb begin
     for (int k = 0; k < CORES; k++) begin
-      look_valid[k * BITS +: BITS] = valid_next[look_set[k * SET_W +: SET_W]];
+      logic [SET_W-1:0] set;
+      set                          = look_set[k * SET_W +: SET_W];
+      look_valid[k * BITS +: BITS] = updated(valid_q[set], set);
     end
   end
 
   logic [BITS-1:0] fill_row;
 
-  assign fill_row   = valid_next[fill_set];
-  assign fill_valid = fill_row[fill_core * WAYS +: WAYS];
+  always_comb begin
+    fill_row   = updated(valid_q[fill_set], fill_set);
+    fill_valid = '0;
+    for (int k = 0; k < CORES; k++) begin
+      if (fill_core == 2'(k)) begin
+        fill_valid = fill_row[k * WAYS +: WAYS];
+      end
+    end
+  end
 
 endmodule

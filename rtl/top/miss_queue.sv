@@ -47,13 +47,22 @@ module miss_queue
   entry_t     entries [MISS_Q];
   logic [2:0] head;
   logic [2:0] tail;
+  logic [2:0] tail_next;
   logic [3:0] count;
+  logic [3:0] count_up;
+  logic [3:0] count_down;
+
+  assign tail_next  = tail + 3'd1;
+  assign count_up   = count + 4'd1;
+  assign count_down = count - 4'd1;
 
   // --------------------------------------------------------------------------
   // Storage
   // --------------------------------------------------------------------------
+  // The entry at the tail is free while the queue is not full, so it takes
+  // the push fields every cycle and the late push only moves the tail.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (!full) begin
       entries[tail] <= '{write:   push_write,
                          addr:    push_addr,
                          sectors: push_sectors,
@@ -75,9 +84,19 @@ module miss_queue
       count <= '0;
     end
     else begin
-      head  <= head + 3'(mq_pop);
-      tail  <= tail + 3'(push);
-      count <= count + 4'(push) - 4'(mq_pop);
+      if (mq_pop) begin
+        head <= head + 3'd1;
+      end
+
+      if (push) begin
+        tail <= tail_next;
+      end
+
+      case ({push, mq_pop})
+        2'b10:   count <= count_up;
+        2'b01:   count <= count_down;
+        default: count <= count;
+      endcase
     end
   end
 

@@ -87,8 +87,11 @@ module spine_core
   logic [CORES*SET_W-1:0]         look_set;
   logic [CORES*TAG_W-1:0]         compare_tag;
   logic [CORES*SECTORS-1:0]       compare_sectors;
-  logic [CORES*BITS-1:0]          hit_match;
-  logic [CORES*BITS-1:0]          hit_cover;
+  logic [CORES*BITS-1:0]          compare_valid;
+  logic [CORES*BITS-1:0]          hit_valid;
+  logic [CORES*BITS-1:0]          hit_full;
+  logic [CORES*CORES-1:0]         hit_core_valid;
+  logic [CORES*CORES-1:0]         hit_core_full;
   logic [CORES*256-1:0]           rdata_a;
   logic [CORES*256-1:0]           rdata_b;
 
@@ -166,6 +169,9 @@ module spine_core
   logic [CORES-1:0]               touch_valid;
   logic [CORES*SET_W-1:0]         touch_set;
   logic [CORES*WAY_W-1:0]         touch_way;
+  logic [CORES-1:0]               reserve_valid;
+  logic [CORES*SET_W-1:0]         reserve_set;
+  logic [CORES*WAY_W-1:0]         reserve_way;
 
   // Cross-core stage views
   logic [CORES*LINE_W-1:0]        compare_line;
@@ -225,13 +231,13 @@ module spine_core
         from      = requester * 3 + index;
         to        = o * RC_GROUPS + g;
 
-        p_rc_valid[to]                       = rc_valid[from];
-        p_rc_set[to * SET_W +: SET_W]        = rc_set[from * SET_W +: SET_W];
-        p_rc_way[to * WAY_W +: WAY_W]        = rc_way[from * WAY_W +: WAY_W];
+        p_rc_valid[to]                        = rc_valid[from];
+        p_rc_set[to * SET_W +: SET_W]         = rc_set[from * SET_W +: SET_W];
+        p_rc_way[to * WAY_W +: WAY_W]         = rc_way[from * WAY_W +: WAY_W];
         p_rc_sectors[to * SECTORS +: SECTORS] = rc_sectors[from * SECTORS +: SECTORS];
-        p_rc_dest[to * 2 +: 2]               = 2'(requester);
-        p_rc_slot[to * SLOT_W +: SLOT_W]     = rc_slot[from * SLOT_W +: SLOT_W];
-        rc_credit[from]                      = p_rc_credit[to];
+        p_rc_dest[to * 2 +: 2]                = 2'(requester);
+        p_rc_slot[to * SLOT_W +: SLOT_W]      = rc_slot[from * SLOT_W +: SLOT_W];
+        rc_credit[from]                       = p_rc_credit[to];
 
         for (int e = 0; e < RC_FIFO; e++) begin
           int src;
@@ -240,9 +246,9 @@ module spine_core
           src = (requester * 3 + index) * RC_FIFO + e;
           dst = (o * RC_GROUPS + g) * RC_FIFO + e;
 
-          remote_valid_by_owner[dst]                 = remote_valid_by_requester[src];
-          remote_set_by_owner[dst * SET_W +: SET_W]  = remote_set_by_requester[src * SET_W +: SET_W];
-          remote_way_by_owner[dst * WAY_W +: WAY_W]  = remote_way_by_requester[src * WAY_W +: WAY_W];
+          remote_valid_by_owner[dst]                = remote_valid_by_requester[src];
+          remote_set_by_owner[dst * SET_W +: SET_W] = remote_set_by_requester[src * SET_W +: SET_W];
+          remote_way_by_owner[dst * WAY_W +: WAY_W] = remote_way_by_requester[src * WAY_W +: WAY_W];
         end
       end
     end
@@ -263,8 +269,11 @@ module spine_core
       .look_set        (look_set[k * SET_W +: SET_W]),
       .compare_tag     (compare_tag[k * TAG_W +: TAG_W]),
       .compare_sectors (compare_sectors[k * SECTORS +: SECTORS]),
-      .hit_match       (hit_match[k * BITS +: BITS]),
-      .hit_cover       (hit_cover[k * BITS +: BITS]),
+      .compare_valid   (compare_valid[k * BITS +: BITS]),
+      .hit_valid       (hit_valid[k * BITS +: BITS]),
+      .hit_full        (hit_full[k * BITS +: BITS]),
+      .hit_core_valid  (hit_core_valid[k * CORES +: CORES]),
+      .hit_core_full   (hit_core_full[k * CORES +: CORES]),
       .install_read    (sram_read[k]),
       .install_write   (sram_write),
       .install_sram_b  (sram_b),
@@ -308,8 +317,11 @@ module spine_core
       .look_set          (look_set[k * SET_W +: SET_W]),
       .compare_tag       (compare_tag[k * TAG_W +: TAG_W]),
       .compare_sectors   (compare_sectors[k * SECTORS +: SECTORS]),
-      .hit_match         (hit_match[k * BITS +: BITS]),
-      .hit_cover         (hit_cover[k * BITS +: BITS]),
+      .compare_valid     (compare_valid[k * BITS +: BITS]),
+      .hit_valid         (hit_valid[k * BITS +: BITS]),
+      .hit_full          (hit_full[k * BITS +: BITS]),
+      .hit_core_valid    (hit_core_valid[k * CORES +: CORES]),
+      .hit_core_full     (hit_core_full[k * CORES +: CORES]),
       .lookup_block      (lookup_block[k]),
       .check_set         (check_set[k * SET_W +: SET_W]),
       .check_valid       (check_valid[k * BITS +: BITS]),
@@ -365,6 +377,9 @@ module spine_core
       .touch_valid       (touch_valid[k]),
       .touch_set         (touch_set[k * SET_W +: SET_W]),
       .touch_way         (touch_way[k * WAY_W +: WAY_W]),
+      .reserve_valid     (reserve_valid[k]),
+      .reserve_set       (reserve_set[k * SET_W +: SET_W]),
+      .reserve_way       (reserve_way[k * WAY_W +: WAY_W]),
       .hold              (hold),
       .sharing           (sharing),
       .way_disable       (way_disable),
@@ -469,76 +484,82 @@ module spine_core
   );
 
   fill_ctrl u_fill_ctrl (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .alloc_valid     (alloc_valid),
-    .alloc_slot      (alloc_slot),
-    .alloc_tag       (alloc_tag),
-    .alloc_set       (alloc_set),
-    .alloc_sectors   (alloc_sectors),
-    .alloc_id        (alloc_id),
-    .alloc_remote    (alloc_remote),
-    .alloc_sector    (alloc_sector),
-    .alloc_way       (alloc_way),
-    .slot_busy       (slot_busy),
-    .slot_live       (slot_live),
-    .slot_tag        (slot_tag),
-    .slot_set        (slot_set),
-    .rslot_valid     (rslot_valid),
-    .rslot_slot      (rslot_slot),
-    .arrive_valid    (arrive_valid),
-    .arrive_slot     (arrive_slot),
-    .arrive_sectors  (arrive_sectors),
-    .release_valid   (p_fc_release),
-    .release_slot    (p_fc_slot),
-    .store_valid     (store_valid),
-    .store_tag       (store_tag),
-    .store_set       (store_set),
-    .touch_valid     (touch_valid),
-    .touch_set       (touch_set),
-    .touch_way       (touch_way),
-    .remote_valid    (remote_valid_by_owner),
-    .remote_set      (remote_set_by_owner),
-    .remote_way      (remote_way_by_owner),
-    .lv_core         (lv_core),
-    .lv_set          (lv_set),
-    .lv_valid        (lv_valid),
-    .victim_valid    (victim_valid),
-    .victim_core     (victim_core),
-    .victim_set      (victim_set),
-    .victim_way      (victim_way),
-    .install_push    (install_push),
-    .install_core    (install_core),
-    .install_slot    (install_slot),
-    .install_set     (install_set),
-    .install_way     (install_way),
-    .install_tag     (install_tag),
-    .install_sectors (install_sectors),
-    .install_merge   (install_merge),
-    .install_ready   (install_ready),
-    .done_valid      (done_valid),
-    .done_core       (done_core),
-    .done_slot       (done_slot),
-    .fill_valid      (fill_valid),
-    .fill_op         (fill_op),
-    .fill_set        (fill_set),
-    .fill_way        (fill_way),
-    .fill_sectors    (fill_sectors),
-    .fill_id         (fill_id),
-    .fill_slot       (fill_slot),
-    .fill_take       (fill_take),
-    .check_set       (check_set),
-    .check_hit       (fill_check),
-    .cfg_update      (cfg_update),
-    .cfg_way_disable (cfg_way_disable),
-    .cfg_sharing     (cfg_sharing),
-    .cfg_applied     (cfg_applied),
-    .pipe_empty      (pipe_empty),
-    .hold            (hold),
-    .way_disable     (way_disable),
-    .sharing         (sharing),
-    .config_clear    (config_clear),
-    .config_mask     (config_mask)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .alloc_valid      (alloc_valid),
+    .alloc_slot       (alloc_slot),
+    .alloc_tag        (alloc_tag),
+    .alloc_set        (alloc_set),
+    .alloc_sectors    (alloc_sectors),
+    .alloc_id         (alloc_id),
+    .alloc_remote     (alloc_remote),
+    .alloc_sector     (alloc_sector),
+    .alloc_way        (alloc_way),
+    .slot_busy        (slot_busy),
+    .slot_live        (slot_live),
+    .slot_tag         (slot_tag),
+    .slot_set         (slot_set),
+    .rslot_valid      (rslot_valid),
+    .rslot_slot       (rslot_slot),
+    .arrive_valid     (arrive_valid),
+    .arrive_slot      (arrive_slot),
+    .arrive_sectors   (arrive_sectors),
+    .release_valid    (p_fc_release),
+    .release_slot     (p_fc_slot),
+    .store_valid      (store_valid),
+    .store_tag        (store_tag),
+    .store_set        (store_set),
+    .touch_valid      (touch_valid),
+    .touch_set        (touch_set),
+    .touch_way        (touch_way),
+    .remote_valid     (remote_valid_by_owner),
+    .remote_set       (remote_set_by_owner),
+    .remote_way       (remote_way_by_owner),
+    .remote_new_valid (p_rc_valid),
+    .remote_new_set   (p_rc_set),
+    .remote_new_way   (p_rc_way),
+    .reserve_valid    (reserve_valid),
+    .reserve_set      (reserve_set),
+    .reserve_way      (reserve_way),
+    .lv_core          (lv_core),
+    .lv_set           (lv_set),
+    .lv_valid         (lv_valid),
+    .victim_valid     (victim_valid),
+    .victim_core      (victim_core),
+    .victim_set       (victim_set),
+    .victim_way       (victim_way),
+    .install_push     (install_push),
+    .install_core     (install_core),
+    .install_slot     (install_slot),
+    .install_set      (install_set),
+    .install_way      (install_way),
+    .install_tag      (install_tag),
+    .install_sectors  (install_sectors),
+    .install_merge    (install_merge),
+    .install_ready    (install_ready),
+    .done_valid       (done_valid),
+    .done_core        (done_core),
+    .done_slot        (done_slot),
+    .fill_valid       (fill_valid),
+    .fill_op          (fill_op),
+    .fill_set         (fill_set),
+    .fill_way         (fill_way),
+    .fill_sectors     (fill_sectors),
+    .fill_id          (fill_id),
+    .fill_slot        (fill_slot),
+    .fill_take        (fill_take),
+    .check_set        (check_set),
+    .check_hit        (fill_check),
+    .cfg_update       (cfg_update),
+    .cfg_way_disable  (cfg_way_disable),
+    .cfg_sharing      (cfg_sharing),
+    .cfg_applied      (cfg_applied),
+    .pipe_empty       (pipe_empty),
+    .hold             (hold),
+    .way_disable      (way_disable),
+    .sharing          (sharing),
+    .config_clear     (config_clear),
+    .config_mask      (config_mask)
   );
 
 endmodule

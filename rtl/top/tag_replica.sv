@@ -12,8 +12,11 @@ module tag_replica
   input  logic [SET_W-1:0]       look_set,
   input  logic [TAG_W-1:0]       compare_tag,
   input  logic [SECTORS-1:0]     compare_sectors,
-  output logic [CORES*WAYS-1:0]  hit_match,
-  output logic [CORES*WAYS-1:0]  hit_cover,
+  input  logic [CORES*WAYS-1:0]  compare_valid,
+  output logic [CORES*WAYS-1:0]  hit_valid,
+  output logic [CORES*WAYS-1:0]  hit_full,
+  output logic [CORES-1:0]       hit_core_valid,
+  output logic [CORES-1:0]       hit_core_full,
 
   // Install read and write from tag_update
   input  logic                   install_read,
@@ -64,7 +67,10 @@ module tag_replica
   // --------------------------------------------------------------------------
   // Way compares
   // --------------------------------------------------------------------------
-  // Way field: sector valids [31:28], tag [27:1], bit 0 written zero.
+  // Way field: sector valids [31:28], tag [27:1], bit 0 written zero. The
+  // line valid bits arrive early from their own read and only gate the
+  // compare results, which also keeps unknown words of an SRAM never
+  // written out of the hit vector.
   logic [CORES*WAYS-1:0] match_next;
   logic [CORES*WAYS-1:0] cover_next;
 
@@ -90,10 +96,20 @@ module tag_replica
     end
   end
 
-  // Hit vector register
+  // Hit vector register, with each core's ways also reduced
+  logic [CORES*WAYS-1:0] valid_next;
+  logic [CORES*WAYS-1:0] full_next;
+
+  assign valid_next = match_next & compare_valid;
+  assign full_next  = valid_next & cover_next;
+
   always_ff @(posedge clk) begin
-    hit_match <= match_next;
-    hit_cover <= cover_next;
+    hit_valid <= valid_next;
+    hit_full  <= full_next;
+    for (int c = 0; c < CORES; c++) begin
+      hit_core_valid[c] <= |valid_next[c * WAYS +: WAYS];
+      hit_core_full[c]  <= |full_next[c * WAYS +: WAYS];
+    end
   end
 
 endmodule

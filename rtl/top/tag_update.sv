@@ -94,7 +94,7 @@ module tag_update
   // --------------------------------------------------------------------------
   // Read, merge, write
   // --------------------------------------------------------------------------
-  // One install at a time: the read of the next one waits for the write of
+  // One install at a time. The read of the next one waits for the write of
   // this one, since both may touch the same word.
   install_t          merge_entry;
   logic              merge_valid;
@@ -202,9 +202,7 @@ module tag_update
                    || (write_valid && write_set == set);
 
       for (int i = 0; i < DEPTH; i++) begin
-        if ((3'(i) < count) && queue[2'(head + 2'(i))].set == set) begin
-          check_hit[k] = 1'b1;
-        end
+        check_hit[k] = check_hit[k] || ((3'(i) < count) && queue[2'(head + 2'(i))].set == set);
       end
     end
   end
