@@ -188,27 +188,29 @@ are listed in the following table. The rules named are those of
      - A load directly behind its own core's store, to a line valid only
        in another core, reads the valid bit before the store's clear and
        remote-hits the stale copy.
-     - ``line_valid`` is read again at the verdict, with the clears of the
-       same cycle counted. Verdicts of one cycle take effect in core order,
-       and a store poisons fills created earlier in its cycle (R11 to
-       R13).
+     - ``line_valid`` reads see the writes pending for the next edge. A
+       lookup one cycle behind its own core's store ignores the other
+       cores' copies, and one behind another core's store replays. A lookup
+       replays on a lower-numbered core's store to its line in the same
+       cycle, and a store poisons the fills of its line created in its
+       cycle (R11 to R13).
      - ``+test=races``. Pipeline model.
    * - SR-3
      - high
      - A remote read is granted ahead of the owner's own STORE, waiting in
        the owner's command FIFO, and returns the line without the store
        although its verdict came after it.
-     - The owner holds a remote read while a STORE to the same
-       {set, way} is in its command FIFO or between its read and write.
-       The hold also covers a FILL to that {set, way}, which a remote hit
-       after the install could otherwise pass (R15).
+     - The owner holds a remote read while a STORE or a FILL to the same
+       {set, way} is in its command FIFO or arriving on ``lc_``, or a STORE
+       to it is between its read and write. A remote hit after the install
+       could otherwise pass the FILL (R15).
      - ``+test=races``.
    * - SR-4
      - high
      - A remote hit and the owner's victim clear of the same way cross, and
        the remote read returns the data of the line refilled into the way.
-     - Victim choice skips ways with an outstanding remote read. Verdicts
-       see the clears of their own cycle (R12, R14).
+     - Victim choice skips ways with an outstanding remote read. A lookup
+       whose set has a fill choosing its victim replays (R2, R14).
      - ``+test=races``. Pipeline model.
    * - SR-5
      - high

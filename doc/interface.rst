@@ -102,7 +102,9 @@ Port               Dir  Width  Function
 ``hclk``           in   1      AHB clock, 400 MHz, asynchronous to ``clk``
 ``hresetn``        in   1      reset of the ``hclk`` domain, active low
 ``scan_en``        in   1      scan shift enable
-``test_mode``      in   1      test mode, enables all clock gates
+``test_mode``      in   1      test mode, enables all clock gates and passes
+                                   ``rst_n`` and ``hresetn`` straight through
+                                   their synchronizers
 ``scan_in``        in   20     chain inputs, see *Lorgues-L1D integration notes*, section 6
 ``scan_out``       out  20     chain outputs
 =================  ===  =====  ===================================================
@@ -117,10 +119,14 @@ synchronizer), ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and
 with the prefix ``c_`` in place of ``cK_``. ``c_req_ready`` comes from a
 flip-flop, and the ``c_rsp_`` ports straight from the return register.
 
-Inner-edge outputs come straight from flip-flops and inputs
-go straight into them, except the lanes. The inner-edge ports are listed
-in the following table, with directions seen from the partition. The three
-``rc_`` groups are packed, group g in bits [W x g + W - 1 : W x g].
+Inner-edge outputs come straight from flip-flops, except the lanes. Inputs
+go into flip-flops, those of a FIFO through the FIFO's shift multiplexer
+into its entry flip-flops. The valid, control and header fields of output
+registers are reset. The wide data fields (``sp_req_wdata``,
+``sp_req_wstrb``, ``ro_data``, ``c_rsp_data``) are not, and are unknown
+until first loaded. The inner-edge ports are listed in the following table,
+with directions seen from the partition. The three ``rc_`` groups are
+packed, group g in bits [W x g + W - 1 : W x g].
 
 ======================  ===  =====  ==============================================
 Port                    Dir  Width  Function
@@ -132,7 +138,9 @@ Port                    Dir  Width  Function
 ``sp_req_id``           out  6      as ``c_req_id``
 ``sp_req_wdata``        out  256    as ``c_req_wdata``
 ``sp_req_wstrb``        out  32     as ``c_req_wstrb``
-``sp_req_credit``       in   1      one spine input FIFO entry freed
+``sp_req_credit``       in   1      one request credit returned, for a load at
+                                          its verdict, for a store when its L2
+                                          write is sent
 ``lc_valid``            in   1      command present
 ``lc_op``               in   3      command, section 5
 ``lc_set``              in   6      set
@@ -147,12 +155,14 @@ Port                    Dir  Width  Function
 ``rc_sectors``          in   12     sectors, 4 per group
 ``rc_dest``             in   6      requesting core, 2 per group
 ``rc_slot``             in   6      requester's fill slot, 2 per group
-``rc_credit``           out  3      remote read granted, its FIFO entry freed
+``rc_credit``           out  3      remote read granted, its FIFO entry freed,
+                                          at most one bit a cycle
 ``ro_valid``            out  1      line presented to ``xbar``
 ``ro_dest``             out  2      requesting core
 ``ro_slot``             out  2      requester's fill slot
 ``ro_sectors``          out  4      sectors carried
-``ro_data``             out  1024   line, sector s in bits [256s + 255 : 256s]
+``ro_data``             out  1024   line, sector s in bits [256s + 255 : 256s],
+                                          not masked to ``ro_sectors``
 ``ro_taken``            in   1      the head presented a cycle earlier was taken
 ``ri_valid``            in   4      sector s written in this cycle
 ``ri_slot``             in   2      fill slot written
@@ -166,10 +176,11 @@ Port                    Dir  Width  Function
 ====================
 
 A request is taken at each rising edge at which ``cK_req_valid`` and
-``cK_req_ready`` are both high. ``cK_req_ready`` is registered, and high
-while the partition's input FIFO and store buffer each have two entries
-free. It is low whenever the ``clk`` domain is in reset, from the moment
-``rst_n`` is asserted.
+``cK_req_ready`` are both high. The partition's ready is registered, and
+high while its input FIFO holds at most two of four entries and its store
+buffer at most six of eight. ``cK_req_ready`` is that ready ANDed with the
+synchronized ``rst_n``, so it is low whenever the ``clk`` domain is in
+reset, from the moment ``rst_n`` is asserted.
 
 A load asks for any non-empty set of sectors of one line. A store writes
 one sector. Its ``sectors`` are one-hot, and ``wdata`` and ``wstrb`` carry
@@ -181,8 +192,10 @@ Every request taken gets exactly one response, and a core gets at most one
 response a cycle. A load's response has ``rsp_write`` = 0, the request's id
 and sectors, and the requested sectors' data. The other sectors read 0. A
 store's acknowledgement has ``rsp_write`` = 1, the store's id and sector,
-and data 0. Responses can come in another order than the requests. The
-cache returns the id as it was given and does not check it.
+and data 0. It comes only after the store's L2 write has been sent on the
+L2 link, and an earlier acknowledgement is an error. Responses can come in
+another order than the requests. The cache returns the id as it was given
+and does not check it.
 
 4 Registers
 ===========
@@ -198,14 +211,17 @@ Offset  Name             Bits     Reset  Access  Function
 0x004   ``SHARING``      [0]      1      RW      1 serves remote hits, 0 makes each
                                                  core private
 0x008   ``STATUS``       [0]      0      RO      1 while a configuration change is on
-                                                 its way to, or applied in, ``clk``
+                                                 its way to, or applied in, ``clk``,
+                                                 and while the ``clk`` side fetches
+                                                 the registers after its reset
 other                                            read 0, writes ignored
 ======  ===============  =======  =====  ======  ======================================
 
-Byte and halfword writes update only the addressed bytes. All transfers
-end OKAY. A transfer completes without wait states, except a write while
-``STATUS`` [0] is 1, which is held with ``ahb_hreadyout`` low in its data
-phase until the change before it has been applied. A write that changes
+Byte and halfword writes update only the addressed bytes, and an
+``ahb_hsize`` above 2 is taken as a word. All transfers end OKAY. A
+transfer completes without wait states, except a write, to any address,
+while ``STATUS`` [0] is 1. It is held with ``ahb_hreadyout`` low in its
+data phase until ``STATUS`` [0] falls. A write that changes
 ``WAY_DISABLE`` or ``SHARING`` starts a configuration change, applied as
 described in section 9.11. A write of the value already held starts none. A
 read in the transfer after a write returns the written value.
@@ -236,22 +252,29 @@ lc_op  Command     Banks         Action                                Response
                    write two     strobed bytes, writes it back
                    cycles later
 2      ``SPOP``    none          pops the store buffer head (store     none
-                                 without a local copy)
+                                 without a valid local copy of its
+                                 sector)
 3      ``FILL``    its sectors,  writes slot ``slot``'s ``sectors``    load data from the slot, unless
                    all at once   into {set, way}, releases the slot    RSLOT has returned it
 4      ``RETURN``  none          releases slot ``slot`` without a      load data from the slot, unless
                                  bank write                            RSLOT has returned it
 5      ``RSLOT``   none          if slot ``slot`` holds all            load data from the slot, if
-                                 ``sectors``, marks it returned        complete
+                                 ``sectors``, marks it returned        complete, else nothing
 6      ``STACK``   none          none                                  acknowledgement, ``id``,
                                                                        ``sectors``
 =====  ==========  ============  ====================================  ================================
 
-Code 7 is not used. Commands take effect in stream order, and the return
-port carries their responses in the same order. A READ or FILL waits whole until all banks
-of its sectors grant it. Younger local commands wait until a STORE's write
-is done. ``lc_sectors`` of a FILL, RETURN and RSLOT are the load's
-requested sectors, which are also the sectors that the slot receives.
+Code 7 is not used. Commands issue and take effect in stream order, and the
+return port carries their responses in the same order. A READ or FILL
+waits whole until all banks of its sectors grant it. ``lc_sectors`` of a
+STORE or SPOP is the store's one-hot sector, and a STORE uses the bank that
+it selects. STORE and SPOP pop the store buffer two edges after they issue.
+The next command that uses a bank issues three edges after a STORE at the
+earliest, when the STORE's write edge has passed. SPOP, STACK, RSLOT and
+RETURN use no bank and can issue in between. An RSLOT that finds its slot
+incomplete has no effect that the ports show. ``lc_sectors`` of a FILL,
+RETURN and RSLOT are the load's requested sectors, which are also the
+sectors that the slot receives.
 ``lc_id`` is the load's id. A slot is released by its FILL or RETURN, which
 pulses ``fc_release`` with the slot and clears its sector-present mask and
 returned flag. Fill slot state (allocation, expected and arrived sectors,
@@ -266,14 +289,21 @@ sector-present mask and the returned flag.
 
 Group g of partition K's ``rc_`` port carries the remote reads of core
 (K + 1 + g) mod 4, with the requester also given in ``rc_dest``. The spine
-starts with four credits per group. The owner's bank arbiters grant a
-remote read when its banks are free of the local stream (in B0 also once it
-has waited four cycles), ``remote_out`` has
-an entry free counting the lines already being read, and no STORE or FILL
-to the same {set, way} is in the command FIFO or a STORE to it is between
-its read and its write. At the grant the owner pulses ``rc_credit`` for the
-group. The line read enters ``remote_out`` with its ``dest``, ``slot`` and
-``sectors``.
+starts with four credits per group. The owner grants at most one remote
+read a cycle, in all its banks in the same cycle. It grants a remote read
+when the following hold.
+
+- Its banks are free of the local stream (in B0 also once it has waited
+  four cycles) and of a STORE's write.
+- ``remote_out`` has room. The room is a count of two, taken at the grant
+  and returned on ``ro_taken``.
+- It is not held. A remote read is held while a STORE or a FILL to the
+  same {set, way} is in the command FIFO or arrives on ``lc_`` at the same
+  edge, or a STORE to it is between its read and its write. The hold ends
+  in the cycle after the write (R15).
+
+At the grant the owner pulses ``rc_credit`` for the group. The line read
+enters ``remote_out`` with its ``dest``, ``slot`` and ``sectors``.
 
 6.2 Remote-out lanes
 --------------------
@@ -284,7 +314,9 @@ combinationally, or leaves it. If it took the head, the spine drives
 ``ro_taken`` high in the next cycle, during which the partition still
 presents the same head and ``xbar`` ignores it. On ``ro_taken`` the
 partition pops the head. An owner therefore sends at most one line in
-two cycles.
+two cycles. ``ro_data`` is not masked, so its lanes outside ``ro_sectors``
+carry any value. ``ri_valid`` selects the lanes that are written at the
+requester.
 
 6.3 Lanes into the partition
 ----------------------------
@@ -326,8 +358,9 @@ Edge  Event
 The cluster sends a request only while it holds a request credit, one per
 request, and holds none after reset. L2 gives credits with
 ``l2_req_credit`` pulses, with at most eight outstanding. Requests leave in
-dispatch order over all four cores (R7). Their fields are listed in the
-following table.
+dispatch order over all four cores, and requests dispatched in the same
+cycle by core number (R7). The ``l2_req_`` ports come from flip-flops.
+Their fields are listed in the following table.
 
 =========  ===============================  ===========  ========================
 Request    ``l2_req_addr`` [1:0]            ``sectors``  ``l2_req_tag``
@@ -354,12 +387,13 @@ behind a write to the same bytes returns the written data.
 7.3 Link reset
 --------------
 
-``l2_link_reset`` is high from the assertion of ``rst_n`` until the cluster
-has left reset and its response buffer is empty. It rises in the cycle in
-which ``rst_n`` is asserted. While it is high the cluster sends nothing and
-ignores ``l2_rsp_valid`` and ``l2_req_credit``, and L2 must drop all
-responses that it owes and take its request credits as returned. The link
-then starts as listed in the following table.
+``l2_link_reset`` rises in the cycle in which ``rst_n`` is asserted, and
+falls at the first ``clk`` edge after the top's synchronized reset is
+released. The reset has emptied the response buffer by then. While it is
+high the cluster sends nothing and ignores ``l2_rsp_valid`` and
+``l2_req_credit``, and L2 must drop all responses that it owes and take its
+request credits as returned. The link then starts as listed in the
+following table.
 
 ======  ===============================================================
 Step    Event
@@ -377,10 +411,12 @@ Steps 2 and 3 can overlap.
 
 The ``clk`` side of ``ahb_cfg`` starts from the defaults after its reset and
 asks the ``hclk`` side for the register values, which arrive as a change.
-Each change crosses by a request and acknowledgement handshake through
-two-stage synchronizers. ``STATUS`` [0] is 1 from the write that starts a
-change until the ``clk`` side reports it applied. After ``hresetn`` is
-released, the defaults are sent as a change.
+Each change crosses by a four-phase request and acknowledgement handshake
+through two-stage synchronizers, which is correct only while ``clk`` is
+faster than ``hclk``. ``STATUS`` [0] is 1 from the write that starts a
+change until the ``clk`` side reports it applied, and from the end of a
+``clk`` reset until the fetched registers have been applied. After
+``hresetn`` is released, the defaults are sent as a change.
 
 9 Requests that meet
 ====================
@@ -401,14 +437,17 @@ that order to a checker.
 A load returns, for each requested byte, the value of the last store to
 that byte before the load in verdict order, or the value from L2 where no
 store has written it. The only exception is the remote hit of section 9.4,
-which may also return values of the owner's later stores. A checker that
-sees only the ports can therefore accept, for each byte, any value written
-by a store that
+which may also return values of the owner's later stores. Seen at the
+ports, a load must show, byte by byte, the following stores.
 
-- is not older, in L2 link order, than the last store to that byte
-  acknowledged before the load was taken, or the last older store of the
-  same core, and
-- was taken before the load's response.
+- Every older store of its own core.
+- Every store of another core that was acknowledged before the load was
+  taken.
+
+A store is seen when the byte holds its value or that of a later store in
+L2 link order. Another core's store that was not yet acknowledged may or
+may not be seen, unless L2 link order already places it before a store that
+must be seen.
 
 Two loads of one core to one byte never return values in the reverse of
 L2 link order.
@@ -434,8 +473,28 @@ load and store         The load returns old or new bytes by verdict order
                        (section 9.1). A load after the store never hits a
                        stale copy, because the store cleared the other
                        copies at its verdict and poisoned the pending fills.
-several owners         A remote hit reads from the lowest-numbered owner.
+several owners         A remote hit reads from the lowest-numbered owner,
+                       in its lowest matching way.
 =====================  ====================================================
+
+Verdicts on one line that fall in the same cycle or in adjacent cycles
+have the outcomes listed in the following table. Only an accepted store
+clears or poisons. A replayed store does neither.
+
+==============================================  ==============================================
+Verdicts                                        Outcome
+==============================================  ==============================================
+a lookup and a store of a lower-numbered core   The lookup replays.
+in the same cycle
+a store and fills of its line created in the    The store poisons them, whichever core made
+same cycle                                      them.
+a lookup one cycle after its own core's         The lookup ignores the other cores' copies. It
+accepted store                                  is a local hit or goes to L2.
+a lookup one cycle after another core's         The lookup replays.
+accepted store
+a lookup whose set has an install queued or in  The lookup replays (R2).
+progress, or a fill deciding its victim
+==============================================  ==============================================
 
 9.3 One line from one core
 --------------------------
@@ -443,10 +502,13 @@ several owners         A remote hit reads from the lowest-numbered owner.
 A load after a store of the same core returns the stored bytes. With a
 local copy the STORE precedes the READ in the stream and completes its
 write first. Without one the load misses and its L2 read follows the write
-on the link. A second request of a core to a line with a pending fill of
-that core replays until the fill installs or is dropped, unless it is a
+on the link. A fill is pending from its allocation at the verdict until its
+install is written or its RETURN has issued. A second request of a core to
+a line with a pending fill of that core replays until then, unless it is a
 local hit on all its sectors (R5). A store in that position also replays,
-and then updates the installed copy or, after a drop, goes out as SPOP.
+unless it finds the core's own copy with its sector valid and goes out as a
+STORE. A replayed store then updates the installed copy or, after a
+RETURN, goes out as SPOP.
 
 9.4 Store against remote read
 -----------------------------
@@ -461,8 +523,8 @@ O's store before R's verdict             R sees O's copy, updated in place. If t
                                          has not written yet, the remote read is held behind
                                          it (R15). It returns the new data.
 O's store after R's verdict, its STORE   The remote read is held (R15) and returns the new
-in O's command FIFO before the grant     data. The store poisons R's fill, which returns the
-                                         line and does not install it.
+in O's command FIFO, or arriving on      data. The store poisons R's fill, which returns the
+``lc_``, before the grant                line and does not install it.
 O's store after R's verdict, its STORE   The remote read returns the old data, and R's fill
 reaching the FIFO after the grant        is poisoned.
 another core's store before R's          O's copy was cleared, so R misses and reads L2 after
@@ -476,14 +538,16 @@ another core's store after R's verdict   The read returns O's data as at R's ver
 9.5 Fill against store
 ----------------------
 
-A store poisons all fills of its line that are pending at its verdict, in
-all cores, including fills created earlier in the same cycle (R4, R13). A
-poisoned fill still returns its line to the load that caused it, with the
-data of its own read, and issues RETURN in place of FILL. Nothing is
-installed, and the next request of that core for the line replays until
-the RETURN, then misses and reads the new data. A store can only meet a
-fill whose install is queued by replaying (R2), after which it clears the
-installed copy or updates it.
+A store poisons all fills of its line that are pending at its accepted
+verdict, in all cores, including fills created in the same cycle (R4,
+R13). A poisoned fill still returns its line to the load that caused it,
+with the data of its own read, and issues RETURN in place of FILL. Nothing
+is installed, and the next request of that core for the line replays until
+the RETURN, then misses and reads the new data. A poison that arrives while
+the fill is choosing its victim can come after the victim has been
+cleared. The victim's line is then lost from the cache, though not from
+L2. A store can only meet a fill whose install is queued by replaying
+(R2), after which it clears the installed copy or updates it.
 
 9.6 Sector fill
 ---------------
@@ -492,25 +556,30 @@ A load whose own way holds the line with some requested sectors invalid
 reads all its requested sectors from L2 into that way, even when another
 core holds them all. The way is reserved until the install, and the install
 only adds sector valid bits. If the way has been cleared or disabled by the
-time the fill is complete, the fill issues RETURN. Valid sectors of the way
+time the fill decides, the fill issues RETURN. Valid sectors of the way
 stay readable by local hits and remote hits in the meantime. A FILL
 rewrites them with the same data, since any store to them in between
 poisons the fill, and a remote read of that way waits behind the FILL
-(R15).
+(R15). A store to a present line whose sector is invalid is an SPOP and
+starts no sector fill.
 
 9.7 Replay
 ----------
 
 A replay is seen at the ports only as latency. A replayed request has no
 effect, and the younger requests of its core are replayed with it, so the
-order of one core is kept. Requests of other cores go on.
+order of one core is kept. Requests of other cores go on. Each replay
+delays the request's verdict by three cycles, and by any cycle in which an
+install keeps its core from issuing.
 
 9.8 Same bank
 -------------
 
 A bank grants one request a cycle. In A0 the local stream always wins and
-the three remote groups share the cycles that it leaves. In B0 a remote
-request that has waited four cycles wins over the local command. Reads in
+the three remote groups share the cycles that it leaves, by round robin. A
+group whose read is blocked by the local command keeps its turn, and no
+other group is granted in that cycle. In B0 a remote request that has
+waited four cycles wins over the local command. Reads in
 either order return the same data. A write meets a read of the same
 {set, way} only as a STORE or FILL against a remote read, which R15
 orders, or within one stream, which is in order. The order between local
@@ -520,7 +589,9 @@ and remote reads of one bank is otherwise free.
 -------------------------------------
 
 Each core has four fill slots, and a verdict that needs one when none is
-free replays. A remote line gets exactly one response, from its RSLOT if
+free replays. A slot is free again once the partition has released it
+(``fc_release``) and its install has been written. A remote line gets
+exactly one response, from its RSLOT if
 the line is complete when the RSLOT reaches the return stage, else from its
 FILL or RETURN. A command inserted by ``fill_ctrl`` or ``dispatch`` takes the
 stream slot of its cycle, and a verdict that needs that slot replays. Two
@@ -541,21 +612,28 @@ head for a core whose lanes are taken that cycle waits for the next round.
 
 A change is applied in the following steps.
 
-1. The ``clk`` side takes the new values and stops issuing lookups. The
-   input FIFOs fill and ``cK_req_ready`` falls.
-2. The new way mask applies to victim choice at once.
-3. Lookups already in the pipeline finish, and fills that hold a reserved
-   way install or drop.
-4. The valid bits of the ways whose disable bit changed are cleared. A
-   change of ``SHARING`` alone clears nothing.
-5. Lookups resume, and ``STATUS`` [0] falls.
+1. The ``clk`` side takes the new values (``cfg_update``). From the next
+   edge no lookup issues and every verdict replays. The input FIFOs fill
+   and ``cK_req_ready`` falls.
+2. The new way mask and ``SHARING`` apply at once to hits and to victim
+   choice.
+3. The hold lasts until all four tag pipelines are empty, no fill slot
+   holds a reserved way and no fill decision is in its act stage, the
+   one that clears a victim and issues FILL or RETURN.
+4. In one cycle, the valid bits of the ways whose disable bit changed are
+   cleared. A change of ``SHARING`` alone clears nothing.
+5. The hold is released as the ``clk`` side reports the change applied
+   (``cfg_applied``), lookups resume, and ``STATUS`` [0] falls once the
+   report has crossed to ``hclk``.
 
-Requests whose verdict came before step 1 keep the old configuration,
-except that their fills choose victims under the new mask. Requests after
-step 5 see the new one. No fill installs into a disabled way, and a
-re-enabled way starts empty. A fill with all ways of its core disabled
-returns its line and installs nothing. Remote hits already issued when
-sharing is turned off complete.
+A change taken during the hold adds its changed ways to the clear of step
+4. Requests whose verdict was accepted before step 1 keep the old
+configuration, except that their fills choose victims under the new mask.
+Requests after step 5 see the new one. No fill installs into a disabled
+way, and a re-enabled way starts empty. A sector fill whose way has been
+disabled, or a fill with all ways of its core disabled, returns its line
+and installs nothing. Remote hits already issued when sharing is turned off
+complete.
 
 9.12 Reset in mid-traffic
 -------------------------
@@ -571,6 +649,8 @@ Reset                     Outcome
                           lost. All lines become invalid. L2 drops the responses
                           it owes. The AHB registers keep their values and apply
                           as a change once the ``clk`` side is out of reset.
+                          ``STATUS`` [0] is 1 from the end of the reset until
+                          they have been applied.
 ``hresetn`` alone         Core traffic goes on with the configuration in force. No
                           AHB transfer is taken during the reset. After it the
                           defaults apply as a change, which holds the core ports
@@ -578,7 +658,8 @@ Reset                     Outcome
 both                      Each of the above.
 first access after        A request presented in the first cycle in which
 ``rst_n``                 ``cK_req_ready`` is high is taken. It misses, and its
-                          read waits in the miss queue until the link has started.
+                          read waits in the miss queue for the first request
+                          credit from L2.
 first access after        A transfer started at the third ``hclk`` edge after
 ``hresetn``               ``hresetn`` rises, the first that the slave takes, completes.
                           A write during the change of defaults gets wait states.
@@ -597,20 +678,22 @@ SR-1   A fill completes and chooses as victim a    Not possible. A way is reserv
        way that another fill of the same core is   choice, or its sector-fill verdict, until it is
        filling.                                    installed or dropped. Victim choice skips
                                                    reserved ways, and R9 drains them all.
-SR-2   Core K stores to a line valid only in core  The store clears O's valid bit in its verdict
-       O, and K's next load to it reaches its      cycle, and the load reads ``line_valid`` again
-       verdict one cycle later.                    at its verdict with that clear counted. It
-                                                   misses and reads L2 after the write. A load of
-                                                   a higher core in the store's own cycle sees the
-                                                   clear too, and a fill created earlier in that
+SR-2   Core K stores to a line valid only in core  The store clears O's valid bit at its verdict.
+       O, and K's next load to it reaches its      The load, one cycle behind its own core's
+       verdict one cycle later.                    store, ignores the other cores' copies, so it
+                                                   misses and reads L2 after the write. A lookup
+                                                   of a higher core in the store's own cycle
+                                                   replays, and a fill of the line created in that
                                                    cycle is poisoned.
 SR-3   A remote read reaches the owner while the   The owner holds the remote read while a STORE
-       owner's STORE to that {set, way} waits in   to that {set, way} is in its command FIFO or
-       its command FIFO.                           between its read and write. The read returns
+       owner's STORE to that {set, way} waits in   or a FILL to that {set, way} is in its command
+       its command FIFO.                           FIFO or arriving on ``lc_``, or a STORE to it
+                                                   is between its read and write. The read returns
                                                    the stored bytes.
 SR-4   A remote hit's verdict and a victim clear   Victim choice skips ways with an outstanding
-       of the same way fall close together.        remote read. A clear in the verdict's own cycle
-                                                   is seen by the verdict, which then misses.
+       of the same way fall close together.        remote read. A lookup whose set has a fill
+                                                   choosing and clearing its victim replays (R2),
+                                                   and a lookup after the clear sees it.
 SR-5   Partly received lines fill the lane         Not possible. A fill slot for the whole line
        buffers and stop the lanes for every core.  is allocated at the verdict, before any L2
                                                    read or remote command, so every sector has its

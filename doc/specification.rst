@@ -76,8 +76,11 @@ shift      both       10 ns, 100 MHz        scan shift, each chain in one domain
 =========  =========  ====================  ==========================================
 
 The cluster clock is a quarter of the 5.4 Gb/s HBM pin rate. The only
-crossing between the domains is the configuration handshake in ``ahb_cfg``,
-through two-stage synchronizers.
+crossing between the domains is the configuration handshake in ``ahb_cfg``.
+It is a four-phase request and acknowledgement through two-stage
+synchronizers (``sync_2ff``), with a second request from the ``clk`` side
+that asks for the registers again after a ``clk`` reset. The handshake is
+correct only for ``clk`` faster than ``hclk``, as in the table.
 
 2.2 Resets
 ----------
@@ -86,11 +89,14 @@ Each clock has its own active-low reset input, ``rst_n`` for ``clk`` and
 ``hresetn`` for ``hclk``. Each is asserted asynchronously and released
 through a two-stage reset synchronizer in the top. These two synchronizers
 are the only flip-flops with an asynchronous reset, and they are left out
-of scan. All other flip-flops take the synchronized reset synchronously,
-because the kit's scan flip-flop has no asynchronous reset. Only control
-state is reset (valid bits, pointers, counters, credits and state machines).
-Data registers and SRAM contents are not. The partition receives ``clk``
-and the synchronized ``rst_n`` from the top.
+of scan. While ``test_mode`` is 1 they pass their reset pin straight
+through, so that scan test controls the reset. All other flip-flops take the
+synchronized reset synchronously, because the kit's scan flip-flop has no
+asynchronous reset. Only control state is reset (valid bits, pointers,
+counters, credits, state machines and the header fields of output
+registers). Data registers, the wide data fields of output registers and
+SRAM contents are not. The partition receives ``clk`` and the synchronized
+``rst_n`` from the top.
 
 A reset of ``clk`` alone has the following effects.
 
@@ -100,22 +106,24 @@ A reset of ``clk`` alone has the following effects.
   gates each partition's registered ready with the synchronized reset, so
   that no core transfer is taken in the cycle in which the reset begins.
 - ``l2_link_reset`` rises in the cycle in which ``rst_n`` is asserted and
-  stays high until the cluster has left reset and its L2 response buffer is
-  empty. L2 then drops the responses it owes and clears its credit counts
-  toward the cluster, and the cluster ignores ``l2_rsp_valid`` and
-  ``l2_req_credit``. No tag of a request made before the reset can then
-  match a later one.
+  falls at the first ``clk`` edge after the synchronized reset is released.
+  The reset empties the response buffer. While the link reset is high, L2
+  drops the responses it owes and clears its credit counts toward the
+  cluster, and the cluster ignores ``l2_rsp_valid`` and ``l2_req_credit``.
+  No tag of a request made before the reset can then match a later one.
 - The AHB registers keep their values. The ``clk`` side starts from the
-  defaults and captures the registers again when its reset ends, which is
-  applied as a configuration change (R9). An AHB write that starts a change
-  during the reset waits, with wait states, until the ``clk`` side has
-  taken it.
+  defaults and asks for the registers again when its reset ends, and they
+  are applied as a configuration change (R9). ``STATUS`` [0] is 1 until
+  they have been applied. AHB transfers during the reset complete. A write
+  that changes a register sets ``STATUS`` [0], and the writes after it wait
+  until the ``clk`` side has left reset and applied the change.
 
 A reset of ``hclk`` alone has the following effects.
 
 - The AHB registers return to their defaults (all ways enabled, sharing
-  on). No AHB transfer is taken until the slave leaves reset, two ``hclk``
-  edges after ``hresetn`` rises, and ``ahb_hreadyout`` is high meanwhile.
+  on). Transfers are ignored and ``ahb_hreadyout`` is high until the slave
+  leaves reset through its synchronizer. It takes transfers from the third
+  ``hclk`` edge after ``hresetn`` is released.
 - The ``clk`` side goes on serving requests with the configuration it holds.
   Once ``hresetn`` is released the defaults are sent to it as a
   configuration change (R9), so the core ports are held for the time of one
@@ -158,8 +166,8 @@ Unit              Count  Function
 ``tag_replica``   4      One per requesting core. Two 64x256 SRAMs holding
                          all four cores' tags, lookup issue, 16 way compares.
 ``line_valid``    1      1,024 line valid flip-flops (4 cores x 64 sets x 4
-                         ways), read with the compares and again at the
-                         verdict.
+                         ways), read with the compares and by victim
+                         choice.
 ``tag_update``    1      Installs, one at a time, as a read-merge-write into
                          all four replicas.
 ``dispatch``      4      Verdicts, replays, pending lines, credits, the
@@ -171,7 +179,8 @@ Unit              Count  Function
                          remote-out lanes or the L2 response buffer, onto
                          its four 256-bit sector lanes. Reports arrivals.
 ``miss_queue``    4      Eight entries per core, load reads and write-through
-                         stores with data, in dispatch order.
+                         stores in dispatch order. Store data waits in the
+                         core's store data FIFO (section 5.2).
 ``l2_link``       1      Oldest-first arbitration over the four queues,
                          request and response credits, link reset, response
                          buffer.
@@ -190,8 +199,9 @@ Unit               Count      Function
 ``req_stage``      1          Core request port, four-entry input FIFO with
                               registered ready, credited pass-through to the
                               spine.
-``store_buffer``   1          Eight entries of store data, popped by the
-                              STORE and SPOP commands.
+``store_buffer``   1          Eight entries of store data and byte
+                              enables, popped by the STORE and SPOP
+                              commands.
 ``bank``           ``BANKS``  Two 256x128 SRAMs per sector bank (four when
                               ``BANKS`` is 2), bank arbiter, read-data
                               register.
@@ -208,11 +218,23 @@ Unit               Count      Function
 ``BANKS`` is the number of sector banks per partition. It is a parameter of
 ``l1d_partition`` with the default 4, and the top never overrides it. At 4
 each bank holds one sector. At 2 each bank holds two sectors in four SRAMs,
-addressed by {set, way, sector bit}, so a line read takes two bank cycles
-and each response leaves one cycle later. Any other value fails
+addressed by {set, way, sector bit}. Every bank command and every remote
+read then takes two bank cycles, and each response leaves one cycle later.
+Back-to-back local reads issue every other cycle. Any other value fails
 elaboration, because the partition then instantiates a module that does not
 exist (``l1d_partition_banks_must_be_2_or_4``). Only ``BANKS`` = 4 is
 built and timed. ``BANKS`` = 2 must elaborate and pass the testbench.
+
+3.4 Simulation semantics
+------------------------
+
+A field written at a variable offset, as a left-hand part-select such as
+``merged_word[base +: 32] = field`` in ``tag_update``, became a part-select
+with a negative start in the synthesis front end's netlist. The simulator
+evaluates that part-select wrongly. It placed the field at bit 0, and the
+netlist lost the tags of cores 1 and 3. The RTL therefore writes such fields
+under constant selects, one comparison of the offset per field position,
+and the netlist then simulates as the RTL does.
 
 4 Memories
 ==========
@@ -326,7 +348,7 @@ The links and their flow control are listed in the following table.
 ===============  ==============  =================================  ==========  ==========================================
 Link             Direction       Receiver                           Credits     Credit returned when
 ===============  ==============  =================================  ==========  ==========================================
-``sp_req_``      to spine        spine input FIFO, 8 per core       8           the request's verdict frees its entry
+``sp_req_``      to spine        spine input FIFO, 8 per core       8           a load's verdict, a store's L2 write sent
 ``lc_``          to partition    command FIFO, 4                    4           the command leaves the FIFO
 ``rc_``          to partition    remote command FIFO, 4 per group   4 a group   the remote read is granted
 ``ro_``          to spine        ``xbar``, taken handshake          none        ``ro_taken`` pops the head
@@ -338,17 +360,27 @@ core request     from core       ``req_stage`` FIFO, 4              none        
 core response    to core         the core                           none        the core always takes a response
 ===============  ==============  =================================  ==========  ==========================================
 
-A credited link registered at both ends has a round trip of three edges
-(data register, credit register, the sender's counter). One entry for the
-transfer in hand plus three for the round trip gives the four-entry minimum,
-at which a link carries one transfer a cycle. The spine input FIFO has
-eight entries, because each request stays in it until its verdict, three
-edges after it entered. With the round trip that makes seven, rounded up
-to eight.
+Every credit input is registered at the receiver of the credit, and a
+credit counts from the cycle in which its registered pulse is seen. A
+credited link registered at both ends therefore has a round trip of three
+edges (data register, credit register, the sender's counter). One entry for
+the transfer in hand plus three for the round trip gives the four-entry
+minimum, at which a link carries one transfer a cycle. The spine input FIFO
+has eight entries, because each request stays in it until its verdict,
+three edges after it entered. With the round trip that makes seven, rounded
+up to eight.
 
-``cK_req_ready`` is registered. It is high when the input FIFO has at least
-two free entries and the store buffer at least two, so that a request
-presented in the cycle after ready falls still has its place.
+The spine keeps the data of a store once, in the core's store data FIFO of
+eight entries. The FIFO is written when the store arrives from ``sp_req_``
+and read when ``l2_link`` sends the store's L2 write. The store's request
+credit returns at that send, and a load's at its verdict, so the eight
+``sp_req_`` credits also bound the stores of a core between arrival and L2
+send.
+
+``cK_req_ready`` is registered. It is high when the input FIFO holds at
+most two of its four entries and the store buffer at most six of its eight,
+so that a request presented in the cycle after ready falls still has its
+place.
 
 5.3 Replays
 -----------
@@ -357,21 +389,49 @@ The tag pipeline never stalls. A lookup that cannot go on is replayed at
 its verdict, with all younger requests of the same core. The replay
 rewinds the core's issue pointer in the spine input FIFO to the replayed
 request and squashes the younger ones in flight. A replayed request has no
-effect (no clear, no poison, no allocation). A lookup is replayed when
-any of the following holds.
+effect (no clear, no poison, no allocation), and it reaches its verdict
+again three cycles later. A lookup is replayed when any of the following
+holds.
 
-- An install for its set is queued or in progress in ``tag_update`` (R2).
+- At its compare stage, its set matches an install queued in
+  ``tag_update`` or in its read, merge or write stage, or a fill in stage
+  1, stage 2 or act of ``fill_ctrl`` (R2).
 - A fill of the same core for the same line is pending, and the request is
   not a local hit on all its sectors (R5).
-- A resource that its verdict needs is missing: a ``lc_`` or ``rc_`` credit,
-  a miss queue entry, a free fill slot, the stream slot of this cycle (taken
-  by ``fill_ctrl``, a STACK or an RSLOT), or the return-port slot reserved by
-  an RSLOT.
+- A store of a lower-numbered core to the same line is in its verdict in
+  the same cycle (R11).
+- Another core's store to the same line was accepted in the cycle before
+  its verdict (R12).
+- A resource that its outcome needs is missing, as listed in the table
+  below.
 - A configuration change is holding the ports (R9).
 
-In a cycle in which ``tag_update`` reads a replica's SRAMs, that core issues
-no lookup. In a cycle in which it writes all four replicas, no core issues a
-lookup.
+The resources that each outcome needs at its verdict are listed in the
+following table. The stream slot is the core's ``lc_`` slot of the cycle,
+which needs a ``lc_`` credit and is free only when no RSLOT, FILL, RETURN or
+STACK takes it (section 5.4). ``link_ready`` is high while
+``l2_link_reset`` is low.
+
+============================  ==================================================
+Outcome                       Resources
+============================  ==================================================
+local hit                     the stream slot
+store                         the stream slot, a miss queue entry,
+                              ``link_ready``, fewer than eight stores of the
+                              core waiting for their STACK
+miss or sector fill           a free fill slot, a miss queue entry,
+                              ``link_ready``
+remote hit                    a free fill slot, a ``rc_`` credit of the
+                              owner's group, a ``lc_`` credit for the RSLOT
+============================  ==================================================
+
+A store to a line that the core holds, with the store's sector invalid, is
+an SPOP and not a sector fill.
+
+``tag_update`` takes the installing core's replica for its read cycle and
+all four replicas for its write cycle (section 5.6). The installing core
+issues no lookup in the read cycle, and no core issues one in the write
+cycle.
 
 5.4 Command stream
 ------------------
@@ -380,18 +440,99 @@ Partition K executes core K's command stream in order, one command a cycle
 at most. The commands (READ, STORE, SPOP, FILL, RETURN, RSLOT, STACK) are
 specified in *Lorgues-L1D interface*, section 5. A READ or FILL uses the
 banks of all its sectors in the same cycle and waits whole until all of
-them grant it. A STORE uses one bank for its read and the same bank two
-cycles later for its write, and younger local commands wait until the write
-is done.
+them grant it. A STORE uses the bank of its sector for its read and the same
+bank two cycles later for its write. STORE and SPOP pop the store buffer two
+edges after they issue. After a STORE, the next command that uses a bank
+issues three edges after it at the earliest, once the write edge has
+passed. SPOP, STACK, RSLOT and RETURN use no bank and can issue in between.
 
-``fill_ctrl`` and ``dispatch`` insert FILL, RETURN and STACK commands into
-the stream ahead of new lookups, whose verdicts replay in that cycle. A fill
+Each core's stream slot goes, in each cycle, to the first of the sources
+listed in the following table that has a command.
+
+========  =====================================  ===========================
+Priority  Source                                 Command
+========  =====================================  ===========================
+1         RSLOT delay line of ``dispatch``       RSLOT
+2         ``fill_ctrl``                          FILL or RETURN
+3         acknowledgement FIFO of ``dispatch``   STACK
+4         the core's verdict                     READ, STORE or SPOP
+========  =====================================  ===========================
+
+A verdict that needs the slot when a higher source takes it replays. A fill
 or a store acknowledgement therefore waits at most for the commands already
-issued, never for a stream of later local hits. For a remote hit, the RSLOT
-is inserted two cycles after the verdict (edge 6), so that it reaches the
-requester's data stage at edge 9, in the cycle in which the line is written
-into the fill slot. A remote line that is late for its RSLOT is returned by
-the FILL or RETURN of its slot.
+issued, never for a stream of later local hits. A remote hit pays the
+``lc_`` credit of its RSLOT at its verdict, so the RSLOT always issues
+exactly two edges after the verdict (edge 6). It reaches the requester's
+data stage at edge 9, in the cycle in which the line is written into the
+fill slot. A remote line that is late for its RSLOT is returned by the FILL
+or RETURN of its slot.
+
+``l2_link`` reports a store's acknowledgement on ``stack_valid`` in the
+cycle in which the store's write is on ``l2_req_valid``. ``dispatch`` keeps
+up to eight acknowledgements per core and inserts them as STACK commands.
+
+5.5 Fill decisions
+------------------
+
+A fill slot is allocated at the verdict of a miss, sector fill or remote
+hit. ``xbar`` reports the sectors written into each slot, and ``fill_ctrl``
+sees them one cycle after the lane write, because the report is registered.
+A complete slot then goes through the stages listed in the following table.
+
+=======  ==================================================================
+Stage    Work
+=======  ==================================================================
+pick     one complete slot, by round robin over the 16 slots of the cluster.
+         A remote slot is not picked before its RSLOT has issued.
+0        the slot's set
+1        line valid bits, pseudo-LRU bits and the ways excluded by other
+         fills and by remote reads
+2        victim choice
+act      victim clear, FILL or RETURN into the core's stream, install
+         queued in ``tag_update``
+=======  ==================================================================
+
+Victim choice takes, among the eligible ways of the core, the lowest
+invalid way, else the pseudo-LRU way if it is eligible, else the lowest
+eligible way. A way is not eligible while it is disabled, reserved by
+another fill or sector fill, or read by a remote read that its owner has
+not yet granted. A fill with no eligible way issues RETURN (R6). A sector
+fill takes its own way and issues RETURN if the way is no longer valid or
+is disabled.
+
+The pseudo-LRU state is three bits per core and set, 0 after reset. Bit 0
+selects the half of the ways to replace (0 for ways 0 and 1), and bit 1
+selects the way within ways 0 and 1, bit 2 the way within ways 2 and 3.
+A use of a way points the bits away from it. The state is updated by a
+READ, by a local STORE and by a victim choice.
+
+A poison that lands after stage 1 turns the FILL into a RETURN. The victim
+has then already been cleared, so its line is lost from the cache, though
+not from L2.
+
+A fill slot becomes free only when the partition has released it
+(``fc_release``) and its install has been written, so that its victim stays
+reserved until the install. A fill counts as pending for R5 from its
+allocation until its install is written or its RETURN is issued.
+
+5.6 Installs and line valid bits
+--------------------------------
+
+``tag_update`` queues up to four installs and applies one every three
+cycles, in a read, a merge and a write cycle. The read cycle reads the word
+from the installing core's replica. The write cycle writes the word into the
+same SRAM of all four replicas, and the line's valid bit is set at the end
+of that cycle.
+
+Every write of ``line_valid`` (store clear, victim clear, install,
+configuration clear) comes from a register and lands one edge later. The
+reads at the compare stage and at victim choice already see a write that is
+pending for the next edge. A clear therefore acts as if made at the verdict
+or decision that caused it.
+
+Each miss queue entry carries the dispatch stamp ``mq_seq``, which advances
+once in each cycle in which any core pushes. Entries pushed in one cycle
+share the stamp, and ``l2_link`` sends them by core number.
 
 6 Bank arbitration
 ==================
@@ -400,13 +541,22 @@ the FILL or RETURN of its slot.
 ---------------
 
 Each bank arbiter grants one request a cycle, between the head of the local
-command stream and the three remote groups, and updates its round-robin
-pointer in the grant cycle. The local command always wins. The remote
-groups share the cycles that the local stream leaves, by round robin, as in
-the arbiter of *Design of the distributed Cache for reconfigurable array
-processor* (section 1.2). A remote read is granted only while
-``remote_out`` has an entry free, counting the lines already in the read
-pipeline. A remote read is held under R15.
+command stream and the three remote groups. The local command always wins.
+The remote groups share the cycles that the local stream leaves, by round
+robin, as in the arbiter of *Design of the distributed Cache for
+reconfigurable array processor* (section 1.2).
+
+A remote read is granted in all its banks in the same cycle, and at most
+one remote read is granted a cycle. Every bank arbiter makes the same remote
+decision from identical state. The round robin's candidate is the next
+remote group whose head is valid, not held under R15, and has room in
+``remote_out`` and no STORE write slot on its banks. The candidate is
+granted unless the local command takes one of its banks. A blocked
+candidate keeps the pointer, and no other remote group is granted in that
+cycle. The pointer moves on in the grant cycle.
+
+``remote_out`` room is a count of two, taken at the grant and returned on
+``ro_taken``, so it counts the lines still in the read pipeline.
 
 Under a continuous local stream, a remote read in A0 can wait without
 bound. This is the remote starvation that B0 fixes.
@@ -454,69 +604,80 @@ with the decisions that the pipeline and the second design review needed.
 
 R1
   ``tag_update`` applies installs one at a time. An install reads the word
-  from the installing core's replica, merges its way, writes the
-  word into the same SRAM of all four replicas in one cycle and sets the
-  line's valid bit in that cycle. Pseudo-LRU (a 3-bit tree per core and
-  set) is updated on local hits and installs.
+  from the installing core's replica, merges its way, writes the word into
+  the same SRAM of all four replicas in one cycle and sets the line's valid
+  bit at the end of that cycle (section 5.6). Pseudo-LRU is updated by READ,
+  local STORE and victim choice (section 5.5).
 
 R2
-  A lookup whose set has an install queued or in progress is replayed.
+  A lookup is replayed if, at its compare stage, its set matches an install
+  queued or in progress in ``tag_update``, or a fill in stage 1, stage 2 or
+  act of ``fill_ctrl``.
 
 R3
-  A store clears, at its verdict, the valid bits of the other cores' ways
-  that hold its line.
+  A store clears, at its accepted verdict, the valid bits of the other
+  cores' ways that hold its line.
 
 R4
-  A store also poisons, at its verdict, all pending fills of its line in
-  all cores, its own included. A poisoned fill returns its data to the
-  load that caused it and is never installed.
+  A store also poisons, at its accepted verdict, all pending fills of its
+  line in all cores, its own included. A poisoned fill returns its data to
+  the load that caused it and is never installed. A replayed store neither
+  clears nor poisons.
 
 R5
   A lookup that is not a local hit on all its sectors, for a line with a
   pending fill of the same core (queued miss, outstanding remote read or
-  sector fill), is replayed until that fill installs or is dropped.
+  sector fill), is replayed until that fill's install is written or its
+  RETURN has issued. A store is replayed too, unless it is a STORE to the
+  core's own copy with its sector valid.
 
 R6
   A fill clears its victim's valid bit when it chooses it. Its data write is
   a FILL command in the core's ordered stream, so it follows all commands
-  issued before the clear. A fill with no eligible way is treated as
+  issued before the clear. A fill with no eligible way issues RETURN, as if
   poisoned.
 
 R7
   Requests leave on the L2 link in dispatch order over all four miss queues,
-  same-cycle entries by core number. L2 is assumed to serve the requests for
-  one line in arrival order.
+  by ``mq_seq``, and same-cycle entries by core number. L2 is assumed to
+  serve the requests for one line in arrival order.
 
 R8
   A store is acknowledged on the return port once its L2 write has left the
   cluster.
 
 R9
-  A configuration change stops lookups (the input FIFOs fill and ready
-  falls), applies the new way mask to victim choice at once, waits until the
-  tag pipeline is empty and no fill slot holds a reserved way, clears the
-  valid bits of the ways whose disable bit changed and resumes. A change of
-  sharing alone clears nothing.
+  A configuration change holds the ports from the edge after the ``clk``
+  side takes it. No lookup issues and every verdict replays, so the input
+  FIFOs fill and ready falls. The new way mask and sharing setting apply at
+  once to hits and to victim choice. The hold drains until all four tag
+  pipelines are empty, no fill slot holds a reserved way and the act stage
+  of ``fill_ctrl`` is empty. One cycle then clears the valid bits
+  of the ways whose disable bit changed, and ``cfg_applied`` pulses as the
+  hold is released. A change taken during the drain adds its changed ways
+  to the clear. A change of sharing alone clears nothing.
 
 R10
   A tag match with some requested sectors invalid is a sector fill into the
   matching way. It needs no victim, and its install only adds sector valid
-  bits.
+  bits. A store in that case is an SPOP.
 
 R11
-  Verdicts in one cycle take effect in core order. Core 0's store clears and
-  poisons before core 1's verdict is made, and core 1 sees the result.
+  Verdicts in one cycle take effect in core order. A lookup replays if a
+  store of a lower-numbered core to the same line is in its verdict in the
+  same cycle.
 
 R12
-  ``line_valid`` is read again at the verdict, and bits cleared in the same
-  cycle (by a store of a lower core or a victim clear) count as cleared.
-  Fill decisions of a cycle come before its verdicts, so the install they
-  queue replays a same-cycle lookup of that set (R2). Hits on disabled ways
-  do not count.
+  ``line_valid`` is read at the compare stage with the writes pending for
+  the next edge, so a clear counts from the verdict that made it. A lookup
+  one cycle behind an accepted store to its line was compared before that
+  clear. Behind its own core's store it ignores the other cores' copies,
+  and is a local hit or goes to L2. Behind another core's store it replays.
+  Hits on disabled ways do not count.
 
 R13
-  A store poisons fills created earlier in the same cycle by lower-numbered
-  cores.
+  A store poisons the fills of its line created in its own cycle, by any
+  core.
 
 R14
   A way is reserved from its victim choice, or from the verdict of its
@@ -527,8 +688,9 @@ R14
 
 R15
   The owner holds a remote read while a STORE or a FILL to the same
-  {set, way} is in its command FIFO, or a STORE to it is between its read
-  and its write.
+  {set, way} is in its command FIFO or arriving on ``lc_`` at the same edge,
+  or a STORE to it is between its read and its write. The hold is
+  registered and ends in the cycle after the write.
 
 R16
   A fill slot for the whole line is allocated at the verdict, before any L2
@@ -537,9 +699,10 @@ R16
 
 R17
   ``fill_ctrl`` takes one fill decision a cycle, by round robin over the
-  cluster. A complete poisoned fill issues RETURN. Otherwise it chooses its
-  way (the reserved way of a sector fill, if still valid and enabled, else
-  RETURN), clears the victim's bit, issues FILL and queues the install.
+  cluster (section 5.5). A complete poisoned fill issues RETURN. Otherwise
+  it chooses its way (the reserved way of a sector fill, if still valid and
+  enabled, else RETURN), clears the victim's bit, issues FILL and queues the
+  install.
 
 7.3 Protocol models
 -------------------
@@ -813,45 +976,62 @@ The sizing parameter takes the values in the following table.
 2          4          two cycles       accepted, must elaborate and pass the bench
 =========  =========  ===============  ==========================================
 
-The cell counts are given in the following table. The first synthesis
-figures are not yet available.
+The cell counts planned before synthesis are given in the following table.
 
 ====================================  ===============  ===============
 Source                                Partition        Top
 ====================================  ===============  ===============
 first estimate of the requirements    62,000           36,000
 planned in the sign-off limits        124,000          72,000
-first synthesis                       to be measured   to be measured
-                                      at first         at first
-                                      synthesis        synthesis
 ====================================  ===============  ===============
 
+The first full synthesis, in the run "first trial" on the RTL of commit
+525f882, gave the figures in the following table.
+
+====================================  ===============  ===============
+Figure                                Partition        Top
+====================================  ===============  ===============
+synthesized cells                     29,636           121,683
+flip-flops                            12,970           29,133
+standard-cell area                    5,432 um²        18,480 um²
+SRAMs                                 8                8
+====================================  ===============  ===============
+
+The top exceeds the planned 72,000 cells, and also the about 110,000
+synthesized cells that the sign-off runs fit at one level on ASAP7. The
+partition lies well below both. A partition that synthesizes above that
+limit is a case for a smaller ``BANKS``, below its accepted range if need
+be, after a new design review.
+
+The top's netlist of that run held each store's data twice, in the spine
+input FIFO and in the miss queue. The change made for it is the store data
+FIFO of section 5.2, which keeps the data once per core. The top's figure
+with that change is to be measured at the next synthesis.
+
 The storage that the port widths and queue depths fix is derived in the
-following table, in data bits held in flip-flops. The top's queues alone
-hold about 24,800 bits, so its first estimate of 36,000 cells may be
-exceeded. The planned 72,000 leaves room for them.
+following table, in data bits held in flip-flops, for the design with the
+store data FIFO.
 
 ============================================  =========  ========================
 Storage                                       Level      Bits
 ============================================  =========  ========================
 input FIFO, 4 x 339                           partition  1,356
-store buffer, 8 x 290                         partition  2,320
+store buffer, 8 x 288                         partition  2,304
 read-data registers                           partition  1,024
 fill slots, 4 x 1,024                         partition  4,096
 return register                               partition  1,036
 ``remote_out``, 2 x 1,032                     partition  2,064
 partition sum, with command FIFOs             partition  about 12,200
-spine input FIFOs, 4 x 8 x 339                top        10,848
-miss queues, 4 x 8 x 347                      top        11,104
+spine input FIFOs, 4 x 8 x 51                 top        1,632
+store data FIFOs, 4 x 8 x 288                 top        9,216
+miss queues, 4 x 8 x 59                       top        1,888
 ``line_valid``                                top        1,024
 L2 response buffer, 4 x 263                   top        1,052
 pseudo-LRU, 4 x 64 x 3                        top        768
 ============================================  =========  ========================
 
-The sign-off runs fit about 110,000 synthesized cells at one level on
-ASAP7, which is below the planned 124,000 of the partition. A level that
-synthesizes above that is a case for a smaller ``BANKS``, below its accepted
-range if need be, after a new design review.
+The top's queues hold about 15,600 bits, against about 24,800 with the
+data held twice.
 
 13 Targets
 ==========
