@@ -47,7 +47,10 @@ set_clock_latency 0 [all_clocks]
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages of the build guide the equivalence check and leave the netlist
+# as it is
+file delete -force $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 

@@ -18,6 +18,9 @@ SYNTH_SDC_DIR  := /opt/signoff
 PNR            := laypnr
 PNR_FLAGS      := -no_init -no_splash -exit -threads $(THREADS)
 
+# Settings of laypnr's own for a level's placement and repair
+l1d_partition_PNR_SETTINGS := tools/l1d_partition_place.tcl
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------

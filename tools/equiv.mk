@@ -1,0 +1,21 @@
+# ============================================================================
+# equiv.mk : equivalence check of each level's placed netlist
+# ============================================================================
+
+EQUIV_SCRIPT        := tools/equiv.sh
+EQUIV_JOB           := tools/equiv.yaml
+EQUIV_WALL_S        := 3600
+EQUIV_REMOVED_PORTS := scan_out
+
+# Clocks of each level, and further keys of its job. The top's clocks are
+# asynchronous, so pulses and crossings are left to the crossing checks.
+l1d_partition_EQUIV_CLOCKS := clk
+l1d_partition_EQUIV_KEYS   :=
+lorgues_l1d_EQUIV_CLOCKS   := clk hclk
+lorgues_l1d_EQUIV_KEYS     := control_rule: off
+
+# $(call run_equiv,LEVEL), with the level's flow environment set
+run_equiv = EQUIV_JOB=$(EQUIV_JOB) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+            EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
+            EQUIV_CLOCKS="$($(1)_EQUIV_CLOCKS)" EQUIV_KEYS="$($(1)_EQUIV_KEYS)" \
+            bash $(EQUIV_SCRIPT)
