@@ -6,6 +6,7 @@
 FLOW_HOME      ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/equiv.mk
 include flow/platform.mk
 include flow/l1d_partition.mk
 include flow/lorgues_l1d.mk
@@ -15,7 +16,8 @@ CORNERS        := ss ff tt
 SCRIPTS        := flow/scripts
 
 .DELETE_ON_ERROR:
-.PHONY: $(foreach d,$(DESIGNS),$(addprefix $(d)-,synth floorplan scan grid place report route-trial views images))
+.PHONY: $(foreach d,$(DESIGNS),$(addprefix $(d)-,synth floorplan scan grid place report route-trial views images \
+                                              checks equiv))
 
 # ----------------------------------------------------------------------------
 # Stages of one design
@@ -36,7 +38,8 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   TAP_CELL=$(TAP_CELL) FILL_CELLS="$(FILL_CELLS)" RC_SCRIPT=$(RC_SCRIPT) \
                   LAYERS=$$($(1)_LAYERS) HEIGHT=$$($(1)_HEIGHT) UTIL=$$($(1)_UTIL) \
                   GROWTH=$$($(1)_GROWTH) FLOORPLAN_SCRIPT=$$($(1)_FLOORPLAN) \
-                  GRID_SCRIPT=$$($(1)_GRID) PLATFORM_DIR=$(PLATFORM_DIR) \
+                  GRID_SCRIPT=$$($(1)_GRID) PLACE_SCRIPT=$$($(1)_PLACE) PLATFORM_DIR=$(PLATFORM_DIR) \
+                  PNR_SETTINGS=$$($(1)_PNR_SETTINGS) \
                   SPINE=$$($(1)_SPINE) CHANNEL=$$($(1)_CHANNEL) EDGE_STRIP=$$($(1)_EDGE_STRIP) \
                   SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" RESET_INPUTS="$$($(1)_RESETS)" PLACE_DENSITY=$$($(1)_DENSITY)
 
@@ -63,9 +66,16 @@ $$($(1)_DIR)/grid.odb: $$($(1)_DIR)/scan.odb $$($(1)_GRID) $(SCRIPTS)/grid.tcl
 	@echo "$$@"
 	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/grid.tcl,$$(@D)/logs/grid.log) > /dev/null
 
-$$($(1)_DIR)/placed.odb: $$($(1)_DIR)/grid.odb $$($(1)_SDC) $(SCRIPTS)/place.tcl $(SCRIPTS)/stitch.tcl
+$$($(1)_DIR)/placed.odb: $$($(1)_DIR)/grid.odb $$($(1)_SDC) $(SCRIPTS)/place.tcl $(SCRIPTS)/stitch.tcl \
+                          $$($(1)_PLACE) $$($(1)_PNR_SETTINGS)
 	@echo "$$@"
 	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/place.tcl,$$(@D)/logs/place.log) > /dev/null
+
+$$($(1)_DIR)/placed.def: $$($(1)_DIR)/placed.odb ;
+
+$$($(1)_DIR)/placed.v: $$($(1)_DIR)/placed.odb $(SCRIPTS)/netlist.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/netlist.tcl,$$(@D)/logs/netlist.log) > /dev/null
 
 $$($(1)_DIR)/reports/placed_summary.txt: $$($(1)_DIR)/placed.odb $(SCRIPTS)/report.tcl
 	@echo "$$@"
@@ -88,6 +98,14 @@ $(1)-place:       $$($(1)_DIR)/placed.odb
 $(1)-report:      $$($(1)_DIR)/reports/placed_summary.txt
 $(1)-route-trial: $$($(1)_DIR)/route_trial.odb
 $(1)-images:      $$($(1)_DIR)/images/placed.png
+
+# Floorplan and scan targets on the placed layout
+$(1)-checks: $$($(1)_DIR)/placed.def
+	@$$($(1)_ENV) DEF_FILE=$$< $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl
+
+# Placed netlist against the RTL
+$(1)-equiv: $$($(1)_DIR)/placed.v $$($(1)_DIR)/synth.v $(EQUIV_SCRIPT) $(EQUIV_JOB)
+	@$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" $$(call run_equiv,$(1))
 endef
 
 $(foreach d,$(DESIGNS),$(eval $(call STAGES,$(d))))

@@ -11,6 +11,7 @@ l1d_partition_RESETS     := rst_n
 l1d_partition_MACROS     := $(DATA_SRAM)
 l1d_partition_FLOORPLAN  := flow/l1d_partition/floorplan.tcl
 l1d_partition_GRID       := flow/l1d_partition/grid.tcl
+l1d_partition_PLACE      := flow/l1d_partition/place.tcl
 
 # ----------------------------------------------------------------------------
 # Outline

@@ -86,7 +86,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # (west) edge takes the core port around the middle band, requests away from
 # the centre line. The inner (east) edge takes the spine links on its third
 # away from the centre line and the lanes on the two thirds next to it, with
-# the clock at its middle.
+# the clock at its middle. The lanes out come first from the centre line,
+# beside the south SRAM row, where remote_out's head registers stand; the
+# lanes in follow beside the middle band, where the fill slots take each bit
+# into four flops.
 set middle [expr {$height / 2}]
 set third  [expr {$height * 2 / 3}]
 
@@ -100,11 +103,12 @@ place_edge_pins $core_pins west [expr {$middle + $core_span / 2}] [expr {$middle
 set spine_pins [ports_matching {sp_req_* lc_* rc_* fc_* rst_n scan_* test_mode}]
 place_edge_pins $spine_pins east [expr {$third + 0.5}] $height
 
-set lane_pins [ports_matching {ro_valid ro_taken ro_dest* ro_slot* ro_sectors* ri_valid* ri_slot*}]
-foreach ro [ports_matching {ro_data*}] ri [ports_matching {ri_data*}] {
-  lappend lane_pins $ro $ri
-}
-place_edge_pins $lane_pins east 0.0 [expr {$third - 0.5}] [list [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
+set lanes_out  [ports_matching {ro_*}]
+set lanes_in   [ports_matching {ri_*}]
+set lane_top   [expr {$third - 0.5}]
+set lane_split [expr {$lane_top * [llength $lanes_out] / ([llength $lanes_out] + [llength $lanes_in])}]
+place_edge_pins $lanes_out east 0.0 $lane_split
+place_edge_pins $lanes_in east [expr {$lane_split + 0.1}] $lane_top [list [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
 
 set clock_y [expr {0.012 + 0.096 * round(($middle - 0.012) / 0.096)}]
 place_edge_pin clk east $clock_y M4

@@ -1,5 +1,5 @@
 # ============================================================================
-# images.tcl : pictures of the floorplan and the placement
+# images.tcl : pictures of the floorplan, placement and congestion
 # ============================================================================
 
 set build $::env(BUILD_DIR)
@@ -16,3 +16,15 @@ save_image -resolution 0.1 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/StdCells/* false} \
   $build/images/floorplan.png
+
+# ----------------------------------------------------------------------------
+# Routing congestion
+# ----------------------------------------------------------------------------
+# The heat map needs a global route in this session
+set_routing_layers -signal $::env(LAYERS)
+global_route -allow_congestion
+gui::set_heatmap Routing ShowLegend 1
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {{Heat Maps/Routing Congestion} true} \
+  $build/images/congestion.png

@@ -10,6 +10,14 @@ read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(LAYERS)
 
+# The router's own repair settings and the regions of this level, where it
+# has any
+foreach script [list $::env(PNR_SETTINGS) $::env(PLACE_SCRIPT)] {
+  if {$script ne ""} {
+    source $script
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

@@ -46,8 +46,36 @@ proc serpentine {flops strips} {
   }
 }
 
+# The flop of the list nearest a port, other than a synchronizer's first stage
+proc nearest_flop {flops port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set best ""
+  set best_distance 0
+  foreach inst $flops {
+    if {[string match *stage1* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc distance_between {first second} {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
 # Stitches the scan flops of each clock into its chains: chains is a list of
-# {index clock}, and each chain of one clock takes an equal run of its flops
+# {index clock}, and each chain of one clock takes an equal run of its flops.
+# The scan ports have a quarter of the period inside the level, so each chain
+# starts and ends at the flops nearest its ports, and the long hops to and
+# from its run have the whole period.
 proc stitch_scan_chains {chains} {
   set block [ord::get_db_block]
   set by_clock {}
@@ -64,13 +92,27 @@ proc stitch_scan_chains {chains} {
     if {![dict exists $by_clock $clock]} {
       error "no scan flops on clock $clock"
     }
-    set ordered [serpentine [dict get $by_clock $clock] [expr {8 * [llength $indexes]}]]
+    set flops [dict get $by_clock $clock]
+    set ends  {}
+    foreach index $indexes {
+      set first [nearest_flop $flops "scan_in\[$index\]"]
+      set flops [lsearch -all -inline -not -exact $flops $first]
+      set last  [nearest_flop $flops "scan_out\[$index\]"]
+      set flops [lsearch -all -inline -not -exact $flops $last]
+      dict set ends $index [list $first $last]
+    }
+    set ordered [serpentine $flops [expr {8 * [llength $indexes]}]]
     set count   [llength $ordered]
     set share   [expr {int(ceil(double($count) / [llength $indexes]))}]
     set start   0
     foreach index $indexes {
-      set chain [lrange $ordered $start [expr {$start + $share - 1}]]
+      lassign [dict get $ends $index] first last
+      set run [lrange $ordered $start [expr {$start + $share - 1}]]
       incr start $share
+      if {[llength $run] > 1 && [distance_between $first [lindex $run 0]] > [distance_between $first [lindex $run end]]} {
+        set run [lreverse $run]
+      }
+      set chain [concat [list $first] $run [list $last]]
       link_chain $index $chain
       puts "scan chain $index on $clock: [llength $chain] flops"
     }
@@ -79,22 +121,6 @@ proc stitch_scan_chains {chains} {
 
 proc link_chain {index chain} {
   set block [ord::get_db_block]
-
-  # The chain ends at whichever of its two ends lies nearer its scan output
-  set port_box [[$block findBTerm "scan_out\[$index\]"] getBBox]
-  set distance {}
-  foreach end [list [lindex $chain 0] [lindex $chain end]] {
-    lassign [$end getLocation] x y
-    lappend distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
-  }
-  if {[lindex $distance 0] < [lindex $distance 1]} {
-    set chain [lreverse $chain]
-  }
-
-  # A chain must not end on the first stage of a synchronizer
-  if {[llength $chain] > 1 && [string match *stage1* [[lindex $chain end] getName]]} {
-    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
-  }
 
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $chain {

@@ -104,6 +104,35 @@ module l1d_partition
   assign scan_out    = '0;
 
   // ---------------------------------------------------------------------------
+  // Reset stage
+  // ---------------------------------------------------------------------------
+  // rst_n comes late from the spine and reaches every unit, so it is
+  // registered at the pin, one copy a unit to sit beside its loads. The
+  // partition enters and leaves reset one cycle after the spine, which sends
+  // it nothing in its first cycle out of reset.
+  logic                           request_rst_n;
+  logic                           store_rst_n;
+  logic                           queue_rst_n;
+  logic [RC_GROUPS-1:0]           remote_rst_n;
+  logic                           pipe_rst_n;
+  logic [BANKS-1:0]               bank_rst_n;
+  logic                           fill_rst_n;
+  logic                           return_rst_n;
+  logic                           lanes_rst_n;
+
+  always_ff @(posedge clk) begin
+    request_rst_n <= rst_n;
+    store_rst_n   <= rst_n;
+    queue_rst_n   <= rst_n;
+    remote_rst_n  <= {RC_GROUPS{rst_n}};
+    pipe_rst_n    <= rst_n;
+    bank_rst_n    <= {BANKS{rst_n}};
+    fill_rst_n    <= rst_n;
+    return_rst_n  <= rst_n;
+    lanes_rst_n   <= rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Signals
   // ---------------------------------------------------------------------------
   logic                           store_room;
@@ -187,7 +216,7 @@ module l1d_partition
   // ---------------------------------------------------------------------------
   req_stage u_req_stage (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (request_rst_n),
     .test_enable    (test_enable),
     .c_req_valid    (c_req_valid),
     .c_req_ready    (c_req_ready),
@@ -211,7 +240,7 @@ module l1d_partition
 
   store_buffer u_store_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (store_rst_n),
     .test_enable  (test_enable),
     .write        (store_write),
     .write_data   (c_req_wdata),
@@ -229,7 +258,7 @@ module l1d_partition
     .BANKS (BANKS)
   ) u_command_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (queue_rst_n),
     .lc_valid     (lc_valid),
     .lc_op        (lc_op),
     .lc_set       (lc_set),
@@ -259,7 +288,7 @@ module l1d_partition
       .KEYS (KEYS)
     ) u_remote_queue (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (remote_rst_n[g]),
       .rc_valid     (rc_valid[g]),
       .rc_set       (rc_set[g*SET_W +: SET_W]),
       .rc_way       (rc_way[g*WAY_W +: WAY_W]),
@@ -287,7 +316,7 @@ module l1d_partition
     .BANKS (BANKS)
   ) u_command_pipe (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (pipe_rst_n),
     .head_valid          (head_valid),
     .head_op             (head_op),
     .head_set            (head_set),
@@ -349,7 +378,7 @@ module l1d_partition
       .INDEX (b)
     ) u_bank (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (bank_rst_n[b]),
       .test_enable    (test_enable),
       .local_request  (local_request),
       .local_banks    (head_banks),
@@ -382,7 +411,7 @@ module l1d_partition
   // ---------------------------------------------------------------------------
   fill_stage u_fill_stage (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (fill_rst_n),
     .test_enable     (test_enable),
     .ri_valid        (ri_valid),
     .ri_slot         (ri_slot),
@@ -402,7 +431,7 @@ module l1d_partition
 
   return_mux u_return_mux (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (return_rst_n),
     .test_enable     (test_enable),
     .data_read       (data_read),
     .data_stack      (data_stack),
@@ -421,7 +450,7 @@ module l1d_partition
 
   remote_out u_remote_out (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (lanes_rst_n),
     .test_enable  (test_enable),
     .remote_start (remote_start),
     .remote_room  (remote_room),

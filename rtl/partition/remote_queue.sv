@@ -56,10 +56,11 @@ module remote_queue
   logic [KEY_W-1:0]           key_head;
   logic [KEY_W-1:0]           key_second;
   logic [KEY_W-1:0]           key_arriving;
-  logic                       match_head;
-  logic                       match_second;
-  logic                       match_arriving;
-  logic                       hold_next;
+  logic [KEYS-1:0]            match_head;
+  logic [KEYS-1:0]            match_second;
+  logic [KEYS-1:0]            match_arriving;
+  logic [KEYS-1:0]            hold_next;
+  logic [KEYS-1:0]            hold_match;
 
   assign push_entry = {rc_set, rc_way, rc_sectors, rc_dest, rc_slot};
 
@@ -97,13 +98,10 @@ module remote_queue
   assign key_arriving = {rc_set, rc_way};
 
   always_comb begin
-    match_head     = 1'b0;
-    match_second   = 1'b0;
-    match_arriving = 1'b0;
     for (int k = 0; k < KEYS; k++) begin
-      match_head     |= hold_valid[k] & (hold_key[k*KEY_W +: KEY_W] == key_head);
-      match_second   |= hold_valid[k] & (hold_key[k*KEY_W +: KEY_W] == key_second);
-      match_arriving |= hold_valid[k] & (hold_key[k*KEY_W +: KEY_W] == key_arriving);
+      match_head[k]     = hold_valid[k] & (hold_key[k*KEY_W +: KEY_W] == key_head);
+      match_second[k]   = hold_valid[k] & (hold_key[k*KEY_W +: KEY_W] == key_second);
+      match_arriving[k] = hold_valid[k] & (hold_key[k*KEY_W +: KEY_W] == key_arriving);
     end
   end
 
@@ -116,15 +114,20 @@ module remote_queue
     end
   end
 
+  // The arriving command and the arriving local key are inputs late in the
+  // cycle, so the matches are kept one flop a key and joined after the flops,
+  // where the grant has time to spare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_hold <= 1'b0;
-      rc_credit <= 1'b0;
+      hold_match <= '0;
+      rc_credit  <= 1'b0;
     end
     else begin
-      head_hold <= hold_next;
-      rc_credit <= grant_last;
+      hold_match <= hold_next;
+      rc_credit  <= grant_last;
     end
   end
+
+  assign head_hold = |hold_match;
 
 endmodule
