@@ -74,8 +74,9 @@ The block is brought up in the following order.
    ``cK_req_ready`` falls and ``l2_link_reset`` rises as soon as ``rst_n``
    is asserted.
 3. Release both resets, in either order.
-4. ``cK_req_ready`` rises at the third or fourth ``clk`` edge after the
-   release of ``rst_n`` (two synchronizer stages and the registered ready).
+4. ``cK_req_ready`` rises at the fourth or fifth ``clk`` edge after the
+   release of ``rst_n`` (two synchronizer stages, the partition's reset
+   register at its pin and the registered ready).
    A request may be presented from that cycle on.
 5. ``l2_link_reset`` falls once the cluster is out of reset with its
    response buffer empty, and the link starts (section 5).

@@ -115,7 +115,8 @@ Port               Dir  Width  Function
 The partition has the parameter ``BANKS`` (default 4). Its clock, reset and
 test ports are ``clk``, ``rst_n`` (synchronous, from the top's
 synchronizer), ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and
-``scan_out[3:0]``. Its outer-edge ports are the core ports of section 1.1
+``scan_out[3:0]``. The partition registers ``rst_n`` at its pin, so it enters
+and leaves reset one cycle after the spine. Its outer-edge ports are the core ports of section 1.1
 with the prefix ``c_`` in place of ``cK_``. ``c_req_ready`` comes from a
 flip-flop, and the ``c_rsp_`` ports straight from the return register.
 
