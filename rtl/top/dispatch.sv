@@ -18,8 +18,6 @@ module dispatch
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SECTORS-1:0]               sp_req_sectors,
   input  logic [ID_W-1:0]                  sp_req_id,
-  input  logic [SECTOR_BITS-1:0]           sp_req_wdata,
-  input  logic [STRB_W-1:0]                sp_req_wstrb,
   output logic                             sp_req_credit,
 
   // Command stream to the partition
@@ -100,10 +98,11 @@ module dispatch
   output logic [34:0]                      mq_push_addr,
   output logic [SECTORS-1:0]               mq_push_sectors,
   output logic [4:0]                       mq_push_tag,
-  output logic [SECTOR_BITS-1:0]           mq_push_wdata,
-  output logic [STRB_W-1:0]                mq_push_wstrb,
   output logic [ID_W-1:0]                  mq_push_id,
   input  logic                             mq_full,
+
+  // A store of this core left on L2 this cycle
+  input  logic                             store_sent,
 
   // Own stages toward the other cores
   output logic [TAG_W+SET_W-1:0]           compare_line,
@@ -151,18 +150,16 @@ module dispatch
   // Spine input FIFO
   // ==========================================================================
   // An entry stays until its verdict is accepted, so a replay rewinds the
-  // issue pointer to the oldest entry.
-  logic [TAG_W-1:0]       fifo_tag     [SPINE_FIFO];
-  logic [SET_W-1:0]       fifo_set     [SPINE_FIFO];
-  logic [SECTORS-1:0]     fifo_sectors [SPINE_FIFO];
-  logic [ID_W-1:0]        fifo_id      [SPINE_FIFO];
-  logic                   fifo_write   [SPINE_FIFO];
-  logic [SECTOR_BITS-1:0] fifo_wdata   [SPINE_FIFO];
-  logic [STRB_W-1:0]      fifo_wstrb   [SPINE_FIFO];
+  // issue pointer to the oldest entry. Store data waits in store_data.
+  logic [TAG_W-1:0]   fifo_tag     [SPINE_FIFO];
+  logic [SET_W-1:0]   fifo_set     [SPINE_FIFO];
+  logic [SECTORS-1:0] fifo_sectors [SPINE_FIFO];
+  logic [ID_W-1:0]    fifo_id      [SPINE_FIFO];
+  logic               fifo_write   [SPINE_FIFO];
 
-  logic [PTR_W-1:0]       write_ptr;
-  logic [PTR_W-1:0]       issue_ptr;
-  logic [PTR_W-1:0]       retire_ptr;
+  logic [PTR_W-1:0]   write_ptr;
+  logic [PTR_W-1:0]   issue_ptr;
+  logic [PTR_W-1:0]   retire_ptr;
 
   always_ff @(posedge clk) begin
     if (sp_req_valid) begin
@@ -171,8 +168,6 @@ module dispatch
       fifo_sectors[write_ptr[FIFO_IDX-1:0]] <= sp_req_sectors;
       fifo_id[write_ptr[FIFO_IDX-1:0]]      <= sp_req_id;
       fifo_write[write_ptr[FIFO_IDX-1:0]]   <= sp_req_write;
-      fifo_wdata[write_ptr[FIFO_IDX-1:0]]   <= sp_req_wdata;
-      fifo_wstrb[write_ptr[FIFO_IDX-1:0]]   <= sp_req_wstrb;
     end
   end
 
@@ -519,7 +514,6 @@ module dispatch
       write_ptr     <= '0;
       issue_ptr     <= '0;
       retire_ptr    <= '0;
-      sp_req_credit <= 1'b0;
       lc_count      <= 3'(LC_FIFO);
       lc_credit_q   <= 1'b0;
       rc_credit_q   <= '0;
@@ -527,7 +521,6 @@ module dispatch
     end
     else begin
       write_ptr     <= write_ptr + PTR_W'(sp_req_valid);
-      sp_req_credit <= accept;
       lc_credit_q   <= lc_credit;
       rc_credit_q   <= rc_credit;
       prev_alloc    <= accept && needs_slot;
@@ -552,6 +545,47 @@ module dispatch
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Request credits
+  // --------------------------------------------------------------------------
+  // A load's credit is returned at its verdict and a store's once its L2
+  // write has been sent, so store_data never holds more stores than it has
+  // entries. Both can fall due in one cycle, so the surplus is counted and
+  // the credits leave one pulse a cycle.
+  logic       load_retired;
+  logic       store_sent_q;
+  logic [3:0] credits_owed;
+  logic       credits_any;
+  logic [3:0] credits_more;
+  logic [3:0] credits_less;
+
+  assign load_retired = accept && !v_write;
+  assign credits_any  = credits_owed != '0;
+  assign credits_more = credits_owed + 4'd1;
+  assign credits_less = credits_owed - 4'(credits_any);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_sent_q  <= 1'b0;
+      credits_owed  <= '0;
+      sp_req_credit <= 1'b0;
+    end
+    else begin
+      store_sent_q  <= store_sent;
+      sp_req_credit <= load_retired || store_sent_q || credits_any;
+
+      if (load_retired) begin
+        credits_owed <= store_sent_q ? credits_more : credits_owed;
+      end
+      else begin
+        credits_owed <= store_sent_q ? credits_owed : credits_less;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Remote command credits
+  // --------------------------------------------------------------------------
   logic [2:0] rc_base      [3];
   logic [2:0] rc_base_less [3];
 
@@ -803,8 +837,6 @@ module dispatch
   assign mq_push_addr    = do_store ? {v_tag, v_set, store_sector} : {v_tag, v_set, 2'b00};
   assign mq_push_sectors = v_sectors;
   assign mq_push_tag     = do_store ? {2'(CORE), 3'b100} : {2'(CORE), 1'b0, free_slot};
-  assign mq_push_wdata   = fifo_wdata[v_ptr[FIFO_IDX-1:0]];
-  assign mq_push_wstrb   = fifo_wstrb[v_ptr[FIFO_IDX-1:0]];
   assign mq_push_id      = v_id;
 
   // ==========================================================================

@@ -5,43 +5,37 @@
 module miss_queue
   import l1d_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic               clk,
+  input  logic               rst_n,
 
   // Push at the verdict
-  input  logic                   push,
-  input  logic                   push_write,
-  input  logic [34:0]            push_addr,
-  input  logic [SECTORS-1:0]     push_sectors,
-  input  logic [4:0]             push_tag,
-  input  logic [SECTOR_BITS-1:0] push_wdata,
-  input  logic [STRB_W-1:0]      push_wstrb,
-  input  logic [ID_W-1:0]        push_id,
-  input  logic [7:0]             push_seq,
-  output logic                   full,
+  input  logic               push,
+  input  logic               push_write,
+  input  logic [34:0]        push_addr,
+  input  logic [SECTORS-1:0] push_sectors,
+  input  logic [4:0]         push_tag,
+  input  logic [ID_W-1:0]    push_id,
+  input  logic [7:0]         push_seq,
+  output logic               full,
 
   // Head toward l2_link
-  output logic                   mq_valid,
-  output logic                   mq_write,
-  output logic [34:0]            mq_addr,
-  output logic [SECTORS-1:0]     mq_sectors,
-  output logic [4:0]             mq_tag,
-  output logic [SECTOR_BITS-1:0] mq_wdata,
-  output logic [STRB_W-1:0]      mq_wstrb,
-  output logic [ID_W-1:0]        mq_id,
-  output logic [7:0]             mq_seq,
-  input  logic                   mq_pop
+  output logic               mq_valid,
+  output logic               mq_write,
+  output logic [34:0]        mq_addr,
+  output logic [SECTORS-1:0] mq_sectors,
+  output logic [4:0]         mq_tag,
+  output logic [ID_W-1:0]    mq_id,
+  output logic [7:0]         mq_seq,
+  input  logic               mq_pop
 );
 
   typedef struct packed {
-    logic                   write;
-    logic [34:0]            addr;
-    logic [SECTORS-1:0]     sectors;
-    logic [4:0]             tag;
-    logic [SECTOR_BITS-1:0] wdata;
-    logic [STRB_W-1:0]      wstrb;
-    logic [ID_W-1:0]        id;
-    logic [7:0]             seq;
+    logic               write;
+    logic [34:0]        addr;
+    logic [SECTORS-1:0] sectors;
+    logic [4:0]         tag;
+    logic [ID_W-1:0]    id;
+    logic [7:0]         seq;
   } entry_t;
 
   entry_t     entries [MISS_Q];
@@ -67,8 +61,6 @@ module miss_queue
                          addr:    push_addr,
                          sectors: push_sectors,
                          tag:     push_tag,
-                         wdata:   push_wdata,
-                         wstrb:   push_wstrb,
                          id:      push_id,
                          seq:     push_seq};
     end
@@ -110,8 +102,6 @@ module miss_queue
   assign mq_addr    = entries[head].addr;
   assign mq_sectors = entries[head].sectors;
   assign mq_tag     = entries[head].tag;
-  assign mq_wdata   = entries[head].wdata;
-  assign mq_wstrb   = entries[head].wstrb;
   assign mq_id      = entries[head].id;
   assign mq_seq     = entries[head].seq;
 

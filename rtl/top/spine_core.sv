@@ -201,10 +201,12 @@ module spine_core
   logic [CORES*35-1:0]            mq_push_addr;
   logic [CORES*SECTORS-1:0]       mq_push_sectors;
   logic [CORES*5-1:0]             mq_push_tag;
-  logic [CORES*SECTOR_BITS-1:0]   mq_push_wdata;
-  logic [CORES*STRB_W-1:0]        mq_push_wstrb;
   logic [CORES*ID_W-1:0]          mq_push_id;
   logic [CORES-1:0]               mq_full;
+
+  // Store data
+  logic [CORES-1:0]               store_arrive;
+  logic [CORES-1:0]               store_sent;
 
   // Configuration
   logic                           hold;
@@ -293,8 +295,6 @@ module spine_core
       .sp_req_addr       (p_sp_req_addr[k * ADDR_W +: ADDR_W]),
       .sp_req_sectors    (p_sp_req_sectors[k * SECTORS +: SECTORS]),
       .sp_req_id         (p_sp_req_id[k * ID_W +: ID_W]),
-      .sp_req_wdata      (p_sp_req_wdata[k * SECTOR_BITS +: SECTOR_BITS]),
-      .sp_req_wstrb      (p_sp_req_wstrb[k * STRB_W +: STRB_W]),
       .sp_req_credit     (p_sp_req_credit[k]),
       .lc_valid          (p_lc_valid[k]),
       .lc_op             (p_lc_op[k * 3 +: 3]),
@@ -357,10 +357,9 @@ module spine_core
       .mq_push_addr      (mq_push_addr[k * 35 +: 35]),
       .mq_push_sectors   (mq_push_sectors[k * SECTORS +: SECTORS]),
       .mq_push_tag       (mq_push_tag[k * 5 +: 5]),
-      .mq_push_wdata     (mq_push_wdata[k * SECTOR_BITS +: SECTOR_BITS]),
-      .mq_push_wstrb     (mq_push_wstrb[k * STRB_W +: STRB_W]),
       .mq_push_id        (mq_push_id[k * ID_W +: ID_W]),
       .mq_full           (mq_full[k]),
+      .store_sent        (store_sent[k]),
       .compare_line      (compare_line[k * LINE_W +: LINE_W]),
       .compare_store     (compare_store[k]),
       .verdict_line      (verdict_line[k * LINE_W +: LINE_W]),
@@ -395,8 +394,6 @@ module spine_core
       .push_addr    (mq_push_addr[k * 35 +: 35]),
       .push_sectors (mq_push_sectors[k * SECTORS +: SECTORS]),
       .push_tag     (mq_push_tag[k * 5 +: 5]),
-      .push_wdata   (mq_push_wdata[k * SECTOR_BITS +: SECTOR_BITS]),
-      .push_wstrb   (mq_push_wstrb[k * STRB_W +: STRB_W]),
       .push_id      (mq_push_id[k * ID_W +: ID_W]),
       .push_seq     (dispatch_seq),
       .full         (mq_full[k]),
@@ -405,11 +402,25 @@ module spine_core
       .mq_addr      (mq_addr[k * 35 +: 35]),
       .mq_sectors   (mq_sectors[k * SECTORS +: SECTORS]),
       .mq_tag       (mq_tag[k * 5 +: 5]),
-      .mq_wdata     (mq_wdata[k * SECTOR_BITS +: SECTOR_BITS]),
-      .mq_wstrb     (mq_wstrb[k * STRB_W +: STRB_W]),
       .mq_id        (mq_id[k * ID_W +: ID_W]),
       .mq_seq       (mq_seq[k * 8 +: 8]),
       .mq_pop       (mq_pop[k])
+    );
+
+    // Stores reach L2 in arrival order, so a store at the miss queue head
+    // finds its data at the head of store_data.
+    assign store_arrive[k] = p_sp_req_valid[k] && p_sp_req_write[k];
+    assign store_sent[k]   = mq_pop[k] && mq_write[k];
+
+    store_data u_store_data (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .push       (store_arrive[k]),
+      .push_wdata (p_sp_req_wdata[k * SECTOR_BITS +: SECTOR_BITS]),
+      .push_wstrb (p_sp_req_wstrb[k * STRB_W +: STRB_W]),
+      .head_wdata (mq_wdata[k * SECTOR_BITS +: SECTOR_BITS]),
+      .head_wstrb (mq_wstrb[k * STRB_W +: STRB_W]),
+      .pop        (store_sent[k])
     );
 
   end

@@ -27,6 +27,7 @@
     "rtl/top/lorgues_l1d.sv",
     "rtl/top/miss_queue.sv",
     "rtl/top/spine_core.sv",
+    "rtl/top/store_data.sv",
     "rtl/top/tag_replica.sv",
     "rtl/top/tag_update.sv",
     "rtl/top/xbar.sv"

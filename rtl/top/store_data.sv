@@ -1,0 +1,61 @@
+// ============================================================================
+// store_data.sv : one core's store data from arrival to L2
+// ============================================================================
+
+module store_data
+  import l1d_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Store arrival from the partition
+  input  logic                   push,
+  input  logic [SECTOR_BITS-1:0] push_wdata,
+  input  logic [STRB_W-1:0]      push_wstrb,
+
+  // Head toward l2_link
+  output logic [SECTOR_BITS-1:0] head_wdata,
+  output logic [STRB_W-1:0]      head_wstrb,
+  input  logic                   pop
+);
+
+  localparam int INDEX_W = $clog2(SPINE_FIFO);
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+  // Stores arrive and leave for L2 in program order. A store's request credit
+  // comes back only once it has left, so an arrival always finds a free entry.
+  logic [SECTOR_BITS-1:0] entry_wdata [SPINE_FIFO];
+  logic [STRB_W-1:0]      entry_wstrb [SPINE_FIFO];
+  logic [INDEX_W-1:0]     head;
+  logic [INDEX_W-1:0]     tail;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_wdata[tail] <= push_wdata;
+      entry_wstrb[tail] <= push_wstrb;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+    end
+    else begin
+      head <= head + INDEX_W'(pop);
+      tail <= tail + INDEX_W'(push);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Head
+  // --------------------------------------------------------------------------
+  assign head_wdata = entry_wdata[head];
+  assign head_wstrb = entry_wstrb[head];
+
+endmodule
