@@ -1,0 +1,76 @@
+# ============================================================================
+# Makefile : simulation, layout, checks and sign-off of both levels
+# ============================================================================
+
+SIGNOFF        := signoff
+LEVELS         := l1d_partition lorgues_l1d
+TESTS          := workload latency remote miss store mixed sector config reset races
+SEEDS          := 1 2
+
+include tools/tools.mk
+include tools/sim.mk
+
+
+.PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Each run's last line is BENCH PASS or BENCH FAIL
+SIM_RUNS       := $(addprefix test=,$(TESTS)) $(addprefix test=random+seed=,$(SEEDS))
+
+sim: $(addprefix build/sim/,$(addsuffix .log,$(SIM_RUNS)))
+	@grep -h -E "^FIGURE|^BENCH" $^
+	@! grep -L "^BENCH PASS" $^ | grep .
+
+build/sim/%.log: FORCE
+	@mkdir -p $(@D)
+	-@$(call run_sim,$(subst +, +,+$*),$@)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Sign-off checks that need only the sources
+# ----------------------------------------------------------------------------
+bench:
+	$(foreach l,$(LEVELS),$(SIGNOFF) run signoff/$(l).toml --only lock,design,bench --out build/signoff/$(l).bench &&) true
+
+mutants:
+	$(SIGNOFF) run signoff/lorgues_l1d.toml --only mutants,coverage -j $(THREADS) --out build/signoff/lorgues_l1d.mutants
+
+# ----------------------------------------------------------------------------
+# Layout, partition first: the top reads the partition's views
+# ----------------------------------------------------------------------------
+partition-flow:
+	$(MAKE) -f flow/Makefile partition
+
+top-flow: partition-flow
+	$(MAKE) -f flow/Makefile top
+
+flow: top-flow
+
+early: flow
+	$(SIGNOFF) run signoff/l1d_partition.toml --early build/l1d_partition/placed.def --out build/signoff/l1d_partition.early
+	$(SIGNOFF) run signoff/lorgues_l1d.toml --early build/lorgues_l1d/placed.def --out build/signoff/lorgues_l1d.early
+
+checks: flow
+	$(MAKE) -f flow/Makefile l1d_partition-checks lorgues_l1d-checks
+
+equiv: flow
+	$(MAKE) -f flow/Makefile l1d_partition-equiv lorgues_l1d-equiv
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: bench mutants early checks equiv
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf build/l1d_partition build/lorgues_l1d build/signoff build/sim build/model
