@@ -1,0 +1,23 @@
+.. ============================================================================
+.. runs.rst : table of the layout runs of both levels
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run of the layout flow that decided something is listed in the
+following table, with the stage it reached and its figures at SS with OCV.
+Slack is setup slack with ideal clocks before the clock tree. Overflow counts
+global-route edges over capacity. Area is standard-cell area after placement.
+A record of each run stands beside this table.
+
+============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
+Run           Level            Stage     WNS (ps)   TNS (ns)    Hold (ps)  Overflow   DRC    Area (um2)    Record
+============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
+first trial   l1d_partition    placed    -67.3      -6.12       +18.0      0          n/a    7,025         first_trial.rst
+first trial   lorgues_l1d      placed    -107.9     -167.0      +30.8      1,644      n/a    24,497        first_trial.rst
+part closure  l1d_partition    placed    +10.1      0           +15.2      0          n/a    7,110         partition_closure.rst
+============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
+
+DRC is not counted before detailed routing, which no run has reached yet.
