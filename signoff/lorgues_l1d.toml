@@ -29,3 +29,74 @@ name = "l1d_partition"
 lef  = "build/l1d_partition/views/l1d_partition.lef"
 gds  = "build/l1d_partition/final.gds"
 lib  = { slow = "build/l1d_partition/views/l1d_partition_ss.lib", fast = "build/l1d_partition/views/l1d_partition_ff.lib", typical = "build/l1d_partition/views/l1d_partition_tt.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+# Shift mode keeps the functional budgets of the data ports. Scan data moves
+# only in shift mode; in functional mode its ports keep a tenth of the
+# period. Resets are asynchronous and test_mode and scan_en are held by case
+# analysis, so they take only a driver.
+[[timing.port]]
+name     = "c*_req_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 10
+
+[[timing.port]]
+name      = "c*_rsp_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "l2_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.370]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 0.370]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.074]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.074]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
