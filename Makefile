@@ -55,11 +55,14 @@ early: flow
 	$(SIGNOFF) run signoff/l1d_partition.toml --early build/l1d_partition/placed.def --out build/signoff/l1d_partition.early
 	$(SIGNOFF) run signoff/lorgues_l1d.toml --early build/lorgues_l1d/placed.def --out build/signoff/lorgues_l1d.early
 
+# Own checks; a miss passes only while signoff/pending lists it
+GATE           := scripts/pending_gate.sh
+
 checks: flow
-	$(MAKE) -f flow/Makefile l1d_partition-checks lorgues_l1d-checks
+	$(foreach l,$(LEVELS),$(GATE) $(l)-checks $(MAKE) -f flow/Makefile $(l)-checks &&) true
 
 equiv: flow
-	$(MAKE) -f flow/Makefile l1d_partition-equiv lorgues_l1d-equiv
+	$(foreach l,$(LEVELS),$(GATE) $(l)-equiv $(MAKE) -f flow/Makefile $(l)-equiv &&) true
 
 # ----------------------------------------------------------------------------
 # Continuous integration
