@@ -1009,9 +1009,9 @@ FIFO of section 5.2, which keeps the data once per core. Synthesis of the
 top at commit cc41c9b, with that change, gave 100,887 cells (about 100,600
 without buffers and ties) and 20,032 flip-flops. That lies within the 1.5
 times the planned 72,000 that the sign-off size check allows, but 40% above
-the plan. The remaining excess is in the crossbar's lane multiplexers, the
-1,024 line valid bits with their read multiplexers and the fill control,
-which the plan's estimate did not count at their size.
+the plan. A generic-gate count of each spine module puts the remaining
+excess in the crossbar's lane multiplexers, the 1,024 line valid bits with
+their read multiplexers and the fill control.
 
 The storage that the port widths and queue depths fix is derived in the
 following table, in data bits held in flip-flops, for the design with the
