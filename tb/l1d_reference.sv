@@ -104,6 +104,7 @@ package l1d_reference_pkg;
     bit [31:0]   strobe;
     longint      accept_cycle;
     longint      ack_cycle;
+    longint      link_cycle;
     int          position;
     bit          dropped;
   } store_record_t;
@@ -137,13 +138,11 @@ package l1d_reference_pkg;
     longint            loads_checked;
     longint            stores_acknowledged;
     longint            racing_sectors;
-    bit                check_unrequested;
 
     function new();
       loads_checked       = 0;
       stores_acknowledged = 0;
       racing_sectors      = 0;
-      check_unrequested   = 0;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -178,6 +177,7 @@ package l1d_reference_pkg;
         store.strobe        = wstrb;
         store.accept_cycle  = cycle;
         store.ack_cycle     = -1;
+        store.link_cycle    = -1;
         store.position      = -1;
         store.dropped       = 0;
         request.store_index = stores.size();
@@ -223,7 +223,8 @@ package l1d_reference_pkg;
             break;
           end
 
-      stores[index].position = sector_history[store.sector_addr].size();
+      stores[index].position   = sector_history[store.sector_addr].size();
+      stores[index].link_cycle = cycle;
       sector_history[store.sector_addr].push_back(index);
     endfunction
 
@@ -254,12 +255,21 @@ package l1d_reference_pkg;
     // One sector of a load: the value of every older store of this core and of
     // every store acknowledged before the load was accepted must be seen; a
     // store still racing may be seen or not, byte by byte.
+    //
+    // A store's verdict comes before its write leaves on the link, and a
+    // load's verdict at least four edges after its acceptance, so a write on
+    // the link by the third edge after the load was taken is ahead of the load
+    // in verdict order, and must be seen as well (section 9.1).
     // -------------------------------------------------------------------------
+    localparam int VERDICT_EDGES = 4;
+
     function bit visible(int core, longint load_accept, int index);
       if (stores[index].dropped)
         return 0;
       if (stores[index].core == core)
         return stores[index].accept_cycle < load_accept;
+      if (stores[index].link_cycle >= 0 && stores[index].link_cycle < load_accept + VERDICT_EDGES)
+        return 1;
       return stores[index].ack_cycle >= 0 && stores[index].ack_cycle < load_accept;
     endfunction
 
@@ -370,7 +380,7 @@ package l1d_reference_pkg;
         stores_acknowledged++;
       end else begin
         for (int s = 0; s < 4; s++)
-          if (check_unrequested && !request.sectors[s] && data[256*s +: 256] !== '0) begin
+          if (!request.sectors[s] && data[256*s +: 256] !== '0) begin
             fail($sformatf("cycle %0d core %0d id %0d: sector %0d was not requested but is not zero", cycle, core,
                            id, s));
             break;

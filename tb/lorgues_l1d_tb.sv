@@ -22,6 +22,9 @@ module lorgues_l1d_tb;
 
   localparam int    TAG_SHARED    = 'h0040;
   localparam int    TAG_PRIVATE   = 'h0100;
+  localparam int    TAG_SWEEP     = 'h0200;
+
+  localparam int    SETS_PER_CORE = 64;
 
   // ===========================================================================
   // Clocks and resets
@@ -257,6 +260,10 @@ module lorgues_l1d_tb;
   longint         load_responses  [4];
   longint         store_acks      [4];
   longint         first_accept_after_reset;
+  int             local_hit_bound;
+  int             remote_hit_bound;
+  bit [15:0]      way_disable_copy;
+  bit             sharing_copy;
 
   // ===========================================================================
   // Clocks
@@ -556,6 +563,25 @@ module lorgues_l1d_tb;
       fail($sformatf("%s took %0d cycles, bound %0d", what, value, bound));
   endtask
 
+  // Presence in the owner is probed by another core's load: a remote hit while
+  // the owner holds the line, a miss once nobody does. A remote read leaves
+  // the owner's replacement state alone.
+  task automatic probe(int prober, bit [39:0] line, bit held, string what);
+    int prior;
+    prior = u_l2.read_count(prober, line);
+    void'(load(prober, line));
+    wait_quiet();
+    expect_reads(prober, line, prior, held ? 0 : 1, what);
+  endtask
+
+  task automatic load_expecting(int core, bit [39:0] line, int reads, string what);
+    int prior;
+    prior = u_l2.read_count(core, line);
+    void'(load(core, line));
+    wait_quiet();
+    expect_reads(core, line, prior, reads, what);
+  endtask
+
   function automatic void check_memory_image();
     foreach (reference_model.sector_history[sector_addr])
       if (u_l2.read_sector(sector_addr) != reference_model.memory_image(sector_addr))
@@ -627,6 +653,10 @@ module lorgues_l1d_tb;
   // ===========================================================================
   function automatic bit [39:0] private_line(int core, int index, int set);
     return line_address(TAG_PRIVATE + 16 * core + index, set);
+  endfunction
+
+  function automatic bit [39:0] sweep_line(int core, int index, int set);
+    return line_address(TAG_SWEEP + 16 * core + index, set);
   endfunction
 
   function automatic bit [39:0] shared_line(int index, int set);
@@ -741,36 +771,108 @@ module lorgues_l1d_tb;
       end
     end
 
+    // every requester from every owner, so every remote command FIFO
     for (int core = 0; core < 4; core++) begin
-      owner  = (core + 1) % 4;
-      line   = private_line(owner, 2, 16 + core);
-      serial = load(owner, line);
-      wait_done(serial, "latency owner miss");
-      wait_quiet();
-      wait_cycles(20);
+      for (int distance = 1; distance < 4; distance++) begin
+        owner  = (core + distance) % 4;
+        line   = private_line(owner, 1 + distance, 16 + core);
+        serial = load(owner, line);
+        wait_done(serial, "latency owner miss");
+        wait_quiet();
+        wait_cycles(20);
 
-      prior = u_l2.read_count(core, line);
-      serial = load(core, line);
-      wait_done(serial, "latency remote hit");
-      expect_reads(core, line, prior, 0, "remote hit");
-      $display("core %0d remote hit from core %0d: %0d cycles", core, owner, latency(serial));
-      if (latency(serial) > remote_worst)
-        remote_worst = latency(serial);
-      wait_quiet();
-      wait_cycles(20);
+        prior = u_l2.read_count(core, line);
+        serial = load(core, line, distance == 2 ? 4'b0110 : 4'hF);
+        wait_done(serial, "latency remote hit");
+        expect_reads(core, line, prior, 0, "remote hit");
+        $display("core %0d remote hit from core %0d: %0d cycles", core, owner, latency(serial));
+        if (latency(serial) > remote_worst)
+          remote_worst = latency(serial);
+        wait_quiet();
+        wait_cycles(20);
 
-      // after the remote fill the line is local
-      serial = load(core, line, 4'b0010);
-      wait_done(serial, "latency hit after remote fill");
-      expect_reads(core, line, prior, 0, "hit after remote fill");
-      if (latency(serial) > local_worst)
-        local_worst = latency(serial);
-      wait_cycles(12);
+        // after the remote fill the line is local
+        serial = load(core, line, 4'b0010);
+        wait_done(serial, "latency hit after remote fill");
+        expect_reads(core, line, prior, 0, "hit after remote fill");
+        if (latency(serial) > local_worst)
+          local_worst = latency(serial);
+        wait_cycles(12);
+      end
     end
 
     $display("miss latency: %0d cycles with L2 latency %0d", miss_worst, u_l2.latency);
     $display("FIGURE local_hit_cycles %0d", local_worst);
     $display("FIGURE remote_hit_cycles %0d", remote_worst);
+    if (local_worst > local_hit_bound)
+      fail($sformatf("local hit took %0d cycles, bound %0d", local_worst, local_hit_bound));
+    if (remote_worst > remote_hit_bound)
+      fail($sformatf("remote hit took %0d cycles, bound %0d", remote_worst, remote_hit_bound));
+
+    remote_beside_owner_traffic();
+  endtask
+
+  // A remote read is held only behind a STORE or FILL of its own {set, way}
+  // (R15), and its banks are free while the owner's stream uses the others.
+  // The owner streams READs of the same line in sectors 0 and 1, which wait
+  // behind its STOREs to other lines and fill its command FIFO with their
+  // store acknowledgements, and the remote hit asks for sectors 2 and 3. Only
+  // way 0 is enabled and the line is in set 0, so that commands without a
+  // line of their own, which may carry zero set and way fields, name it too.
+  // Six remote hits per owner, each one cycle later in the owner's stream,
+  // meet every phase of its pattern.
+  task automatic remote_beside_owner_traffic();
+    bit [39:0] busy_lines[4][$];
+    bit [39:0] line;
+    int        serial;
+    int        prior;
+    int        owner;
+    longint    start;
+    longint    worst;
+
+    u_l2.set_latency(12);
+    worst = 0;
+    set_config(REG_WAY_DISABLE, 32'h0000_EEEE);
+    for (int core = 0; core < 4; core++) begin
+      for (int i = 0; i < 4; i++)
+        busy_lines[core].push_back(private_line(core, 8 + i, 24 + i));
+      warm(core, busy_lines[core]);
+    end
+    wait_quiet();
+
+    for (int round = 0; round < 2; round++) begin
+      for (int core = 0; core < 4; core++) begin
+        for (int distance = 1; distance < 4; distance++) begin
+          owner = (core + distance) % 4;
+          line  = private_line(owner, 8 + 3 * round + distance, 0);
+          void'(load(owner, line));
+          wait_quiet();
+
+          start = cycle + 2;
+          for (int i = 0; i < 60; i++) begin
+            if (i % 5 != 0)
+              void'(load(owner, line, 4'b0011, start + i));
+            else
+              void'(store(owner, busy_lines[owner][(i / 5) % 4], (i / 5) % 2, random_strobe(), start + i));
+          end
+          prior  = u_l2.read_count(core, line);
+          serial = load(core, line, 4'b1100, start + 24 + distance + 3 * round);
+          wait_done(serial, "remote hit beside owner traffic");
+          expect_reads(core, line, prior, 0, "remote hit beside owner traffic");
+          $display("core %0d remote hit from core %0d beside its STOREs and READs: %0d cycles", core, owner,
+                   latency(serial));
+          if (latency(serial) > worst)
+            worst = latency(serial);
+          wait_quiet();
+        end
+      end
+    end
+    set_config(REG_WAY_DISABLE, 32'h0000_0000);
+
+    $display("FIGURE remote_hit_beside_owner_traffic_cycles %0d", worst);
+    if (worst > remote_hit_bound)
+      fail($sformatf("remote hit beside unrelated owner traffic took %0d cycles, bound %0d", worst,
+                     remote_hit_bound));
   endtask
 
   // ===========================================================================
@@ -872,6 +974,81 @@ module lorgues_l1d_tb;
     for (int core = 0; core < 4; core++)
       void'(load(core, shared_line(8, 27)));
     wait_quiet();
+
+    remote_queue_full();
+    remote_reads_beside_store_writes();
+  endtask
+
+  // Whole-line remote reads while the owner's STOREs to other lines write
+  // each bank in turn: a remote read takes a bank only when no STORE writes
+  // it. Four reads per pair of cores, at every phase of the STOREs.
+  task automatic remote_reads_beside_store_writes();
+    bit [39:0] lines[$];
+    bit [39:0] stored[$];
+    int        owner;
+    longint    start;
+
+    u_l2.set_latency(10);
+    for (int core = 0; core < 4; core++) begin
+      for (int distance = 1; distance < 4; distance++) begin
+        owner = (core + distance) % 4;
+        lines.delete();
+        stored.delete();
+        for (int i = 0; i < 4; i++) begin
+          lines.push_back(private_line(owner, 4 * (distance - 1) + i, 52 + i));
+          stored.push_back(private_line(owner, 12 + i, 56 + i));
+        end
+        warm(owner, lines);
+        warm(owner, stored);
+        wait_quiet();
+
+        start = cycle + 2;
+        for (int i = 0; i < 16; i++)
+          void'(store(owner, stored[i % 4], i % 4, random_strobe(), start + i));
+        for (int i = 0; i < 4; i++)
+          void'(load(core, lines[i], 4'hF, start + 6 + 5 * i));
+        wait_quiet();
+      end
+    end
+  endtask
+
+  // Four remote reads of one requester, one per fill slot, wait at an owner
+  // whose local hits take every bank in every cycle (A0), so that they fill
+  // the requester's remote command FIFO at the owner. Every pair of cores,
+  // and a second round with the requests one cycle later.
+  task automatic remote_queue_full();
+    bit [39:0] lines[$];
+    bit [39:0] stream_line;
+    int        prior[4];
+    int        owner;
+    longint    start;
+
+    u_l2.set_latency(10);
+    for (int round = 0; round < 2; round++) begin
+      for (int core = 0; core < 4; core++) begin
+        for (int distance = 1; distance < 4; distance++) begin
+          owner = (core + distance) % 4;
+          lines.delete();
+          for (int i = 0; i < 4; i++)
+            lines.push_back(private_line(owner, 4 * distance + i, 40 + 4 * round + i));
+          stream_line = private_line(owner, 0, 48 + core);
+          warm(owner, lines);
+          void'(load(owner, stream_line));
+          wait_quiet();
+
+          start = cycle + 2;
+          for (int i = 0; i < 48; i++)
+            void'(load(owner, stream_line, 4'hF, start + i));
+          for (int i = 0; i < 4; i++) begin
+            prior[i] = u_l2.read_count(core, lines[i]);
+            void'(load(core, lines[i], i == 3 ? 4'b1011 : 4'hF, start + 12 + round + i));
+          end
+          wait_quiet();
+          for (int i = 0; i < 4; i++)
+            expect_reads(core, lines[i], prior[i], 0, "remote read queued at a busy owner");
+        end
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -883,6 +1060,10 @@ module lorgues_l1d_tb;
     int        waited;
     int        prior;
     longint    start;
+
+    every_set();
+    victim_choice();
+    concurrent_fills();
 
     // sector 0 of five lines first
     u_l2.set_latency(30);
@@ -954,6 +1135,242 @@ module lorgues_l1d_tb;
       for (int i = 0; i < 12; i++)
         void'(load(core, private_line(core, 8 + i, 40 + core), random_sectors()));
     wait_quiet();
+
+    // fills pending in all four slots of every core, each line then stored
+    // and loaded again by its core, which replay until the fills install (R5)
+    u_l2.order = L2_ORDER_RANDOM;
+    u_l2.set_latency(30, 20);
+    for (int core = 0; core < 4; core++) begin
+      lines.delete();
+      for (int i = 0; i < 4; i++)
+        lines.push_back(private_line(core, 12 + i, 60 + i));
+      start = cycle + 2;
+      foreach (lines[i])
+        void'(load(core, lines[i], 4'b0011 << (i % 3), start + i));
+      foreach (lines[i]) begin
+        void'(store(core, lines[i], i, random_strobe(), start + 4 + 2 * i));
+        void'(load(core, lines[i], 4'hF, start + 5 + 2 * i));
+      end
+      void'(store(core, lines[0], 3, random_strobe(), start + 14));
+      void'(load(core, lines[0], 4'b1001, start + 15));
+    end
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // Victim choice and victim clears in every way of every core
+  // ===========================================================================
+  // A 3-bit pseudo-LRU tree turns its root and the visited half at each fill,
+  // so four fills into a full set with no hit between them replace all four
+  // lines, and a fill never replaces the most recently used line.
+  //
+  // Every set of every core, four sets at a time, from empty after reset:
+  // four fills, four more that replace them while the other cores fill the
+  // same set, hits on the last four, a store by another core that clears one
+  // of them (R3), another core's miss on the sector that one of them lacks,
+  // which leaves it valid, and the first four again, which must miss. The
+  // owner hits that line just before its own fill of the same step, which
+  // therefore spares it.
+  task automatic every_set();
+    bit [39:0] line;
+    bit [3:0]  sectors;
+    int        prior[4][4][8];
+    int        next;
+
+    u_l2.order = L2_ORDER_ARRIVAL;
+    u_l2.set_latency(6);
+    for (int group = 0; group < SETS_PER_CORE / 4; group++) begin
+      for (int step = 0; step < 8; step++) begin
+        sectors = step == 4 ? 4'b0111 : 4'hF;
+        for (int core = 0; core < 4; core++)
+          for (int k = 0; k < 4; k++) begin
+            line = sweep_line(core, step, 4 * group + k);
+            prior[core][k][step] = u_l2.read_count(core, line);
+            void'(load(core, line, sectors));
+          end
+        wait_quiet();
+        for (int core = 0; core < 4; core++)
+          for (int k = 0; k < 4; k++)
+            expect_reads(core, sweep_line(core, step, 4 * group + k), prior[core][k][step], 1,
+                         "fill of every set");
+
+        // a hit on a different line in each set, so that the sets' victims differ
+        if (step == 3) begin
+          for (int core = 0; core < 4; core++)
+            for (int k = 0; k < 4; k++)
+              void'(load(core, sweep_line(core, k, 4 * group + k)));
+          wait_quiet();
+        end
+      end
+
+      // the last four filled are all present
+      for (int core = 0; core < 4; core++)
+        for (int k = 0; k < 4; k++)
+          for (int step = 4; step < 8; step++) begin
+            line = sweep_line(core, step, 4 * group + k);
+            prior[core][k][step] = u_l2.read_count(core, line);
+            void'(load(core, line, step == 4 ? 4'b0111 : 4'hF));
+          end
+      wait_quiet();
+      for (int core = 0; core < 4; core++)
+        for (int k = 0; k < 4; k++)
+          for (int step = 4; step < 8; step++)
+            expect_reads(core, sweep_line(core, step, 4 * group + k), prior[core][k][step], 0,
+                         "line among the last four filled");
+
+      // stores by the previous core, each followed by another request of it
+      for (int core = 0; core < 4; core++) begin
+        next = (core + 1) % 4;
+        for (int k = 0; k < 4; k++)
+          void'(store(core, sweep_line(next, 5, 4 * group + k), 2, random_strobe()));
+        void'(load(core, sweep_line(core, 6, 4 * group)));
+      end
+      wait_quiet();
+      for (int core = 0; core < 4; core++)
+        for (int k = 0; k < 4; k++) begin
+          prior[core][k][5] = u_l2.read_count(core, sweep_line(core, 5, 4 * group + k));
+          void'(load(core, sweep_line(core, 5, 4 * group + k)));
+        end
+      wait_quiet();
+      for (int core = 0; core < 4; core++)
+        for (int k = 0; k < 4; k++)
+          expect_reads(core, sweep_line(core, 5, 4 * group + k), prior[core][k][5], 1,
+                       "line after another core's store");
+
+      // a miss of the previous core on the sector that the owner lacks
+      for (int core = 0; core < 4; core++)
+        for (int k = 0; k < 4; k++)
+          void'(load(core, sweep_line(core, 4, 4 * group + k), 4'b0111));
+      wait_quiet();
+      for (int core = 0; core < 4; core++) begin
+        next = (core + 1) % 4;
+        for (int k = 0; k < 4; k++)
+          void'(load(core, sweep_line(next, 4, 4 * group + k), 4'b1000));
+      end
+      wait_quiet();
+      for (int core = 0; core < 4; core++)
+        for (int k = 0; k < 4; k++) begin
+          prior[core][k][4] = u_l2.read_count(core, sweep_line(core, 4, 4 * group + k));
+          void'(load(core, sweep_line(core, 4, 4 * group + k), 4'b0111));
+        end
+      wait_quiet();
+      for (int core = 0; core < 4; core++)
+        for (int k = 0; k < 4; k++)
+          expect_reads(core, sweep_line(core, 4, 4 * group + k), prior[core][k][4], 0,
+                       "line after another core's miss on its missing sector");
+
+      // the first four were replaced
+      for (int core = 0; core < 4; core++)
+        for (int k = 0; k < 4; k++)
+          for (int step = 0; step < 4; step++) begin
+            line = sweep_line(core, step, 4 * group + k);
+            prior[core][k][step] = u_l2.read_count(core, line);
+            void'(load(core, line));
+          end
+      wait_quiet();
+      for (int core = 0; core < 4; core++)
+        for (int k = 0; k < 4; k++)
+          for (int step = 0; step < 4; step++)
+            expect_reads(core, sweep_line(core, step, 4 * group + k), prior[core][k][step], 1,
+                         "line after four fills into its set");
+    end
+  endtask
+
+  // Four one-sector misses of one core into one full set, held in L2 and then
+  // returned on consecutive cycles: each fill's way stays reserved until its
+  // install (R14), so the four take four ways. In the second round the last
+  // slot's beat comes first, so that its fill is decided first.
+  task automatic concurrent_fills();
+    bit [39:0] line;
+    bit [3:0]  sectors;
+    int        prior[4];
+    int        waited;
+
+    u_l2.set_latency(4);
+    for (int core = 0; core < 4; core++) begin
+      for (int round = 0; round < 2; round++) begin
+        u_l2.order = round == 0 ? L2_ORDER_ARRIVAL : L2_ORDER_SECTOR_FIRST;
+        u_l2.hold  = 1;
+        for (int slot = 0; slot < 4; slot++) begin
+          line    = private_line(core, 4 * round + slot, 52 + core);
+          sectors = (round == 1 && slot < 3) ? 4'b0010 : 4'b0001;
+          prior[slot] = u_l2.read_count(core, line);
+          void'(load(core, line, sectors));
+        end
+        waited = 0;
+        while (u_l2.reads_outstanding() < 4 && waited < 400) begin
+          wait_cycles(1);
+          waited++;
+        end
+        wait_cycles(8);
+        u_l2.hold = 0;
+        wait_quiet();
+
+        for (int slot = 0; slot < 4; slot++) begin
+          line    = private_line(core, 4 * round + slot, 52 + core);
+          sectors = (round == 1 && slot < 3) ? 4'b0010 : 4'b0001;
+          expect_reads(core, line, prior[slot], 1, "one of four fills into a set at once");
+          prior[slot] = u_l2.read_count(core, line);
+          void'(load(core, line, sectors));
+        end
+        wait_quiet();
+        for (int slot = 0; slot < 4; slot++)
+          expect_reads(core, private_line(core, 4 * round + slot, 52 + core), prior[slot], 0,
+                       "line after four fills into its set at once");
+      end
+    end
+  endtask
+
+  task automatic victim_choice();
+    bit [39:0] old_lines[$];
+    bit [39:0] new_lines[$];
+    int        set;
+    int        other;
+
+    u_l2.order = L2_ORDER_RANDOM;
+    u_l2.set_latency(8);
+    for (int core = 0; core < 4; core++) begin
+      set = 56 + core;
+      old_lines.delete();
+      new_lines.delete();
+      for (int i = 0; i < 4; i++) begin
+        old_lines.push_back(private_line(core, i, set));
+        new_lines.push_back(private_line(core, 4 + i, set));
+      end
+
+      // four lines fill the set, and the other cores' fills into the same
+      // set clear only their own ways
+      foreach (old_lines[i])
+        load_expecting(core, old_lines[i], 1, "first load of a line");
+      for (int distance = 1; distance < 4; distance++)
+        load_expecting((core + distance) % 4, private_line((core + distance) % 4, 8, set), 1,
+                       "first load of a line");
+      foreach (old_lines[i])
+        load_expecting(core, old_lines[i], 0, "line after other cores' fills into its set");
+
+      // each other core reads every way remotely, and the owner's stores then
+      // clear those copies and keep its own (R3)
+      for (int distance = 1; distance < 4; distance++) begin
+        other = (core + distance) % 4;
+        foreach (old_lines[i])
+          probe(other, old_lines[i], 1, "remote read of a full set");
+        foreach (old_lines[i])
+          void'(store(core, old_lines[i], (i + distance) % 4, random_strobe()));
+        wait_quiet();
+      end
+
+      // four fills with no hit between them replace the four lines
+      foreach (new_lines[i])
+        load_expecting(core, new_lines[i], 1, "fill into a full set");
+      foreach (old_lines[i])
+        probe((core + 1) % 4, old_lines[i], 0, "line after four fills into its set");
+      foreach (new_lines[i])
+        load_expecting(core, new_lines[i], 0, "line among the last four filled");
+
+      // the next fill spares the line hit last
+      load_expecting(core, private_line(core, 9, set), 1, "fill after hits on every way");
+      probe((core + 2) % 4, new_lines[3], 1, "most recently used line after a fill");
+    end
   endtask
 
   // ===========================================================================
@@ -1039,6 +1456,43 @@ module lorgues_l1d_tb;
       for (int i = 0; i < 6; i++)
         void'(load(core, shared_line(16 + i, 48)));
     wait_quiet();
+
+    store_poisons_every_slot();
+  endtask
+
+  // Each core misses four lines, one in each fill slot, and another core
+  // stores to each while its read is out. The fills are poisoned (R4): they
+  // return the data read and install nothing, so the core's next loads miss
+  // and see the stores. Every slot of every core against every other core.
+  task automatic store_poisons_every_slot();
+    bit [39:0] line;
+    int        prior[4][4];
+    longint    start;
+
+    u_l2.order = L2_ORDER_ARRIVAL;
+    u_l2.set_latency(50);
+    for (int distance = 1; distance < 4; distance++) begin
+      start = cycle + 2;
+      for (int core = 0; core < 4; core++)
+        for (int slot = 0; slot < 4; slot++)
+          void'(load(core, private_line(core, 12 + distance, 52 + slot), 4'hF, start + slot));
+      for (int core = 0; core < 4; core++)
+        for (int slot = 0; slot < 4; slot++)
+          void'(store((core + distance) % 4, private_line(core, 12 + distance, 52 + slot), slot, random_strobe(),
+                      start + 12 + slot));
+      wait_quiet();
+      for (int core = 0; core < 4; core++)
+        for (int slot = 0; slot < 4; slot++) begin
+          line = private_line(core, 12 + distance, 52 + slot);
+          prior[core][slot] = u_l2.read_count(core, line);
+          void'(load(core, line));
+        end
+      wait_quiet();
+      for (int core = 0; core < 4; core++)
+        for (int slot = 0; slot < 4; slot++)
+          expect_reads(core, private_line(core, 12 + distance, 52 + slot), prior[core][slot], 1,
+                       "load after a store poisoned its line's fill");
+    end
   endtask
 
   // ===========================================================================
@@ -1211,6 +1665,39 @@ module lorgues_l1d_tb;
   // ===========================================================================
   // Test: way disables and sharing under traffic
   // ===========================================================================
+  // Register write by byte lanes, kept in the bench's copy of the registers,
+  // then both registers read back
+  task automatic register_write(logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
+    bit [3:0] lanes;
+
+    case (size)
+      3'd0:    lanes = 4'b0001 << address[1:0];
+      3'd1:    lanes = address[1] ? 4'b1100 : 4'b0011;
+      default: lanes = 4'b1111;
+    endcase
+    if (address[11:2] == REG_WAY_DISABLE[11:2]) begin
+      if (lanes[0])
+        way_disable_copy[7:0] = data[7:0];
+      if (lanes[1])
+        way_disable_copy[15:8] = data[15:8];
+    end
+    if (address[11:2] == REG_SHARING[11:2] && lanes[0])
+      sharing_copy = data[0];
+
+    u_ahb.write(address, data, size);
+    check_registers($sformatf("writing %h to 0x%h, size %0d", data, address, size));
+  endtask
+
+  task automatic check_registers(string what);
+    u_ahb.read_expect(REG_WAY_DISABLE, {16'h0, way_disable_copy}, {"WAY_DISABLE after ", what});
+    u_ahb.read_expect(REG_SHARING, {31'h0, sharing_copy}, {"SHARING after ", what});
+  endtask
+
+  task automatic set_register(logic [11:0] register, logic [31:0] value);
+    register_write(register, value);
+    wait_config_applied();
+  endtask
+
   task automatic test_config();
     logic [31:0] value;
     bit   [39:0] line;
@@ -1219,48 +1706,87 @@ module lorgues_l1d_tb;
     int          waited;
 
     u_l2.set_latency(12);
+    way_disable_copy = '0;
+    sharing_copy     = 1'b1;
 
     // registers
     u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_0000, "WAY_DISABLE at reset");
     u_ahb.read_expect(REG_SHARING,     32'h0000_0001, "SHARING at reset");
     u_ahb.read_expect(REG_STATUS,      32'h0000_0000, "STATUS at reset");
     u_ahb.read_expect(12'h00C,         32'h0000_0000, "unused register");
-    u_ahb.write(12'h00C, 32'hFFFF_FFFF);
+    register_write(12'h00C, 32'hFFFF_FFFF);
+    register_write(12'h00C, 32'hFFFF_FFFE);
     u_ahb.read_expect(12'h00C,         32'h0000_0000, "unused register after a write");
     u_ahb.write(REG_WAY_DISABLE, 32'hFFFF_A5A5);
     u_ahb.read(REG_STATUS, value);
     $display("STATUS just after a change: %h", value);
     wait_config_applied();
+    way_disable_copy = 16'hA5A5;
     u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_A5A5, "WAY_DISABLE word write");
-    u_ahb.write(12'h001, 32'h0000_3C00, 3'd0);
+    check_registers("a WAY_DISABLE word write");
+    register_write(12'h001, 32'h0000_3C00, 3'd0);
     wait_config_applied();
     u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_3CA5, "WAY_DISABLE byte write");
-    u_ahb.write(12'h002, 32'hFFFF_0000, 3'd1);
+    register_write(12'h000, 32'h0000_00A4, 3'd0);
     wait_config_applied();
-    u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_3CA5, "WAY_DISABLE upper halfword write");
+    register_write(12'h002, 32'hFFFF_0000, 3'd1);
+    wait_config_applied();
+    u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_3CA4, "WAY_DISABLE upper halfword write");
+    register_write(12'h000, 32'hFFFF_5A5A, 3'd1);
+    wait_config_applied();
+    register_write(12'h008, 32'hFFFF_FFFE);
+    register_write(12'h00C, 32'h0000_0000);
     u_ahb.write(REG_WAY_DISABLE, 32'h0000_0001);
     u_ahb.write(REG_WAY_DISABLE, 32'h0000_0000);
+    way_disable_copy = '0;
     wait_config_applied();
     u_ahb.read_expect(REG_WAY_DISABLE, 32'h0000_0000, "WAY_DISABLE after two writes in a row");
+    check_registers("two WAY_DISABLE writes in a row");
 
     // sharing off: a line held by core 1 is a miss for core 0
     line = shared_line(0, 60);
     void'(load(1, line));
     wait_quiet();
-    set_config(REG_SHARING, 32'h0);
+    set_register(REG_SHARING, 32'h0);
     prior = u_l2.read_count(0, line);
     void'(load(0, line));
     wait_quiet();
     expect_reads(0, line, prior, 1, "load with sharing off");
-    set_config(REG_SHARING, 32'h1);
+    set_register(REG_SHARING, 32'h1);
     u_ahb.read_expect(REG_SHARING, 32'h1, "SHARING");
     prior = u_l2.read_count(2, line);
     void'(load(2, line));
     wait_quiet();
     expect_reads(2, line, prior, 0, "remote hit with sharing on again");
 
+    // SHARING by byte lanes: only lane 0 holds the bit
+    line = shared_line(2, 60);
+    void'(load(1, line));
+    wait_quiet();
+    register_write(12'h005, 32'h0000_FE00, 3'd0);
+    register_write(12'h006, 32'hFFFE_0000, 3'd1);
+    register_write(12'h007, 32'hFE00_0000, 3'd0);
+    register_write(REG_WAY_DISABLE, 32'h0000_0000);
+    wait_config_applied();
+    prior = u_l2.read_count(0, line);
+    void'(load(0, line));
+    wait_quiet();
+    expect_reads(0, line, prior, 0, "remote hit after writes to SHARING's other bytes");
+    register_write(12'h004, 32'hFFFF_FF00, 3'd0);
+    wait_config_applied();
+    prior = u_l2.read_count(2, line);
+    void'(load(2, line));
+    wait_quiet();
+    expect_reads(2, line, prior, 1, "load after a byte write turned sharing off");
+    register_write(12'h004, 32'h0000_0001, 3'd1);
+    wait_config_applied();
+    prior = u_l2.read_count(3, line);
+    void'(load(3, line));
+    wait_quiet();
+    expect_reads(3, line, prior, 0, "remote hit after a halfword write turned sharing on");
+
     // only way 0 of core 0, then that way too while a miss is out
-    set_config(REG_WAY_DISABLE, 32'h0000_000E);
+    set_register(REG_WAY_DISABLE, 32'h0000_000E);
     kept[0] = private_line(0, 0, 61);
     kept[1] = private_line(0, 1, 61);
     void'(load(0, kept[0]));
@@ -1278,31 +1804,31 @@ module lorgues_l1d_tb;
       wait_cycles(1);
       waited++;
     end
-    u_ahb.write(REG_WAY_DISABLE, 32'h0000_000F);
+    register_write(REG_WAY_DISABLE, 32'h0000_000F);
     wait_config_applied();
     wait_quiet();
     u_l2.set_latency(12);
-    set_config(REG_SHARING, 32'h0);
+    set_register(REG_SHARING, 32'h0);
     for (int i = 0; i < 2; i++) begin
       prior = u_l2.read_count(0, kept[i]);
       void'(load(0, kept[i]));
       wait_quiet();
       expect_reads(0, kept[i], prior, 1, "load after its way was disabled");
     end
-    set_config(REG_SHARING, 32'h1);
+    set_register(REG_SHARING, 32'h1);
 
     // all ways of core 2 disabled under traffic
     random_traffic(150, 6, 4, 30, 20);
     wait_cycles(60);
-    u_ahb.write(REG_WAY_DISABLE, 32'h0000_0F00);
+    register_write(REG_WAY_DISABLE, 32'h0000_0F00);
     wait_cycles(100);
-    u_ahb.write(REG_SHARING, 32'h0);
+    register_write(REG_SHARING, 32'h0);
     wait_cycles(100);
-    u_ahb.write(REG_SHARING, 32'h1);
+    register_write(REG_SHARING, 32'h1);
     wait_config_applied();
     wait_quiet();
 
-    set_config(REG_SHARING, 32'h0);
+    set_register(REG_SHARING, 32'h0);
     line   = shared_line(1, 62);
     prior = u_l2.read_count(2, line);
     void'(load(2, line));
@@ -1312,14 +1838,14 @@ module lorgues_l1d_tb;
     expect_reads(2, line, prior, 2, "loads of a core with every way disabled");
 
     // single ways of every core, changed under traffic, then all enabled
-    set_config(REG_SHARING, 32'h1);
+    set_register(REG_SHARING, 32'h1);
     random_traffic(150, 6, 4, 30, 20);
     wait_cycles(50);
-    u_ahb.write(REG_WAY_DISABLE, 32'h0000_1248);
+    register_write(REG_WAY_DISABLE, 32'h0000_1248);
     wait_cycles(120);
-    u_ahb.write(REG_WAY_DISABLE, 32'h0000_8421);
+    register_write(REG_WAY_DISABLE, 32'h0000_8421);
     wait_cycles(120);
-    u_ahb.write(REG_WAY_DISABLE, 32'h0000_0000);
+    register_write(REG_WAY_DISABLE, 32'h0000_0000);
     wait_config_applied();
     wait_quiet();
     u_ahb.read_expect(REG_WAY_DISABLE, 32'h0, "WAY_DISABLE at the end");
@@ -1492,6 +2018,8 @@ module lorgues_l1d_tb;
     u_l2.hold = 0;
     wait_quiet();
 
+    owner_stores_against_remote_reads();
+
     // stores by two cores to one line while the other two miss and hit it
     for (int round = 0; round < 6; round++) begin
       line  = shared_line(40 + round % 2, 25);
@@ -1504,6 +2032,37 @@ module lorgues_l1d_tb;
       wait_cycles(4);
     end
     wait_quiet();
+  endtask
+
+  // The owner stores to three of its lines and then to a fourth, whose STORE
+  // waits in its command FIFO behind the others' writes, and another core
+  // loads the fourth line at every offset from the last store. A remote read
+  // that meets the STORE in the FIFO or between its read and write is held
+  // (R15), and a load after the store in verdict order returns its bytes.
+  task automatic owner_stores_against_remote_reads();
+    bit [39:0] lines[$];
+    int        requester;
+    longint    start;
+
+    u_l2.order = L2_ORDER_ARRIVAL;
+    u_l2.set_latency(10);
+    for (int owner = 0; owner < 4; owner++) begin
+      lines.delete();
+      for (int i = 0; i < 4; i++)
+        lines.push_back(private_line(owner, 12 + i, 36 + i));
+      warm(owner, lines);
+      wait_quiet();
+      for (int distance = 1; distance < 4; distance++) begin
+        requester = (owner + distance) % 4;
+        for (int offset = 0; offset < 10; offset++) begin
+          start = cycle + 2;
+          for (int i = 0; i < 4; i++)
+            void'(store(owner, lines[i], (i + offset) % 4, random_strobe(), start + i));
+          void'(load(requester, lines[3], 4'hF, start + 3 + offset));
+          wait_quiet();
+        end
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -1575,9 +2134,14 @@ module lorgues_l1d_tb;
       stall_cycles = 3000;
     void'($value$plusargs("max_errors=%d", max_errors));
 
+    // Required hit latencies without contention, at the planned BANKS = 4
+    if (!$value$plusargs("local_hit_bound=%d", local_hit_bound))
+      local_hit_bound = 9;
+    if (!$value$plusargs("remote_hit_bound=%d", remote_hit_bound))
+      remote_hit_bound = 12;
+
     random          = new(seed);
     reference_model = new();
-    reference_model.check_unrequested = $test$plusargs("check_unrequested");
 
     scan_en   = 1'b0;
     test_mode = 1'b0;
