@@ -20,6 +20,7 @@ PNR_FLAGS      := -no_init -no_splash -exit -threads $(THREADS)
 
 # Settings of laypnr's own for a level's placement and repair
 l1d_partition_PNR_SETTINGS := tools/l1d_partition_place.tcl
+lorgues_l1d_PNR_SETTINGS   := tools/lorgues_l1d_place.tcl
 
 # ----------------------------------------------------------------------------
 # Pictures
