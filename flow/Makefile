@@ -132,6 +132,41 @@ $(PART_VIEWS)/l1d_partition.lef: $(PART_VIEWS)/l1d_partition_ss.lib
 l1d_partition-views: $(foreach c,$(CORNERS),$(PART_VIEWS)/l1d_partition_$(c).lib) $(PART_VIEWS)/l1d_partition.lef
 
 # ----------------------------------------------------------------------------
+# Flat timing of the top with the partitions' placed netlists
+# ----------------------------------------------------------------------------
+# Each level's placed netlist and estimated parasitics come from its own DEF;
+# the flat run reads both netlists, with the SRAMs' views but not the
+# partition's, and the top's constraints. openroad writes the levels' files
+# and sta times the flat design.
+FLAT_DIR        = $(lorgues_l1d_DIR)/flat
+FLAT_SCRIPT    := scripts/flat_timing.tcl
+FLAT_ENV        = FLAT_DIR=$(FLAT_DIR) PARTITION=l1d_partition PARTITION_COPIES="u_part0 u_part1 u_part2 u_part3"
+run_flat        = $(VIEWER) $(VIEWER_FLAGS) -log $(2) $(1)
+run_flat_timer  = sta -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1
+
+$(FLAT_DIR)/l1d_partition.spef: $(l1d_partition_DIR)/placed.def $(FLAT_SCRIPT)
+	@mkdir -p $(@D)
+	@echo "$@"
+	@$(l1d_partition_ENV) $(FLAT_ENV) FLAT_STEP=level LEVEL=l1d_partition DEF_FILE=$< \
+	  $(call run_flat,$(FLAT_SCRIPT),$(@D)/l1d_partition.log) > /dev/null
+
+$(FLAT_DIR)/lorgues_l1d.spef: $(lorgues_l1d_DIR)/placed.def $(FLAT_SCRIPT)
+	@mkdir -p $(@D)
+	@echo "$@"
+	@$(lorgues_l1d_ENV) $(FLAT_ENV) FLAT_STEP=level LEVEL=lorgues_l1d DEF_FILE=$< \
+	  $(call run_flat,$(FLAT_SCRIPT),$(@D)/lorgues_l1d.log) > /dev/null
+
+$(FLAT_DIR)/flat_summary.txt: $(FLAT_DIR)/l1d_partition.spef $(FLAT_DIR)/lorgues_l1d.spef $(lorgues_l1d_SDC)
+	@echo "$@"
+	@$(lorgues_l1d_ENV) $(FLAT_ENV) FLAT_STEP=flat \
+	  MACRO_LIB_FILES="$(call SRAM_LIB,$(TAG_SRAM)) $(call SRAM_LIB,$(DATA_SRAM))" \
+	  $(call run_flat_timer,$(FLAT_SCRIPT),$(@D)/flat.log)
+
+lorgues_l1d-flat: $(FLAT_DIR)/flat_summary.txt
+
+.PHONY: lorgues_l1d-flat
+
+# ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
 partition: l1d_partition-report l1d_partition-route-trial l1d_partition-views l1d_partition-images

@@ -20,6 +20,7 @@ lorgues_l1d_BLOCK_LEFS   := $(PART_LEF)
 lorgues_l1d_MACROS       := $(TAG_SRAM)
 lorgues_l1d_FLOORPLAN    := flow/lorgues_l1d/floorplan.tcl
 lorgues_l1d_GRID         := flow/lorgues_l1d/grid.tcl
+lorgues_l1d_PLACE        := flow/lorgues_l1d/place.tcl
 
 # ----------------------------------------------------------------------------
 # Outline

@@ -27,12 +27,57 @@ proc snap_up {value grid {offset 0.0}} {
   expr {$offset + $grid * ceil(($value - $offset) / $grid - 1e-9)}
 }
 
+# The global router counts tracks in gcells of 0.57 um from the die origin.
+# A gcell that lies wholly over a partition has no horizontal track left, so
+# pins inside it are reached only from M7 over the partition, down through
+# the obstruction. Each column therefore stands, within one gcell of its
+# least place, where the gcells holding its pins on both edges reach
+# furthest outside the partition.
+set gcell     0.57
+set pin_depth 0.0
+foreach mterm [$partition getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box xMin] == 0} {
+        set pin_depth [expr {max($pin_depth, [$box xMax] / double($dbu))}]
+      }
+    }
+  }
+}
+
+proc gcell_room {x width gcell depth} {
+  set left_cell  [expr {$gcell * floor(($x + $depth / 2) / $gcell)}]
+  set right_cell [expr {$gcell * floor(($x + $width - $depth / 2) / $gcell)}]
+  expr {min($x - $left_cell, $right_cell + $gcell - $x - $width)}
+}
+
+proc column_x {least width gcell depth} {
+  set best_x    [snap_up $least 0.054]
+  set best_room -1.0
+  for {set step 0} {$step * 0.054 <= $gcell} {incr step} {
+    set x    [expr {[snap_up $least 0.054] + $step * 0.054}]
+    set room [gcell_room $x $width $gcell $depth]
+    if {$room > $best_room + 1e-6} {
+      set best_x    $x
+      set best_room $room
+    }
+  }
+  return $best_x
+}
+
 set south_y [expr {[snap_up $part_height 0.192 0.168] - $part_height}]
 set north_y [snap_up [expr {$south_y + $part_height + $channel}] 0.192]
 set height  [snap_up [expr {$north_y + $part_height}] 0.270]
-set west_x  [snap_up $strip 0.054]
+set west_x  [column_x $strip $part_width $gcell $pin_depth]
 set spine_x [expr {$west_x + $part_width}]
-set east_x  [snap_up [expr {$spine_x + $spine}] 0.054]
+set east_x  [column_x [expr {$spine_x + $spine}] $part_width $gcell $pin_depth]
+foreach column {west east} x [list $west_x $east_x] {
+  puts [format "%s column at x %.3f um, pin gcells %.3f um outside the partitions" $column $x \
+    [gcell_room $x $part_width $gcell $pin_depth]]
+}
 set width   [snap_up [expr {$east_x + $part_width + $strip}] 0.054]
 puts [format "die %.3f x %.3f um, spine %.3f um, channel %.3f um" $width $height \
   [expr {$east_x - $spine_x}] [expr {$north_y - $south_y - $part_height}]]
@@ -100,23 +145,22 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Core ports
 # ----------------------------------------------------------------------------
-# Each core port stands on the die edge level with the partition pin that
-# its net reaches, on the same layer
-foreach part {u_part0 u_part1 u_part2 u_part3} side {west west east east} {
-  foreach iterm [[$block findInst $part] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set ports [$net getBTerms]
-    if {[llength $ports] != 1 || ![string match {c[0-3]_*} [[lindex $ports 0] getName]]} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
-    set at [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    place_edge_pin [[lindex $ports 0] getName] $side $at $layer
+# Each core port stands on the die edge level with the pin of its own
+# partition that has the same name less the core number (c0_req_addr and
+# u_part0/c_req_addr), on that pin's layer, also where logic lies between
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^c([0-3])(_.*)$} $name -> core rest]} {
+    continue
   }
+  set iterm [[$block findInst u_part$core] findITerm c$rest]
+  if {$iterm eq "NULL"} {
+    error "core port $name has no pin c$rest on u_part$core"
+  }
+  set box   [$iterm getBBox]
+  set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+  set at    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  place_edge_pin $name [expr {$core < 2 ? "west" : "east"}] $at $layer
 }
 
 # ----------------------------------------------------------------------------

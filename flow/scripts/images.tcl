@@ -20,9 +20,11 @@ save_image -resolution 0.1 \
 # ----------------------------------------------------------------------------
 # Routing congestion
 # ----------------------------------------------------------------------------
-# The heat map needs a global route in this session
+# The heat map needs a global route in this session. A few rounds of
+# rip-up show where demand meets capacity; the top's full route had not
+# ended after twenty minutes.
 set_routing_layers -signal $::env(LAYERS)
-global_route -allow_congestion
+global_route -allow_congestion -congestion_iterations 5
 gui::set_heatmap Routing ShowLegend 1
 save_image -resolution 0.1 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \

@@ -1,0 +1,161 @@
+# ============================================================================
+# place.tcl : placement guides of the cluster top
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDefUnits])}
+}
+
+# ----------------------------------------------------------------------------
+# Core port cells
+# ----------------------------------------------------------------------------
+# A cell between a core port and its partition pin (the ready gate) stands
+# fixed beside the port, so that neither of its nets crosses a partition,
+# whose horizontal layers are all obstructed
+set site  [[lindex [$block getRows] 0] getSite]
+set fixed 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^c[0-3]_} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set box    [$bterm getBBox]
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    if {[$box xMin] == [$die xMin]} {
+      set x [expr {[$die xMin] + 2 * $width}]
+    } else {
+      set x [expr {[$die xMax] - 3 * $width}]
+    }
+    set x [expr {[$site getWidth] * ($x / [$site getWidth])}]
+    set y [expr {$height * ((([$box yMin] + [$box yMax]) / 2) / $height)}]
+    foreach row [$block getRows] {
+      lassign [$row getOrigin] row_x row_y
+      if {$row_y == $y && $row_x <= $x} {
+        $inst setOrient [$row getOrient]
+        break
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "$fixed core port cells fixed beside their ports"
+
+# ----------------------------------------------------------------------------
+# Edge strips and channels
+# ----------------------------------------------------------------------------
+# The strips along the west and east edges hold the core ports' buffers, and
+# the channels between the partitions of a column are the only way across a
+# column for horizontal wires. Soft blockages keep the spine's logic out of
+# both during global placement, which otherwise spreads it into them, over
+# the partitions; buffers of the repair may still stand there.
+set west [[$block findInst u_part0] getBBox]
+set east [[$block findInst u_part2] getBBox]
+set keep_out [list \
+  [list [$die xMin] [$die yMin] [$west xMin] [$die yMax]] \
+  [list [$east xMax] [$die yMin] [$die xMax] [$die yMax]]]
+foreach {south north} {u_part1 u_part0 u_part3 u_part2} {
+  set low  [[$block findInst $south] getBBox]
+  set high [[$block findInst $north] getBBox]
+  lappend keep_out [list [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
+}
+foreach box $keep_out {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+  puts [format "soft blockage x %.3f to %.3f um, y %.3f to %.3f um" \
+    [microns [lindex $box 0]] [microns [lindex $box 2]] [microns [lindex $box 1]] [microns [lindex $box 3]]]
+}
+
+# ----------------------------------------------------------------------------
+# L2 request registers
+# ----------------------------------------------------------------------------
+# The registers that drive the L2 outputs, found from the ports back through
+# at most one inverter or buffer, stand in a band above the pins they drive,
+# clear of the edge so that the port buffers fit below them
+set l2_registers {}
+set pin_low  1e12
+set pin_high 0
+foreach bterm [$block getBTerms] {
+  if {![string match l2_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && ![[$driver getMaster] isSequential] && [llength [$driver getITerms]] <= 4} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        foreach source [[$iterm getNet] getITerms] {
+          if {[$source isOutputSignal]} {
+            set driver [$source getInst]
+          }
+        }
+      }
+    }
+  }
+  if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+    continue
+  }
+  if {$driver ni $l2_registers} {
+    lappend l2_registers $driver
+  }
+  set box [$bterm getBBox]
+  set pin_low  [expr {min($pin_low, [$box xMin])}]
+  set pin_high [expr {max($pin_high, [$box xMax])}]
+}
+
+set l2_area 0
+foreach inst $l2_registers {
+  set master [$inst getMaster]
+  set l2_area [expr {$l2_area + [$master getWidth] * double([$master getHeight])}]
+}
+set row_height [$site getHeight]
+set port_rows  4
+set l2_fill    0.5
+set l2_rows    [expr {int(ceil($l2_area / $l2_fill / ($pin_high - $pin_low) / $row_height))}]
+set region [odb::dbRegion_create $block l2_requests]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $pin_low [expr {$port_rows * $row_height}] \
+  $pin_high [expr {($port_rows + $l2_rows) * $row_height}]
+set group [odb::dbGroup_create $region l2_requests]
+foreach inst $l2_registers {
+  $group addInst $inst
+}
+puts [format "region l2_requests: %d registers, x %.3f to %.3f um, %d rows above %d for the port buffers" \
+  [llength $l2_registers] [microns $pin_low] [microns $pin_high] $l2_rows $port_rows]
+
+# ----------------------------------------------------------------------------
+# Reset synchronizer
+# ----------------------------------------------------------------------------
+# The synchronized reset reaches the core ready gates at both die edges, the
+# partitions' inner edges and the spine, and the ready gates have what the
+# core's output budget leaves. Its synchronizer therefore stands at the centre
+# of the spine, the same distance from every edge.
+set centre_x [expr {[$site getWidth] * ((([$west xMax] + [$east xMin]) / 2) / [$site getWidth])}]
+set centre_y [expr {$row_height * ((([$die yMin] + [$die yMax]) / 2) / $row_height)}]
+set region [odb::dbRegion_create $block clk_reset_sync]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {$centre_x - 2000}] [expr {$centre_y - 2 * $row_height}] \
+  [expr {$centre_x + 2000}] [expr {$centre_y + 2 * $row_height}]
+set group [odb::dbGroup_create $region clk_reset_sync]
+foreach inst [$block getInsts] {
+  if {[string match u_clk_reset_sync.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts [format "region clk_reset_sync: %d registers at x %.3f um, y %.3f um" \
+  [llength [$group getInsts]] [microns $centre_x] [microns $centre_y]]

@@ -1,0 +1,129 @@
+# ============================================================================
+# flat_timing.tcl : top and partitions timed flat at SS
+# ============================================================================
+
+set step $::env(FLAT_STEP)
+set out  $::env(FLAT_DIR)
+file mkdir $out
+
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# One level: placed netlist and estimated parasitics
+# ----------------------------------------------------------------------------
+# Each level is read from its own placed DEF, so that the wires are those of
+# its own placement. Taps and end caps have no timing view and stay out of
+# the netlist.
+if {$step eq "level"} {
+  set level $::env(LEVEL)
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $::env(DEF_FILE)
+  source $::env(RC_SCRIPT)
+
+  set physical {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master] && $master ni $physical} {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical $out/$level.v
+  estimate_parasitics -placement -spef_file $out/$level.spef
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Flat design
+# ----------------------------------------------------------------------------
+# The partition's netlist stands in for its timing view, so paths run from
+# register to register across the boundary, with the top's constraints and
+# derates on the cells of both levels
+set top        $::env(DESIGN)
+set partition  $::env(PARTITION)
+set copies     $::env(PARTITION_COPIES)
+read_verilog $out/$partition.v
+read_verilog $out/$top.v
+link_design $top
+read_sdc $::env(SDC_FILE)
+
+read_spef $out/$top.spef
+foreach copy $copies {
+  read_spef -path $copy $out/$partition.spef
+}
+
+set report $out/flat
+report_parasitic_annotation > ${report}_annotation.rpt
+
+# ----------------------------------------------------------------------------
+# Paths across the partition boundary
+# ----------------------------------------------------------------------------
+# Boundary pins by group of the interface, each with its worst setup and
+# hold path, then the worst paths through any of them
+set groups {
+  lanes_out    ro_*
+  lanes_in     ri_*
+  requests     sp_req_*
+  commands     lc_*
+  remote       rc_*
+  installs     fc_*
+  core         c_*
+}
+
+# Worst hold slack of the paths through the pins, read from the end report,
+# since the timer's path search for hold stops the session on this design
+proc worst_hold_through {pins} {
+  set ::hold_pins $pins
+  with_output_to_variable text {
+    report_checks -through $::hold_pins -path_delay min -group_path_count 1 -format end -digits 1
+  }
+  set worst ""
+  foreach {match slack} [regexp -all -inline -line {\s(-?[\d.]+) \((?:MET|VIOLATED)\)$} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  expr {$worst eq "" ? "-" : $worst}
+}
+
+set summary [open ${report}_summary.txt w]
+puts $summary [format "%-12s %-10s %10s %10s  %s" group pins setup_ps hold_ps "worst setup path"]
+set all_pins {}
+foreach {group pattern} $groups {
+  set pins {}
+  foreach copy $copies {
+    set pins [concat $pins [get_pins -quiet $copy/$pattern]]
+  }
+  set all_pins [concat $all_pins $pins]
+  set setup "-"
+  set hold  "-"
+  set route ""
+  if {[llength $pins]} {
+    set late  [find_timing_paths -through $pins -path_delay max -group_path_count 1]
+    if {[llength $late]} {
+      set path  [lindex $late 0]
+      set setup [format %.1f [sta::time_sta_ui [$path slack]]]
+      set route "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+    }
+    set hold [worst_hold_through $pins]
+  }
+  puts $summary [format "%-12s %-10d %10s %10s  %s" $group [llength $pins] $setup $hold $route]
+}
+
+puts $summary ""
+puts $summary [format "%-28s %.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "%-28s %.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "%-28s %.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $summary
+
+report_checks -through $all_pins -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > ${report}_setup.rpt
+report_checks -through $all_pins -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -digits 1 > ${report}_hold.rpt
+report_checks -through $all_pins -path_delay max -group_path_count 200 -format end -digits 1 \
+  > ${report}_ends.rpt
+
+puts [exec cat ${report}_summary.txt]
