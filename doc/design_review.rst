@@ -220,3 +220,47 @@ are listed in the following table. The rules named are those of
        remote command, so each sector has its place and the lanes need no
        FIFO (R16).
      - ``+test=random``. Message model deadlock check.
+
+3 Changes after the reviews
+===========================
+
+The changes of the architecture made during implementation were worked
+through in the same way. The following table gives the failing case that
+each change had to survive and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 30 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+   * - CR-1
+     - high
+     - The store data queue holds each store's data once, from its arrival
+       until its L2 write. A core with eight stores waiting for L2 still
+       sends a ninth store, which finds no entry.
+     - A store's request credit returns only when its L2 write is sent,
+       so the stores in the spine never exceed the eight credits, and the
+       queue has eight entries.
+     - ``+test=mixed`` (store stream at 0.335 a cycle beside three local
+       hit streams at 1.000), ``+test=store``, ``+test=random``.
+   * - CR-2
+     - medium
+     - The partition registers its reset at the pin, so it leaves reset
+       one cycle after the spine. A core request taken in that cycle reaches
+       a partition still in reset.
+     - The core's ready comes from the partition's own registered ready,
+       which stays low until the partition is out of reset, and the top
+       also gates it with the synchronized reset.
+     - ``+test=reset``: an access in the first cycle after each reset.
+   * - CR-3
+     - medium
+     - The lanes through the crossbar miss their half of the period at the
+       top's placement by up to 57 ps (run "top rework").
+     - Open. The plan's fallback, a lane register in the spine, brings the
+       remote hit to 12 cycles, within the specification's limit. It is to
+       be reviewed with the reserved return slot one cycle later.
+     - Top placement run; ``+test=latency`` once changed.
