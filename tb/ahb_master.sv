@@ -54,6 +54,8 @@ module ahb_master
                           input logic [2:0] size, output logic [31:0] rdata);
     int waits;
 
+    // Write data is defined only in a write's data phase, so the bus carries
+    // other values outside it
     @(negedge hclk);
     hsel   = 1'b1;
     haddr  = address;
@@ -61,6 +63,7 @@ module ahb_master
     hwrite = write;
     hsize  = size;
     hburst = 3'd0;
+    hwdata = ~hwdata;
 
     waits = 0;
     while (hreadyout !== 1'b1 && waits < WAIT_LIMIT) begin

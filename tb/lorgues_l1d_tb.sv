@@ -979,39 +979,6 @@ module lorgues_l1d_tb;
     remote_reads_beside_store_writes();
   endtask
 
-  // Whole-line remote reads while the owner's STOREs to other lines write
-  // each bank in turn: a remote read takes a bank only when no STORE writes
-  // it. Four reads per pair of cores, at every phase of the STOREs.
-  task automatic remote_reads_beside_store_writes();
-    bit [39:0] lines[$];
-    bit [39:0] stored[$];
-    int        owner;
-    longint    start;
-
-    u_l2.set_latency(10);
-    for (int core = 0; core < 4; core++) begin
-      for (int distance = 1; distance < 4; distance++) begin
-        owner = (core + distance) % 4;
-        lines.delete();
-        stored.delete();
-        for (int i = 0; i < 4; i++) begin
-          lines.push_back(private_line(owner, 4 * (distance - 1) + i, 52 + i));
-          stored.push_back(private_line(owner, 12 + i, 56 + i));
-        end
-        warm(owner, lines);
-        warm(owner, stored);
-        wait_quiet();
-
-        start = cycle + 2;
-        for (int i = 0; i < 16; i++)
-          void'(store(owner, stored[i % 4], i % 4, random_strobe(), start + i));
-        for (int i = 0; i < 4; i++)
-          void'(load(core, lines[i], 4'hF, start + 6 + 5 * i));
-        wait_quiet();
-      end
-    end
-  endtask
-
   // Four remote reads of one requester, one per fill slot, wait at an owner
   // whose local hits take every bank in every cycle (A0), so that they fill
   // the requester's remote command FIFO at the owner. Every pair of cores,
@@ -1051,6 +1018,44 @@ module lorgues_l1d_tb;
     end
   endtask
 
+  // Remote reads of all three other cores at once, with different sectors,
+  // while the owner's STOREs to other lines write each bank in turn: a remote
+  // read takes its banks only when no STORE writes them, and the three groups
+  // share the bank cycles that the STOREs leave. Reads at every phase of the
+  // STOREs.
+  task automatic remote_reads_beside_store_writes();
+    bit [39:0] lines[4][$];
+    bit [39:0] stored[$];
+    bit [3:0]  sectors[12] = '{4'hF, 4'h7, 4'hB, 4'hD, 4'hE, 4'h3, 4'hC, 4'h9, 4'h5, 4'hA, 4'h6, 4'h2};
+    int        requester;
+    longint    start;
+
+    u_l2.set_latency(10);
+    for (int owner = 0; owner < 4; owner++) begin
+      stored.delete();
+      for (int i = 0; i < 4; i++)
+        stored.push_back(private_line(owner, 12 + i, 56 + i));
+      warm(owner, stored);
+      for (int distance = 1; distance < 4; distance++) begin
+        lines[distance].delete();
+        for (int i = 0; i < 4; i++)
+          lines[distance].push_back(private_line(owner, 4 * (distance - 1) + i, 52 + i));
+        warm(owner, lines[distance]);
+      end
+      wait_quiet();
+
+      start = cycle + 2;
+      for (int i = 0; i < 24; i++)
+        void'(store(owner, stored[i % 4], i % 4, random_strobe(), start + i));
+      for (int distance = 1; distance < 4; distance++) begin
+        requester = (owner + distance) % 4;
+        for (int i = 0; i < 4; i++)
+          void'(load(requester, lines[distance][i], sectors[4 * (distance - 1) + i], start + 6 + 5 * i));
+      end
+      wait_quiet();
+    end
+  endtask
+
   // ===========================================================================
   // Test: misses and fills, with L2 returning sectors interleaved
   // ===========================================================================
@@ -1062,6 +1067,7 @@ module lorgues_l1d_tb;
     longint    start;
 
     every_set();
+    hit_spares_line();
     victim_choice();
     concurrent_fills();
 
@@ -1276,10 +1282,40 @@ module lorgues_l1d_tb;
     end
   endtask
 
+  // In every set of every core, one set at a time, a line is hit before
+  // each of four fills into the set and is never the one replaced.
+  task automatic hit_spares_line();
+    bit [39:0] kept;
+    int        prior[4];
+
+    u_l2.order = L2_ORDER_ARRIVAL;
+    u_l2.set_latency(6);
+    for (int set = 0; set < SETS_PER_CORE; set++) begin
+      for (int core = 0; core < 4; core++)
+        void'(load(core, sweep_line(core, 8, set)));
+      wait_quiet();
+      for (int fill = 0; fill < 4; fill++) begin
+        for (int core = 0; core < 4; core++) begin
+          void'(load(core, sweep_line(core, 8, set)));
+          void'(load(core, sweep_line(core, 9 + fill, set)));
+        end
+        wait_quiet();
+      end
+      for (int core = 0; core < 4; core++) begin
+        kept        = sweep_line(core, 8, set);
+        prior[core] = u_l2.read_count(core, kept);
+        void'(load(core, kept));
+      end
+      wait_quiet();
+      for (int core = 0; core < 4; core++)
+        expect_reads(core, sweep_line(core, 8, set), prior[core], 0, "line hit before each fill into its set");
+    end
+  endtask
+
   // Four one-sector misses of one core into one full set, held in L2 and then
   // returned on consecutive cycles: each fill's way stays reserved until its
-  // install (R14), so the four take four ways. In the second round the last
-  // slot's beat comes first, so that its fill is decided first.
+  // install (R14), so the four take four ways. In the second round the beats
+  // of the last two slots come first, so that their fills are decided first.
   task automatic concurrent_fills();
     bit [39:0] line;
     bit [3:0]  sectors;
@@ -1293,7 +1329,7 @@ module lorgues_l1d_tb;
         u_l2.hold  = 1;
         for (int slot = 0; slot < 4; slot++) begin
           line    = private_line(core, 4 * round + slot, 52 + core);
-          sectors = (round == 1 && slot < 3) ? 4'b0010 : 4'b0001;
+          sectors = (round == 1 && slot < 2) ? 4'b0010 : 4'b0001;
           prior[slot] = u_l2.read_count(core, line);
           void'(load(core, line, sectors));
         end
@@ -1308,7 +1344,7 @@ module lorgues_l1d_tb;
 
         for (int slot = 0; slot < 4; slot++) begin
           line    = private_line(core, 4 * round + slot, 52 + core);
-          sectors = (round == 1 && slot < 3) ? 4'b0010 : 4'b0001;
+          sectors = (round == 1 && slot < 2) ? 4'b0010 : 4'b0001;
           expect_reads(core, line, prior[slot], 1, "one of four fills into a set at once");
           prior[slot] = u_l2.read_count(core, line);
           void'(load(core, line, sectors));
@@ -2129,7 +2165,7 @@ module lorgues_l1d_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = 60000;
+      watchdog_cycles = 150000;
     if (!$value$plusargs("stall=%d", stall_cycles))
       stall_cycles = 3000;
     void'($value$plusargs("max_errors=%d", max_errors));
