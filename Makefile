@@ -11,7 +11,8 @@ include tools/tools.mk
 include tools/sim.mk
 
 
-.PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean
+.PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
+        scan-sim reset-sim scan-sim-bad reset-sim-bad
 
 all: ci
 
@@ -63,6 +64,43 @@ checks: flow
 
 equiv: flow
 	$(foreach l,$(LEVELS),$(GATE) $(l)-equiv $(MAKE) -f flow/Makefile $(l)-equiv &&) true
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset simulations, outside CI
+# ----------------------------------------------------------------------------
+# Each level runs its newest layout netlist in build/, or NETLIST_<level>,
+# and the top runs with the partition's netlist inside it
+SCAN_SIM       = GATE_SIM_COMMAND='$(call gate_sim,"$$SIM_LIST",scan_shift_tb)'
+RESET_SIM      = RTL_SIM_COMMAND='$(call rtl_sim,"$$SIM_LIST",reset_xcheck_tb)' \
+                 GATE_SIM_COMMAND='$(call gate_sim,"$$SIM_LIST",reset_xcheck_tb)'
+
+scan-sim: $(addprefix scan-sim-,$(LEVELS))
+
+scan-sim-%: FORCE
+	@$(SCAN_SIM) scripts/scan_shift.sh $* "$(NETLIST_$*)" "$(NETLIST_l1d_partition)"
+
+reset-sim: $(foreach l,$(LEVELS),reset-sim-$(l)-rtl reset-sim-$(l)-netlist)
+
+reset-sim-%-rtl: FORCE
+	@$(RESET_SIM) scripts/reset_xcheck.sh $* rtl
+
+reset-sim-%-netlist: FORCE
+	@$(RESET_SIM) scripts/reset_xcheck.sh $* netlist "$(NETLIST_$*)" "$(NETLIST_l1d_partition)"
+
+# Both checks must fail on bad inputs: a partition netlist with a chain cut
+# or a flop dropped from its chain, and RTL without the request FIFO's count
+# reset
+scan-sim-bad: FORCE
+	@for mode in cut skip; do \
+	  netlist=$$(tests/cases/bad_scan.sh l1d_partition $$mode) || exit 1; \
+	  $(SCAN_SIM) RUN_TAG=bad_$$mode scripts/expect_fail.sh '^CHAIN [0-9]+ FAIL' build/checks/scan_sim_$$mode.log \
+	    scripts/scan_shift.sh l1d_partition $$netlist || exit 1; \
+	done
+
+reset-sim-bad: FORCE
+	@rtl=$$(tests/cases/bad_reset.sh) && \
+	  $(RESET_SIM) RUN_TAG=bad scripts/expect_fail.sh '^UNKNOWN c_req_ready' build/checks/reset_sim.log \
+	    scripts/reset_xcheck.sh l1d_partition rtl $$rtl
 
 # ----------------------------------------------------------------------------
 # Continuous integration
