@@ -361,6 +361,9 @@ request, and holds none after reset. L2 gives credits with
 ``l2_req_credit`` pulses, with at most eight outstanding. Requests leave in
 dispatch order over all four cores, and requests dispatched in the same
 cycle by core number (R7). The ``l2_req_`` ports come from flip-flops.
+``l2_req_valid``, ``l2_req_write``, ``l2_req_sectors`` and ``l2_req_tag``
+are reset; ``l2_req_addr``, ``l2_req_wdata`` and ``l2_req_wstrb`` are not,
+and are unknown until the first request.
 Their fields are listed in the following table.
 
 =========  ===============================  ===========  ========================
