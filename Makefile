@@ -12,7 +12,7 @@ include tools/sim.mk
 
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
-        scan-sim reset-sim scan-sim-bad reset-sim-bad
+        scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims
 
 all: ci
 
@@ -59,8 +59,22 @@ early: flow
 # Own checks; a miss passes only while signoff/pending lists it
 GATE           := scripts/pending_gate.sh
 
-checks: flow
+# The newest layout of a level: final once routed, else placed
+layout_def      = $(lastword $(wildcard build/$(1)/placed.def build/$(1)/final.def) build/$(1)/placed.def)
+
+checks: flow checks-bad
 	$(foreach l,$(LEVELS),$(GATE) $(l)-checks $(MAKE) -f flow/Makefile $(l)-checks &&) true
+	$(foreach l,$(LEVELS),$(GATE) $(l)-slvt tclsh scripts/check_vt_share.tcl $(call layout_def,$(l)) &&) true
+
+# The own layout checks fail on bad inputs: a turned macro and a moved pin,
+# every RVT cell turned SLVT, and a DEF cut short
+checks-bad: partition-flow
+	@def=$$(tests/cases/bad_floorplan.sh l1d_partition) && \
+	  scripts/expect_fail.sh '^FAIL (macro_orientation|pin)' build/checks/bad_floorplan.log \
+	    $(MAKE) -f flow/Makefile l1d_partition-checks CHECK_DEF=$$def
+	@set -- $$(tests/cases/bad_vt_share.sh l1d_partition) && \
+	  scripts/expect_fail.sh '^FAIL slvt_share .* SLVT of' build/checks/bad_vt.log tclsh scripts/check_vt_share.tcl $$1 && \
+	  scripts/expect_fail.sh '^FAIL slvt_share read' build/checks/short_vt.log tclsh scripts/check_vt_share.tcl $$2
 
 equiv: flow
 	$(foreach l,$(LEVELS),$(GATE) $(l)-equiv $(MAKE) -f flow/Makefile $(l)-equiv &&) true
@@ -102,10 +116,15 @@ reset-sim-bad: FORCE
 	  $(RESET_SIM) RUN_TAG=bad scripts/expect_fail.sh '^UNKNOWN c_req_ready' build/checks/reset_sim.log \
 	    scripts/reset_xcheck.sh l1d_partition rtl $$rtl
 
+# Layout netlists first, then the simulations on them and on bad inputs
+layout-sims: flow
+	$(MAKE) -f flow/Makefile $(foreach l,$(LEVELS),build/$(l)/placed.v)
+	$(MAKE) scan-sim reset-sim scan-sim-bad reset-sim-bad
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench mutants early checks equiv
+ci: bench mutants early checks equiv layout-sims
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI

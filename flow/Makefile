@@ -99,9 +99,9 @@ $(1)-report:      $$($(1)_DIR)/reports/placed_summary.txt
 $(1)-route-trial: $$($(1)_DIR)/route_trial.odb
 $(1)-images:      $$($(1)_DIR)/images/placed.png
 
-# Floorplan and scan targets on the placed layout
+# Floorplan and scan targets on the placed layout, or on CHECK_DEF
 $(1)-checks: $$($(1)_DIR)/placed.def
-	@$$($(1)_ENV) DEF_FILE=$$< $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl
+	@$$($(1)_ENV) DEF_FILE=$$(or $$(CHECK_DEF),$$<) $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl
 
 # Placed netlist against the RTL
 $(1)-equiv: $$($(1)_DIR)/placed.v $$($(1)_DIR)/synth.v $(EQUIV_SCRIPT) $(EQUIV_JOB)
