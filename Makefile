@@ -7,6 +7,10 @@ LEVELS         := l1d_partition lorgues_l1d
 TESTS          := workload latency remote miss store mixed sector config reset races
 SEEDS          := 1 2
 
+# The layout platform's kit files and cell models
+FLOW_HOME      ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 include tools/sim.mk
 

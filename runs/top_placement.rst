@@ -82,7 +82,11 @@ the reserved return slot one cycle later. That change goes through the
 design review first.
 
 The SLVT share of 26.1% is above the specification's 25% and follows from
-the repair of the missed paths above.
+the repair of the missed paths above. That figure was not counted by the
+project's SLVT check (``scripts/check_vt_share.tcl``), which came later and
+leaves taps, fillers and decaps out: on the placed DEF of the same flow,
+rebuilt from commit 814d044 in a clean checkout, it counts 35,116 SLVT cells
+of 140,729, 24.95%, just within the limit.
 
 5 Not run
 =========
