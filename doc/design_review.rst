@@ -254,7 +254,7 @@ each change had to survive and the test that covers it.
        a partition still in reset.
      - The core's ready comes from the partition's own registered ready,
        which stays low until the partition is out of reset, and the top
-       also gates it with the synchronized reset.
+       also gates it with a synchronized reset (CR-4).
      - ``+test=reset``: an access in the first cycle after each reset.
    * - CR-3
      - medium
@@ -264,3 +264,15 @@ each change had to survive and the test that covers it.
        remote hit to 12 cycles, within the specification's limit. It is to
        be reviewed with the reserved return slot one cycle later.
      - Top placement run; ``+test=latency`` once changed.
+   * - CR-4
+     - medium
+     - The gate of each core's ready takes the spine's synchronized reset,
+       whose buffer tree reaches the die edges, and misses the ready
+       output's budget by up to 109 ps (run "top rework"). A synchronizer
+       of the gate's own releases a cycle apart from the spine's, and a
+       request taken in that cycle would meet logic still in reset.
+     - Each gate has a reset synchronizer of its own beside the port. An
+       earlier release takes nothing, since the partition's registered
+       ready stays low until the partition has left reset.
+     - ``+test=reset``: an access in the first cycle after each reset.
+       Run "top lanes".

@@ -131,7 +131,7 @@ L2 must meet the following conditions.
 
 The block has full scan with 20 chains, listed in the following table. In
 test, ``test_mode`` is high, ``scan_en`` is high during shift, and
-``rst_n`` and ``hresetn`` are held high. The two reset synchronizers are
+``rst_n`` and ``hresetn`` are held high. The six reset synchronizers are
 not on any chain.
 
 ================  ========  =================================================

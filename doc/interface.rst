@@ -179,9 +179,10 @@ Port                    Dir  Width  Function
 A request is taken at each rising edge at which ``cK_req_valid`` and
 ``cK_req_ready`` are both high. The partition's ready is registered, and
 high while its input FIFO holds at most two of four entries and its store
-buffer at most six of eight. ``cK_req_ready`` is that ready ANDed with the
-synchronized ``rst_n``, so it is low whenever the ``clk`` domain is in
-reset, from the moment ``rst_n`` is asserted.
+buffer at most six of eight. ``cK_req_ready`` is that ready ANDed with
+``rst_n`` through a reset synchronizer of the core's own, so it is low
+whenever the ``clk`` domain is in reset, from the moment ``rst_n`` is
+asserted.
 
 A load asks for any non-empty set of sectors of one line. A store writes
 one sector. Its ``sectors`` are one-hot, and ``wdata`` and ``wstrb`` carry

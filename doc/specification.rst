@@ -87,12 +87,13 @@ correct only for ``clk`` faster than ``hclk``, as in the table.
 
 Each clock has its own active-low reset input, ``rst_n`` for ``clk`` and
 ``hresetn`` for ``hclk``. Each is asserted asynchronously and released
-through a two-stage reset synchronizer in the top. These two synchronizers
-are the only flip-flops with an asynchronous reset, and they are left out
-of scan. While ``test_mode`` is 1 they pass their reset pin straight
-through, so that scan test controls the reset. All other flip-flops take the
-synchronized reset synchronously, because the kit's scan flip-flop has no
-asynchronous reset. Only control state is reset (valid bits, pointers,
+through a two-stage reset synchronizer in the top. ``rst_n`` also has four
+more synchronizers, one for each core's ready port (below). These six
+synchronizers are the only flip-flops with an asynchronous reset, and they
+are left out of scan. While ``test_mode`` is 1 they pass their reset pin
+straight through, so that scan test controls the reset. All other
+flip-flops take the synchronized reset synchronously, because the kit's
+scan flip-flop has no asynchronous reset. Only control state is reset (valid bits, pointers,
 counters, credits, state machines and the header fields of output
 registers). Data registers, the wide data fields of output registers and
 SRAM contents are not. The partition receives ``clk`` and the synchronized
@@ -103,8 +104,13 @@ A reset of ``clk`` alone has the following effects.
 - All line valid bits, queues, fill slots, pending-line entries and credit
   counts are cleared. No request accepted before the reset gets a response.
 - ``cK_req_ready`` is low from the moment ``rst_n`` is asserted. The top
-  gates each partition's registered ready with the synchronized reset, so
-  that no core transfer is taken in the cycle in which the reset begins.
+  gates each partition's registered ready with the output of core K's own
+  reset synchronizer, so that no core transfer is taken in the cycle in
+  which the reset begins. That synchronizer stands in the edge strip of the
+  core's partition, clear of the spine's reset tree. Its release may come
+  a cycle before or after that of the spine's synchronizer, which is
+  harmless, because the partition's registered ready stays low until the
+  partition has left reset.
 - ``l2_link_reset`` rises in the cycle in which ``rst_n`` is asserted and
   falls at the first ``clk`` edge after the synchronized reset is released.
   The reset empties the response buffer. While the link reset is high, L2
@@ -931,7 +937,7 @@ Port group                    Clock      External delay  Left inside, after 22 p
 ============================  =========  ==============  ==========================
 
 Each port has a register at the pin, apart from ``cK_req_ready`` and
-``l2_link_reset``, which pass one gate with the synchronized reset
+``l2_link_reset``, which pass one gate with a synchronized reset
 (section 2.2). The reset's assertion is asynchronous and is not timed.
 
 11 Power grid and IR drop

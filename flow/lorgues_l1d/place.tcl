@@ -52,6 +52,69 @@ foreach bterm [$block getBTerms] {
 }
 puts "$fixed core port cells fixed beside their ports"
 
+# Each ready gate's reset synchronizer, and the test-mode bypass between it
+# and the gate, stand fixed in the edge strip at the mouth of the channel
+# between the column's partitions, 2 um from the die edge, clear of the taps
+# at the row ends. rst_n and test_mode then reach them through the channel,
+# the only way into the strip that does not cross a partition, and only the
+# synchronized reset runs along the strip to the gate.
+set edge_room  [expr {2 * $dbu}]
+set site_width [$site getWidth]
+set row_step   [$site getHeight]
+for {set core 0} {$core < 4} {incr core} {
+  set bterm [$block findBTerm c${core}_req_ready]
+  set north [expr {$core % 2 == 0}]
+  if {$north} {
+    set y [expr {[[[$block findInst u_part$core] getBBox] yMin] - 2 * $row_step}]
+  } else {
+    set y [expr {[[[$block findInst u_part$core] getBBox] yMax] + $row_step}]
+  }
+  set y [expr {$row_step * (($y + $row_step - 1) / $row_step)}]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match u_core${core}_reset_sync.* [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    foreach input [[$iterm getInst] getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [[$input getNet] getITerms] {
+        set inst [$source getInst]
+        if {[$source isOutputSignal] && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+          lappend flops $inst
+        }
+      }
+    }
+  }
+  set orient R0
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y == $y} {
+      set orient [$row getOrient]
+      break
+    }
+  }
+  if {$core < 2} {
+    set x [expr {[$die xMin] + $edge_room}]
+  } else {
+    set x [expr {[$die xMax] - $edge_room}]
+    foreach inst $flops {
+      set x [expr {$x - [[$inst getMaster] getWidth] - $site_width}]
+    }
+  }
+  foreach inst $flops {
+    set x [expr {$site_width * ($x / $site_width)}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
+  }
+  puts [format "core %d ready reset synchronizer: %d cells fixed at y %.3f um" $core [llength $flops] [microns $y]]
+}
+
 # ----------------------------------------------------------------------------
 # Edge strips and channels
 # ----------------------------------------------------------------------------
@@ -139,12 +202,11 @@ puts [format "region l2_requests: %d registers, x %.3f to %.3f um, %d rows above
   [llength $l2_registers] [microns $pin_low] [microns $pin_high] $l2_rows $port_rows]
 
 # ----------------------------------------------------------------------------
-# Reset synchronizer
+# Reset synchronizers
 # ----------------------------------------------------------------------------
-# The synchronized reset reaches the core ready gates at both die edges, the
-# partitions' inner edges and the spine, and the ready gates have what the
-# core's output budget leaves. Its synchronizer therefore stands at the centre
-# of the spine, the same distance from every edge.
+# The spine's synchronized reset reaches the partitions' inner edges and the
+# whole spine, so its synchronizer stands at the centre of the spine, the
+# same distance from every edge
 set centre_x [expr {[$site getWidth] * ((([$west xMax] + [$east xMin]) / 2) / [$site getWidth])}]
 set centre_y [expr {$row_height * ((([$die yMin] + [$die yMax]) / 2) / $row_height)}]
 set region [odb::dbRegion_create $block clk_reset_sync]

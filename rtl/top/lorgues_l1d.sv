@@ -138,15 +138,46 @@ module lorgues_l1d (
   );
 
   // Core ports
-  // The partitions' ready is registered and falls one edge after the reset;
-  // the synchronized reset asserts at once, so no request is taken at the
-  // first edge of a reset.
+  // The partitions' ready is registered and falls one edge after the reset,
+  // so each ready gate takes a reset of its own that asserts at once, from a
+  // synchronizer in the edge strip, clear of the spine's reset tree. Its
+  // release may differ by a cycle from the spine's, since the partition's
+  // ready stays low until the partition has left reset.
   logic [3:0] part_req_ready;
+  logic [3:0] ready_rst_n;
 
-  assign c0_req_ready = part_req_ready[0] && rst_sync_n;
-  assign c1_req_ready = part_req_ready[1] && rst_sync_n;
-  assign c2_req_ready = part_req_ready[2] && rst_sync_n;
-  assign c3_req_ready = part_req_ready[3] && rst_sync_n;
+  reset_sync u_core0_reset_sync (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rst_in_n  (rst_n),
+    .rst_out_n (ready_rst_n[0])
+  );
+
+  reset_sync u_core1_reset_sync (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rst_in_n  (rst_n),
+    .rst_out_n (ready_rst_n[1])
+  );
+
+  reset_sync u_core2_reset_sync (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rst_in_n  (rst_n),
+    .rst_out_n (ready_rst_n[2])
+  );
+
+  reset_sync u_core3_reset_sync (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rst_in_n  (rst_n),
+    .rst_out_n (ready_rst_n[3])
+  );
+
+  assign c0_req_ready = part_req_ready[0] && ready_rst_n[0];
+  assign c1_req_ready = part_req_ready[1] && ready_rst_n[1];
+  assign c2_req_ready = part_req_ready[2] && ready_rst_n[2];
+  assign c3_req_ready = part_req_ready[3] && ready_rst_n[3];
 
   // ==========================================================================
   // Spine nets, core K in bits [K*W +: W]
