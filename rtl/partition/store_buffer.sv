@@ -80,6 +80,11 @@ module store_buffer
   // ---------------------------------------------------------------------------
   // The head is selected a cycle ahead, so the merge in the banks starts from
   // flops. A store written into an empty buffer goes straight to the head.
+  // The data select leaves out the write itself: without one the buffer is
+  // empty after the edge and the head is not read, and the late core valid
+  // then drives only the clock gate's enable.
+  logic write_to_head;
+
   always_comb begin
     next_entry = '0;
     for (int k = 0; k < STORE_BUF; k++) begin
@@ -87,7 +92,8 @@ module store_buffer
     end
   end
 
-  assign head_load = pop | (write & (write_pointer == read_pointer_next));
+  assign write_to_head = write_pointer == read_pointer_next;
+  assign head_load     = pop | (write & write_to_head);
 
   clock_gate u_head_gate (
     .clk_in      (clk),
@@ -97,7 +103,7 @@ module store_buffer
   );
 
   always_ff @(posedge head_clock) begin
-    if (write & (write_pointer == read_pointer_next)) begin
+    if (write_to_head) begin
       head <= {write_strobe, write_data};
     end
     else begin
