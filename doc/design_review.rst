@@ -276,3 +276,14 @@ each change had to survive and the test that covers it.
        ready stays low until the partition has left reset.
      - ``+test=reset``: an access in the first cycle after each reset.
        Run "top lanes".
+   * - CR-5
+     - medium
+     - The line valid read for the compare stage runs through a 64-way
+       multiplexer after the set register and misses its cycle (run "top
+       rework"). Read a cycle earlier, at issue, it misses a store's clear
+       or a victim clear that lands at the edge of the compare stage, and
+       the lookup hits a copy already invalidated (R12, SR-2).
+     - The row is read at issue into a register beside the compares, and
+       the compare stage applies to it the writes pending for its own edge.
+       The result equals a read at the compare stage.
+     - ``+test=races``, ``+test=store``, ``+test=random``.

@@ -536,6 +536,13 @@ reads at the compare stage and at victim choice already see a write that is
 pending for the next edge. A clear therefore acts as if made at the verdict
 or decision that caused it.
 
+A lookup reads its set's row in the issue cycle, beside the SRAM read, with
+the writes pending for that edge, into a register beside its compares. The
+compare stage then applies to that register the writes pending for its own
+edge. The result equals a read of the row at the compare stage, and the
+64-way read multiplexer stays off the path from the tag SRAMs to the hit
+vector.
+
 Each miss queue entry carries the dispatch stamp ``mq_seq``, which advances
 once in each cycle in which any core pushes. Entries pushed in one cycle
 share the stamp, and ``l2_link`` sends them by core number.

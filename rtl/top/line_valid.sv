@@ -8,7 +8,8 @@ module line_valid
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // Lookup reads, one per core
+  // Lookup reads, one per core: set at issue and at the compare stage
+  input  logic [CORES*SET_W-1:0]      issue_set,
   input  logic [CORES*SET_W-1:0]      look_set,
   output logic [CORES*CORES*WAYS-1:0] look_valid,
 
@@ -90,15 +91,28 @@ module line_valid
   end
 
   // --------------------------------------------------------------------------
-  // Reads
+  // Lookup reads
   // --------------------------------------------------------------------------
-  // The row is read first and the writes of this cycle applied to it, which
-  // keeps the set compares beside the read multiplexer.
+  // Each core's row is read in the issue cycle, beside the SRAM read, into a
+  // register that then holds the same value as the row itself. The compare
+  // stage applies only the writes pending for its own edge, so the 64-way
+  // read stays off the path from the SRAMs to the hit vector.
+  logic [BITS-1:0] look_row [CORES];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CORES; k++) begin
+      if (!rst_n) begin
+        look_row[k] <= '0;
+      end
+      else begin
+        look_row[k] <= updated(valid_q[issue_set[k * SET_W +: SET_W]], issue_set[k * SET_W +: SET_W]);
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < CORES; k++) begin
-      logic [SET_W-1:0] set;
-      set                          = look_set[k * SET_W +: SET_W];
-      look_valid[k * BITS +: BITS] = updated(valid_q[set], set);
+      look_valid[k * BITS +: BITS] = updated(look_row[k], look_set[k * SET_W +: SET_W]);
     end
   end
 

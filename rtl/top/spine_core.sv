@@ -445,6 +445,7 @@ module spine_core
   line_valid u_line_valid (
     .clk           (clk),
     .rst_n         (rst_n),
+    .issue_set     (look_set),
     .look_set      (check_set),
     .look_valid    (check_valid),
     .fill_core     (lv_core),
