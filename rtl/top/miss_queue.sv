@@ -97,12 +97,29 @@ module miss_queue
   // --------------------------------------------------------------------------
   // Head
   // --------------------------------------------------------------------------
+  // The head's stamp is kept in a register of its own, which follows the
+  // storage exactly, so that the oldest-first choice in l2_link starts from
+  // flops and not from the head multiplexer.
+  logic [2:0] head_next;
+  logic [7:0] head_seq;
+
+  assign head_next = mq_pop ? head + 3'd1 : head;
+
+  always_ff @(posedge clk) begin
+    if (!full && head_next == tail) begin
+      head_seq <= push_seq;
+    end
+    else begin
+      head_seq <= entries[head_next].seq;
+    end
+  end
+
   assign mq_valid   = count != '0;
   assign mq_write   = entries[head].write;
   assign mq_addr    = entries[head].addr;
   assign mq_sectors = entries[head].sectors;
   assign mq_tag     = entries[head].tag;
   assign mq_id      = entries[head].id;
-  assign mq_seq     = entries[head].seq;
+  assign mq_seq     = head_seq;
 
 endmodule
