@@ -258,12 +258,24 @@ each change had to survive and the test that covers it.
      - ``+test=reset``: an access in the first cycle after each reset.
    * - CR-3
      - medium
-     - The lanes through the crossbar miss their half of the period at the
-       top's placement by up to 57 ps (run "top rework").
-     - Open. The plan's fallback, a lane register in the spine, brings the
-       remote hit to 12 cycles, within the specification's limit. It is to
-       be reviewed with the reserved return slot one cycle later.
-     - Top placement run; ``+test=latency`` once changed.
+     - The lanes through the crossbar miss their cycle at the top's
+       placement by 14 to 57 ps, by placement, while the spine's part of
+       the path takes 490 to 510 ps against its 370 ps (runs "top rework"
+       and "top lanes").
+     - ``xbar`` registers its grant, and the line crosses in the next
+       cycle, in which its owner still presents it before it sees
+       ``ro_taken``. The L2 beat leaves its buffer at the grant and is held
+       for that cycle. The remote hit takes 12 cycles, the specification's
+       limit. The RSLOT issues three edges after the verdict, so that it
+       still meets its line in the fill slot, and the arrival report to
+       ``fill_ctrl`` follows the registered grant, so that no slot
+       completes before its last sector is written. A register of all
+       lanes after the multiplexers, tried first, took 4,100 flip-flops and
+       brought the top to between 107,000 and 109,000 synthesized cells,
+       against the 108,000 that sign-off allows.
+     - ``+test=latency`` (``remote_hit_cycles`` 12, bound 12),
+       ``+test=remote``, ``+test=races``. Pipeline model with the lane's
+       fourth cycle and the longer RSLOT delay. Run "top lanes".
    * - CR-4
      - medium
      - The gate of each core's ready takes the spine's synchronized reset,

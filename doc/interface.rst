@@ -4,8 +4,9 @@ Lorgues-L1D interface
 
 The cluster connects to four cores, to L2 over a credited link and to the
 fabric over AHB-Lite. The ports of core K lie on the outer edge of
-partition K. Inside, each partition talks to the spine over registered, credited
-links, apart from the sector lanes. K is the core number, 0 to 3, and each
+partition K. Inside, each partition talks to the spine over links registered
+at both ends and credited, apart from the sector lanes, which need no
+credit. K is the core number, 0 to 3, and each
 signal is sampled on the rising edge of its clock. All ports are on ``clk``
 except the AHB-Lite ports, which are on ``hclk``.
 
@@ -311,11 +312,11 @@ enters ``remote_out`` with its ``dest``, ``slot`` and ``sectors``.
 --------------------
 
 ``remote_out`` presents its head on ``ro_`` with ``ro_valid`` high. In
-that cycle ``xbar`` either passes it on to the requester's ``ri_`` lanes,
-combinationally, or leaves it. If it took the head, the spine drives
-``ro_taken`` high in the next cycle, during which the partition still
-presents the same head and ``xbar`` ignores it. On ``ro_taken`` the
-partition pops the head. An owner therefore sends at most one line in
+that cycle ``xbar`` either grants it or leaves it. If it granted the head,
+the spine drives ``ro_taken`` high in the next cycle. The partition must
+present the same head in that cycle, since ``xbar`` then passes it on to
+the requester's ``ri_`` lanes, and takes no new grant from it. On
+``ro_taken`` the partition pops the head. An owner therefore sends at most one line in
 two cycles. ``ro_data`` is not masked, so its lanes outside ``ro_sectors``
 carry any value. ``ri_valid`` selects the lanes that are written at the
 requester.
@@ -344,11 +345,13 @@ Edge  Event
 ====  ====================================================================
 4     verdict, ``rc_`` command to the owner, fill slot allocated
 5     owner's remote command FIFO
-6     owner's grant and ``rc_credit``, RSLOT sent on the requester's ``lc_``
-7     owner's read-data register, RSLOT in the requester's command FIFO
-8     owner's ``remote_out``, ``ro_valid`` high
-9     requester's fill slot written through ``xbar``
-10    requester's return register loaded by RSLOT
+6     owner's grant and ``rc_credit``
+7     owner's read-data register, RSLOT sent on the requester's ``lc_``
+8     owner's ``remote_out``, ``ro_valid`` high, RSLOT in the requester's
+      command FIFO
+9     grant register of ``xbar``, the line on ``ri_`` and ``ro_taken`` high
+10    requester's fill slot written
+11    requester's return register loaded by RSLOT
 ====  ====================================================================
 
 7 L2 link

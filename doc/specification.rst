@@ -183,7 +183,8 @@ Unit              Count  Function
                          clear, reserved ways, installs.
 ``xbar``          1      Per requester one source a cycle, from the owners'
                          remote-out lanes or the L2 response buffer, onto
-                         its four 256-bit sector lanes. Reports arrivals.
+                         its four 256-bit sector lanes in the cycle after
+                         the grant. Reports arrivals.
 ``miss_queue``    4      Eight entries per core, load reads and write-through
                          stores in dispatch order. Store data waits in the
                          core's store data FIFO (section 5.2).
@@ -323,11 +324,12 @@ Edge  Local hit                                        Remote hit
 3     16 compares with ``line_valid``, hit vector      same
 4     verdict, ``lc_`` command register                verdict, ``rc_`` command register
 5     command FIFO of partition K                      owner's remote command FIFO
-6     bank arbiters grant, SRAMs capture {set, way}    owner's arbiters grant, RSLOT sent to requester
-7     read-data register beside the SRAMs              owner's read-data register
+6     bank arbiters grant, SRAMs capture {set, way}    owner's arbiters grant
+7     read-data register beside the SRAMs              owner's read-data register, RSLOT sent to requester
 8     return register, core samples at edge 9          owner's ``remote_out``
-9                                                      requester's ``fill_stage``, through ``xbar``
-10                                                     return register by RSLOT, core samples at edge 11
+9                                                      grant register of ``xbar``
+10                                                     requester's ``fill_stage``
+11                                                     return register by RSLOT, core samples at edge 12
 ====  ===============================================  ===============================================
 
 The resulting latencies, without contention, are given in the following
@@ -337,13 +339,15 @@ table.
 Access                           Design    Required     Margin
 ===============================  ========  ===========  ===========
 local hit, ``BANKS`` = 4         9         at most 9    0
-remote hit, ``BANKS`` = 4        11        at most 12   1
+remote hit, ``BANKS`` = 4        12        at most 12   0
 local hit, ``BANKS`` = 2         10        at most 9    misses by 1
 ===============================  ========  ===========  ===========
 
-The one cycle of remote margin is what the fallback floorplan of section 8.3
-spends on a lane register. A miss or a sector fill takes the time of the L2
-read on top of the pipeline and is not bounded by the cache.
+The remote hit spends its one cycle of margin on the crossbar's registered
+grant, since the grant and the crossing together did not fit one cycle at
+the top's placement (section 10). A miss or a sector fill
+takes the time of the L2 read on top of the pipeline and is not bounded by
+the cache.
 
 5.2 Flow control
 ----------------
@@ -468,8 +472,8 @@ A verdict that needs the slot when a higher source takes it replays. A fill
 or a store acknowledgement therefore waits at most for the commands already
 issued, never for a stream of later local hits. A remote hit pays the
 ``lc_`` credit of its RSLOT at its verdict, so the RSLOT always issues
-exactly two edges after the verdict (edge 6). It reaches the requester's
-data stage at edge 9, in the cycle in which the line is written into the
+exactly three edges after the verdict (edge 7). It reaches the requester's
+data stage at edge 10, in the cycle in which the line is written into the
 fill slot. A remote line that is late for its RSLOT is returned by the FILL
 or RETURN of its slot.
 
@@ -804,8 +808,9 @@ hold at T = 0.168 um modulo 0.192. Copies in R0 and MY are placed with their
 bottom edge at 0 modulo 0.192.
 
 If the DRC deck refuses the offset tracks, ``u_part1`` and ``u_part3`` are
-placed R0 and MY instead, the lanes move to the middle of the inner edge,
-and the lane path gets a register in the spine (remote hit 12 cycles).
+placed R0 and MY instead, and the lanes move to the middle of the inner
+edge. Their longer wires then take the time that the registered grant of
+``xbar`` (section 10) has freed.
 
 8.4 Spine
 ---------
@@ -915,7 +920,17 @@ lane, ``remote_out`` to             25 / 50 / 25   185 ps       370 ps       185
 The partition is therefore constrained with an external delay of 444 ps
 (60%) on the inner-edge inputs and outputs, and 556 ps (75%) on the lane
 pins. The lane's spine share covers at least 270 um of wire and a 4:1
-multiplexer. The 22 ps setup uncertainty applies within each share.
+multiplexer, whose select comes from the grant register of ``xbar``. The
+22 ps setup uncertainty applies within each share.
+
+At first ``xbar`` granted a line and passed it in the same cycle, so the
+grant lay in the lane's path. At the top's placement the spine's part of
+that path then took 490 to 510 ps against its 370 ps, and the path missed
+by 14 to 44 ps, by placement (runs "top rework" and "top lanes"). The
+grant is now registered, and the line crosses in the next cycle, in which
+its owner still presents it (*Lorgues-L1D interface*, section 6.2). The L2
+beat leaves its buffer at the grant and is held for that cycle in a
+register of 260 bits. This costs the remote hit its cycle of margin.
 
 The paths inside a level that bound the cycle are budgeted in the following
 table. The SRAM figures are estimates (section 4).

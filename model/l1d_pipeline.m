@@ -16,7 +16,8 @@ const
   -- requests in one run, from cores 0 and 1
   REQUESTS      : 2;
   STORES        : 2;
-  REMOTE_DELAY  : 3;
+  REMOTE_DELAY  : 4;
+  RSLOT_DELAY   : 3;
 
   -- false reproduces the counterexamples of R2 and of the owner hold
   R2_WINDOW     : true;
@@ -147,7 +148,7 @@ var
   lc_reg_valid : array [Core] of boolean;
   lc_credits   : array [Core] of 0..LC_FIFO;
   credit_back  : array [Core] of boolean;
-  rslot_delay  : array [Core] of array [0..1] of Remote;
+  rslot_delay  : array [Core] of array [0..RSLOT_DELAY-1] of Remote;
   rc_reg       : array [Core] of array [Core] of Remote;
 
   -- partition: command FIFO, STORE write slot, remote FIFO and remote_out
@@ -768,24 +769,26 @@ begin
   -- fill_ctrl ahead of lookups
   FillDecision(choice, stream_used);
 
-  -- RSLOT two cycles after its verdict
+  -- RSLOT three cycles after its verdict
   for c: Core do
-    if rslot_delay[c][1].valid then
+    if rslot_delay[c][RSLOT_DELAY-1].valid then
       if !stream_used[c] & lc_credits[c] > 0 then
         lc_reg[c].op     := OP_RSLOT;
-        lc_reg[c].slot   := rslot_delay[c][1].slot;
+        lc_reg[c].slot   := rslot_delay[c][RSLOT_DELAY-1].slot;
         lc_reg_valid[c]  := true;
         lc_credits[c]    := lc_credits[c] - 1;
         stream_used[c]   := true;
       end;
       -- a missed reserved slot leaves the return to the FILL
-      undefine rslot_delay[c][1];
-      rslot_delay[c][1].valid := false;
+      undefine rslot_delay[c][RSLOT_DELAY-1];
+      rslot_delay[c][RSLOT_DELAY-1].valid := false;
     end;
-    if rslot_delay[c][0].valid then
-      rslot_delay[c][1] := rslot_delay[c][0];
-      undefine rslot_delay[c][0];
-      rslot_delay[c][0].valid := false;
+    for i := RSLOT_DELAY-1 to 1 by -1 do
+      if rslot_delay[c][i-1].valid then
+        rslot_delay[c][i] := rslot_delay[c][i-1];
+        undefine rslot_delay[c][i-1];
+        rslot_delay[c][i-1].valid := false;
+      end;
     end;
   end;
 
@@ -986,8 +989,10 @@ begin
     lc_reg_valid[c] := false;
     lc_credits[c] := LC_FIFO;
     credit_back[c] := false;
-    for i := 0 to 1 do
+    for i := 0 to RSLOT_DELAY-1 do
       rslot_delay[c][i].valid := false;
+    end;
+    for i := 0 to 1 do
       remote_out[c][i].valid := false;
     end;
     for o: Core do

@@ -408,7 +408,7 @@ module dispatch
   assign stack_take    = stack_ready && !fill_valid && !rslot_due && lc_avail_1;
   assign stream_free   = !rslot_due && !fill_valid && !stack_ready && lc_avail_1;
 
-  // A remote hit pays now for its RSLOT two cycles later.
+  // A remote hit pays now for its RSLOT three cycles later.
   assign remote_stream = (fill_take || stack_take) ? lc_avail_2 : lc_avail_1;
 
   // Remote command credits
@@ -701,22 +701,27 @@ module dispatch
   // ==========================================================================
   // RSLOT delay line
   // ==========================================================================
-  // The RSLOT enters the stream two edges after the verdict, so that it
+  // The RSLOT enters the stream three edges after the verdict, so that it
   // reaches the partition's return stage in the cycle the remote line lands
-  // in the fill slot.
-  logic               rslot_q     [2];
-  logic [SLOT_W-1:0]  rslot_q_slot    [2];
-  logic [SECTORS-1:0] rslot_q_sectors [2];
-  logic [ID_W-1:0]    rslot_q_id      [2];
+  // in the fill slot, after the crossbar's lane register.
+  localparam int RSLOT_DELAY = 3;
+
+  logic               rslot_q         [RSLOT_DELAY];
+  logic [SLOT_W-1:0]  rslot_q_slot    [RSLOT_DELAY];
+  logic [SECTORS-1:0] rslot_q_sectors [RSLOT_DELAY];
+  logic [ID_W-1:0]    rslot_q_id      [RSLOT_DELAY];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rslot_q[0] <= 1'b0;
-      rslot_q[1] <= 1'b0;
+      for (int i = 0; i < RSLOT_DELAY; i++) begin
+        rslot_q[i] <= 1'b0;
+      end
     end
     else begin
       rslot_q[0] <= remote_issue;
-      rslot_q[1] <= rslot_q[0];
+      for (int i = 1; i < RSLOT_DELAY; i++) begin
+        rslot_q[i] <= rslot_q[i - 1];
+      end
     end
   end
 
@@ -724,14 +729,16 @@ module dispatch
     rslot_q_slot[0]    <= free_slot;
     rslot_q_sectors[0] <= v_sectors;
     rslot_q_id[0]      <= v_id;
-    rslot_q_slot[1]    <= rslot_q_slot[0];
-    rslot_q_sectors[1] <= rslot_q_sectors[0];
-    rslot_q_id[1]      <= rslot_q_id[0];
+    for (int i = 1; i < RSLOT_DELAY; i++) begin
+      rslot_q_slot[i]    <= rslot_q_slot[i - 1];
+      rslot_q_sectors[i] <= rslot_q_sectors[i - 1];
+      rslot_q_id[i]      <= rslot_q_id[i - 1];
+    end
   end
 
-  assign rslot_due   = rslot_q[1];
+  assign rslot_due   = rslot_q[RSLOT_DELAY - 1];
   assign rslot_valid = rslot_due;
-  assign rslot_slot  = rslot_q_slot[1];
+  assign rslot_slot  = rslot_q_slot[RSLOT_DELAY - 1];
 
   // ==========================================================================
   // Command stream register
@@ -752,9 +759,9 @@ module dispatch
       lc_op      <= OP_RSLOT;
       lc_set     <= '0;
       lc_way     <= '0;
-      lc_sectors <= rslot_q_sectors[1];
-      lc_id      <= rslot_q_id[1];
-      lc_slot    <= rslot_q_slot[1];
+      lc_sectors <= rslot_q_sectors[RSLOT_DELAY - 1];
+      lc_id      <= rslot_q_id[RSLOT_DELAY - 1];
+      lc_slot    <= rslot_q_slot[RSLOT_DELAY - 1];
     end
     else if (fill_valid) begin
       lc_op      <= fill_op;

@@ -183,6 +183,11 @@ module lorgues_l1d (
   // Spine nets, core K in bits [K*W +: W]
   // ==========================================================================
 
+  // Clock gates pass the clock in scan shift and in test
+  logic          test_enable;
+
+  assign test_enable = scan_en | test_mode;
+
   // Request pass-through
   logic [3:0]    p_sp_req_valid;
   logic [3:0]    p_sp_req_write;
@@ -390,6 +395,7 @@ module lorgues_l1d (
   xbar u_xbar (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .test_enable    (test_enable),
     .p_ro_valid     (p_ro_valid),
     .p_ro_dest      (p_ro_dest),
     .p_ro_slot      (p_ro_slot),

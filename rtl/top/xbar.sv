@@ -7,6 +7,7 @@ module xbar
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   // Remote-out heads of the four partitions
   input  logic [CORES-1:0]           p_ro_valid,
@@ -89,29 +90,66 @@ module xbar
   end
 
   // --------------------------------------------------------------------------
+  // Grant register
+  // --------------------------------------------------------------------------
+  // A line crosses in the cycle after its grant. An owner presents a taken
+  // head for one more cycle, until it sees p_ro_taken, so the registered
+  // grant steers that same head onto the lanes. The L2 head leaves its
+  // buffer at the grant, so the granted beat is held here for that cycle.
+  logic [CORES-1:0]       grant_q [CORES];
+  logic                   l2_beat_clock;
+  logic [SLOT_W-1:0]      l2_beat_slot;
+  logic [1:0]             l2_beat_sector;
+  logic [SECTOR_BITS-1:0] l2_beat_data;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < CORES; r++) begin
+      if (!rst_n) begin
+        grant_q[r] <= '0;
+      end
+      else begin
+        grant_q[r] <= grant[r];
+      end
+    end
+  end
+
+  clock_gate u_l2_beat_gate (
+    .clk_in      (clk),
+    .enable      (l2b_taken),
+    .test_enable (test_enable),
+    .clk_out     (l2_beat_clock)
+  );
+
+  always_ff @(posedge l2_beat_clock) begin
+    l2_beat_slot   <= l2b_slot;
+    l2_beat_sector <= l2b_sector;
+    l2_beat_data   <= l2b_data;
+  end
+
+  // --------------------------------------------------------------------------
   // Lane multiplexers
   // --------------------------------------------------------------------------
-  logic [SECTORS-1:0]   l2b_lanes;
-  logic [LINE_BITS-1:0] l2b_line;
+  logic [SECTORS-1:0]   l2_beat_lanes;
+  logic [LINE_BITS-1:0] l2_beat_line;
 
-  assign l2b_lanes = SECTORS'(1) << l2b_sector;
-  assign l2b_line  = {SECTORS{l2b_data}};
+  assign l2_beat_lanes = SECTORS'(1) << l2_beat_sector;
+  assign l2_beat_line  = {SECTORS{l2_beat_data}};
 
   always_comb begin
     for (int r = 0; r < CORES; r++) begin
-      p_ri_valid[r*SECTORS +: SECTORS]     = '0;
-      p_ri_slot[r*SLOT_W +: SLOT_W]        = '0;
-      p_ri_data[r*LINE_BITS +: LINE_BITS]  = '0;
+      p_ri_valid[r*SECTORS +: SECTORS]    = '0;
+      p_ri_slot[r*SLOT_W +: SLOT_W]       = '0;
+      p_ri_data[r*LINE_BITS +: LINE_BITS] = '0;
       for (int s = 0; s < CORES; s++) begin
         if (s == r) begin
-          p_ri_valid[r*SECTORS +: SECTORS]    |= {SECTORS{grant[r][s]}} & l2b_lanes;
-          p_ri_slot[r*SLOT_W +: SLOT_W]       |= {SLOT_W{grant[r][s]}} & l2b_slot;
-          p_ri_data[r*LINE_BITS +: LINE_BITS] |= {LINE_BITS{grant[r][s]}} & l2b_line;
+          p_ri_valid[r*SECTORS +: SECTORS]    |= {SECTORS{grant_q[r][s]}} & l2_beat_lanes;
+          p_ri_slot[r*SLOT_W +: SLOT_W]       |= {SLOT_W{grant_q[r][s]}} & l2_beat_slot;
+          p_ri_data[r*LINE_BITS +: LINE_BITS] |= {LINE_BITS{grant_q[r][s]}} & l2_beat_line;
         end
         else begin
-          p_ri_valid[r*SECTORS +: SECTORS]    |= {SECTORS{grant[r][s]}} & p_ro_sectors[s*SECTORS +: SECTORS];
-          p_ri_slot[r*SLOT_W +: SLOT_W]       |= {SLOT_W{grant[r][s]}} & p_ro_slot[s*SLOT_W +: SLOT_W];
-          p_ri_data[r*LINE_BITS +: LINE_BITS] |= {LINE_BITS{grant[r][s]}} & p_ro_data[s*LINE_BITS +: LINE_BITS];
+          p_ri_valid[r*SECTORS +: SECTORS]    |= {SECTORS{grant_q[r][s]}} & p_ro_sectors[s*SECTORS +: SECTORS];
+          p_ri_slot[r*SLOT_W +: SLOT_W]       |= {SLOT_W{grant_q[r][s]}} & p_ro_slot[s*SLOT_W +: SLOT_W];
+          p_ri_data[r*LINE_BITS +: LINE_BITS] |= {LINE_BITS{grant_q[r][s]}} & p_ro_data[s*LINE_BITS +: LINE_BITS];
         end
       end
     end
@@ -161,7 +199,7 @@ module xbar
     end
     else begin
       for (int r = 0; r < CORES; r++) begin
-        arrive_valid[r]                      <= |grant[r];
+        arrive_valid[r]                      <= |grant_q[r];
         arrive_slot[r*SLOT_W +: SLOT_W]      <= p_ri_slot[r*SLOT_W +: SLOT_W];
         arrive_sectors[r*SECTORS +: SECTORS] <= p_ri_valid[r*SECTORS +: SECTORS];
       end
