@@ -304,6 +304,7 @@ module lorgues_l1d (
   spine_core u_spine (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .test_enable      (test_enable),
     .p_sp_req_valid   (p_sp_req_valid),
     .p_sp_req_write   (p_sp_req_write),
     .p_sp_req_addr    (p_sp_req_addr),

@@ -7,6 +7,7 @@ module spine_core
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_enable,
 
   // Request pass-through from the partitions
   input  logic [CORES-1:0]                  p_sp_req_valid,
@@ -413,14 +414,15 @@ module spine_core
     assign store_sent[k]   = mq_pop[k] && mq_write[k];
 
     store_data u_store_data (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .push       (store_arrive[k]),
-      .push_wdata (p_sp_req_wdata[k * SECTOR_BITS +: SECTOR_BITS]),
-      .push_wstrb (p_sp_req_wstrb[k * STRB_W +: STRB_W]),
-      .head_wdata (mq_wdata[k * SECTOR_BITS +: SECTOR_BITS]),
-      .head_wstrb (mq_wstrb[k * STRB_W +: STRB_W]),
-      .pop        (store_sent[k])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .push        (store_arrive[k]),
+      .push_wdata  (p_sp_req_wdata[k * SECTOR_BITS +: SECTOR_BITS]),
+      .push_wstrb  (p_sp_req_wstrb[k * STRB_W +: STRB_W]),
+      .head_wdata  (mq_wdata[k * SECTOR_BITS +: SECTOR_BITS]),
+      .head_wstrb  (mq_wstrb[k * STRB_W +: STRB_W]),
+      .pop         (store_sent[k])
     );
 
   end

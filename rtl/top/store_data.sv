@@ -7,6 +7,7 @@ module store_data
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
 
   // Store arrival from the partition
   input  logic                   push,
@@ -26,15 +27,26 @@ module store_data
   // --------------------------------------------------------------------------
   // Stores arrive and leave for L2 in program order. A store's request credit
   // comes back only once it has left, so an arrival always finds a free entry.
+  // Each entry has its own clock gate, so the late arrival drives eight gate
+  // enables rather than the load multiplexers of 2,304 flip-flops.
   logic [SECTOR_BITS-1:0] entry_wdata [SPINE_FIFO];
   logic [STRB_W-1:0]      entry_wstrb [SPINE_FIFO];
   logic [INDEX_W-1:0]     head;
   logic [INDEX_W-1:0]     tail;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_wdata[tail] <= push_wdata;
-      entry_wstrb[tail] <= push_wstrb;
+  for (genvar e = 0; e < SPINE_FIFO; e++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (push & (tail == INDEX_W'(e))),
+      .test_enable (test_enable),
+      .clk_out     (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_wdata[e] <= push_wdata;
+      entry_wstrb[e] <= push_wstrb;
     end
   end
 
