@@ -202,6 +202,96 @@ puts [format "region l2_requests: %d registers, x %.3f to %.3f um, %d rows above
   [llength $l2_registers] [microns $pin_low] [microns $pin_high] $l2_rows $port_rows]
 
 # ----------------------------------------------------------------------------
+# L2 response register
+# ----------------------------------------------------------------------------
+# The register that takes the L2 response inputs, found from the ports
+# forward through a buffer and a load multiplexer at most, stands in a band
+# above those pins. Left free, it follows the response buffer toward the
+# lanes in the middle of the spine, and the late response valid, which
+# loads it, then crosses half the die.
+set rsp_registers {}
+set pin_low  1e12
+set pin_high 0
+foreach bterm [$block getBTerms] {
+  if {![string match l2_rsp_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set front [list [$bterm getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          if {$inst ni $rsp_registers} {
+            lappend rsp_registers $inst
+          }
+        } elseif {![[$inst getMaster] isBlock] && [llength [$inst getITerms]] <= 8} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set box [$bterm getBBox]
+  set pin_low  [expr {min($pin_low, [$box xMin])}]
+  set pin_high [expr {max($pin_high, [$box xMax])}]
+}
+
+set rsp_area 0
+foreach inst $rsp_registers {
+  set master [$inst getMaster]
+  set rsp_area [expr {$rsp_area + [$master getWidth] * double([$master getHeight])}]
+}
+set rsp_rows [expr {int(ceil($rsp_area / $l2_fill / ($pin_high - $pin_low) / $row_height))}]
+set region [odb::dbRegion_create $block l2_responses]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $pin_low [expr {$port_rows * $row_height}] \
+  $pin_high [expr {($port_rows + $rsp_rows) * $row_height}]
+set group [odb::dbGroup_create $region l2_responses]
+foreach inst $rsp_registers {
+  $group addInst $inst
+}
+puts [format "region l2_responses: %d registers, x %.3f to %.3f um, %d rows above %d for the port buffers" \
+  [llength $rsp_registers] [microns $pin_low] [microns $pin_high] $rsp_rows $port_rows]
+
+# The response buffer behind that register, whose entries keep their RTL
+# names, stands just south of the spine's centre beside the crossbar, whose
+# grant pops the buffer in the same cycle
+set buffer_registers {}
+foreach inst [$block getInsts] {
+  if {[string match {u_l2_link.entry*} [$inst getName]]} {
+    lappend buffer_registers $inst
+  }
+}
+
+set buffer_area 0
+foreach inst $buffer_registers {
+  set master [$inst getMaster]
+  set buffer_area [expr {$buffer_area + [$master getWidth] * double([$master getHeight])}]
+}
+set buffer_side [expr {int(sqrt($buffer_area / $l2_fill))}]
+set spine_centre_x [expr {([[[$block findInst u_part0] getBBox] xMax] + [[[$block findInst u_part2] getBBox] xMin]) / 2}]
+set spine_centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set region [odb::dbRegion_create $block l2_response_buffer]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$spine_centre_x - $buffer_side}] [expr {$spine_centre_y - $buffer_side - $dbu}] \
+  [expr {$spine_centre_x + $buffer_side}] [expr {$spine_centre_y - $dbu}]
+set group [odb::dbGroup_create $region l2_response_buffer]
+foreach inst $buffer_registers {
+  $group addInst $inst
+}
+puts [format "region l2_response_buffer: %d registers in %.1f x %.1f um below the spine's centre" \
+  [llength $buffer_registers] [microns [expr {2 * $buffer_side}]] [microns $buffer_side]]
+
+# ----------------------------------------------------------------------------
 # Reset synchronizers
 # ----------------------------------------------------------------------------
 # The spine's synchronized reset reaches the partitions' inner edges and the
