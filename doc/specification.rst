@@ -1039,7 +1039,9 @@ without buffers and ties) and 20,032 flip-flops. That lies within the 1.5
 times the planned 72,000 that the sign-off size check allows, but 40% above
 the plan. A generic-gate count of each spine module puts the remaining
 excess in the crossbar's lane multiplexers, the 1,024 line valid bits with
-their read multiplexers and the fill control.
+their read multiplexers and the fill control. With a clock gate on each
+entry of the store data FIFOs in place of their load multiplexers, the top
+synthesizes to 83,541 cells and 20,464 flip-flops (run "top lanes").
 
 The storage that the port widths and queue depths fix is derived in the
 following table, in data bits held in flip-flops, for the design with the

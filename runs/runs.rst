@@ -19,6 +19,8 @@ first trial   l1d_partition    placed    -67.3      -6.12       +18.0      0    
 first trial   lorgues_l1d      placed    -107.9     -167.0      +30.8      1,644      n/a    24,497        first_trial.rst
 part closure  l1d_partition    placed    +10.1      0           +15.2      0          n/a    7,110         partition_closure.rst
 top rework    lorgues_l1d      placed    -108.7     -61.9       +16.1      0          n/a    19,422        top_placement.rst
+top lanes     l1d_partition    placed    +16.2      0           +9.3       0          n/a    7,132         top_lanes.rst
+top lanes     lorgues_l1d      placed    +14.2      0           +15.6      0          n/a    17,617        top_lanes.rst
 ============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
 
 DRC is not counted before detailed routing, which no run has reached yet.
