@@ -1,0 +1,13 @@
+# ============================================================================
+# route_repair.tcl : laypnr's own repair on the routed design
+# ============================================================================
+
+set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+set routing    [list -bottom_routing_layer $bottom -top_routing_layer $top]
+
+# The routed tree spread the registers by 55 ps at SS against 30 planned
+repair_clock_tree -max_skew $::env(CTS_MAX_SKEW) -extract_args $extraction -route_args $routing
+
+# Setup and hold at both corners on extracted wires, rerouted after each round
+repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -extract_args $extraction -route_args $routing
