@@ -4,6 +4,7 @@
 
 source flow/scripts/pins.tcl
 source flow/scripts/macros.tcl
+source flow/l1d_partition/straps.tcl
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -93,6 +94,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 set middle [expr {$height / 2}]
 set third  [expr {$height * 2 / 3}]
 
+set pin_keepouts [dict create M6 [list $m6_offset $strap_pitch [expr {2 * $m6_width + $m6_spacing}] \
+  $m6_pin_clearance]]
+
 set core_pins [concat \
   [ports_matching {c_req_valid c_req_ready c_req_write c_req_id* c_req_sectors* c_req_addr* c_req_wstrb* c_req_wdata*}] \
   [ports_matching {c_rsp_valid c_rsp_write c_rsp_id* c_rsp_sectors* c_rsp_data*}]]
@@ -107,7 +111,7 @@ set lanes_out  [ports_matching {ro_*}]
 set lanes_in   [ports_matching {ri_*}]
 set lane_top   [expr {$third - 0.5}]
 set lane_split [expr {$lane_top * [llength $lanes_out] / ([llength $lanes_out] + [llength $lanes_in])}]
-place_edge_pins $lanes_out east 0.0 $lane_split
+place_edge_pins $lanes_out east 1.0 $lane_split
 place_edge_pins $lanes_in east [expr {$lane_split + 0.1}] $lane_top [list [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
 
 set clock_y [expr {0.012 + 0.096 * round(($middle - 0.012) / 0.096)}]

@@ -21,7 +21,11 @@ proc ports_matching {patterns} {
 }
 
 # Pin slots between low and high along an edge: every other track of M4 and
-# M6 on the west and east edges, of M5 and M7 on the south and north edges
+# M6 on the west and east edges, of M5 and M7 on the south and north edges.
+# A level whose straps reach an edge names them in pin_keepouts, a dict from
+# layer to {offset pitch band clearance}, and slots keep clear of each band.
+set pin_keepouts {}
+
 proc edge_slots {side low high} {
   if {$side in {west east}} {
     set layers {M4 0.012 0.096 M6 0.020 0.128}
@@ -32,10 +36,22 @@ proc edge_slots {side low high} {
   foreach {layer offset pitch} $layers {
     set first [expr {int(ceil(($low - $offset) / $pitch))}]
     for {set at [expr {$offset + $first * $pitch}]} {$at <= $high} {set at [expr {$at + $pitch}]} {
-      lappend slots [list [format %.3f $at] $layer]
+      if {![in_keepout $layer $at]} {
+        lappend slots [list [format %.3f $at] $layer]
+      }
     }
   }
   lsort -real -index 0 $slots
+}
+
+proc in_keepout {layer at} {
+  if {![dict exists $::pin_keepouts $layer]} {
+    return 0
+  }
+  lassign [dict get $::pin_keepouts $layer] offset pitch band clearance
+  set half_width [expr {[dict get {M4 0.024 M5 0.024 M6 0.032 M7 0.032} $layer] / 2}]
+  set into [expr {fmod($at - $offset + $pitch, $pitch)}]
+  expr {$into > $pitch - $half_width - $clearance || $into < $band + $half_width + $clearance}
 }
 
 # Places the pins in order from start towards end along one edge, spread
