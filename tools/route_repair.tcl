@@ -2,10 +2,10 @@
 # route_repair.tcl : laypnr's own repair on the routed design
 # ============================================================================
 
-set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact]
 set routing    [list -bottom_routing_layer $bottom -top_routing_layer $top]
 
-# The routed tree spread the registers by 55 ps at SS against 30 planned
+# Routing moves the tree's arrivals from their estimates
 repair_clock_tree -max_skew $::env(CTS_MAX_SKEW) -extract_args $extraction -route_args $routing
 
 # Setup and hold at both corners on extracted wires, rerouted after each round
