@@ -17,7 +17,16 @@ SCRIPTS        := flow/scripts
 
 .DELETE_ON_ERROR:
 .PHONY: $(foreach d,$(DESIGNS),$(addprefix $(d)-,synth floorplan scan grid place report route-trial views images \
-                                              checks equiv))
+                                              cts groute route final gds checks equiv))
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair margins, unless a level sets its own
+# ----------------------------------------------------------------------------
+# Times in ps. The skew bound keeps the port registers near the mean arrival
+# that the port budgets count from.
+CTS_MAX_SKEW   := 30
+SETUP_MARGIN   := 0
+HOLD_MARGIN    := 10
 
 # ----------------------------------------------------------------------------
 # Stages of one design
@@ -28,6 +37,7 @@ define STAGES
 $(1)_DIR       := build/$(1)
 $(1)_SDC       := constraints/$(1).func.sdc
 $(1)_SHIFT_SDC := constraints/$(1).shift.sdc
+$(1)_FLOW_SDC  := build/$(1)/flow.sdc
 $(1)_STD_LIBS  := $$(call kit_libs,SS)
 $(1)_LIBS       = $$(foreach m,$$($(1)_MACROS),$$(call SRAM_LIB,$$(m))) $$($(1)_BLOCK_LIBS)
 $(1)_LEFS       = $(TECH_LEF) $(CELL_LEFS) $$(foreach m,$$($(1)_MACROS),$$(call SRAM_LEF,$$(m))) $$($(1)_BLOCK_LEFS)
@@ -35,13 +45,22 @@ $(1)_LEFS       = $(TECH_LEF) $(CELL_LEFS) $$(foreach m,$$($(1)_MACROS),$$(call 
 $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   LIB_FILES="$$($(1)_STD_LIBS)" MACRO_LIB_FILES="$$($(1)_LIBS)" \
                   LEF_FILES="$$($(1)_LEFS)" SDC_FILE=$$($(1)_SDC) DONT_USE="$(DONT_USE)" \
-                  TAP_CELL=$(TAP_CELL) FILL_CELLS="$(FILL_CELLS)" RC_SCRIPT=$(RC_SCRIPT) \
+                  TAP_CELL=$(TAP_CELL) DIODE_CELL="$(DIODE_CELL)" FILL_CELLS="$(FILL_CELLS)" RC_SCRIPT=$(RC_SCRIPT) \
                   LAYERS=$$($(1)_LAYERS) HEIGHT=$$($(1)_HEIGHT) UTIL=$$($(1)_UTIL) \
                   GROWTH=$$($(1)_GROWTH) FLOORPLAN_SCRIPT=$$($(1)_FLOORPLAN) \
                   GRID_SCRIPT=$$($(1)_GRID) PLACE_SCRIPT=$$($(1)_PLACE) PLATFORM_DIR=$(PLATFORM_DIR) \
                   PNR_SETTINGS=$$($(1)_PNR_SETTINGS) \
                   SPINE=$$($(1)_SPINE) CHANNEL=$$($(1)_CHANNEL) EDGE_STRIP=$$($(1)_EDGE_STRIP) \
-                  SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" RESET_INPUTS="$$($(1)_RESETS)" PLACE_DENSITY=$$($(1)_DENSITY)
+                  SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" RESET_INPUTS="$$($(1)_RESETS)" PLACE_DENSITY=$$($(1)_DENSITY) \
+                  FLOW_SDC=$$($(1)_FLOW_SDC) SRAMS="$$($(1)_MACROS)" \
+                  CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CLOCK_LAYER=$(CLOCK_LAYER) \
+                  CTS_ARGS="$(CTS_ARGS)" PNR_STAGE_SETTINGS=$(PNR_STAGE_SETTINGS) PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR) \
+                  CTS_MAX_SKEW=$$(or $$($(1)_MAX_SKEW),$(CTS_MAX_SKEW)) \
+                  SETUP_MARGIN=$$(or $$($(1)_SETUP_MARGIN),$(SETUP_MARGIN)) \
+                  HOLD_MARGIN=$$(or $$($(1)_HOLD_MARGIN),$(HOLD_MARGIN))
+
+# Stages behind the tree repair at the slow and the fast corner together
+$(1)_CORNER_ENV = TIMING_CORNERS="ss ff" LIB_FILES_SS="$$(call kit_libs,SS)" LIB_FILES_FF="$$(call kit_libs,FF)"
 
 # The list of sources is a prerequisite too, rewritten only when it changes
 $$(shell mkdir -p $$($(1)_DIR) && echo "$$($(1)_RTL) $$($(1)_BLACKBOXES) $$($(1)_BLOCK_LIBS)" > $$($(1)_DIR)/sources.new \
@@ -53,8 +72,11 @@ $$($(1)_DIR)/synth.v: $$($(1)_RTL) $$($(1)_DIR)/sources.list $$($(1)_SDC) $$($(1
 	@$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	  $$(run_synth) > $$(@D)/logs/synth.log 2>&1
 
+$(1)_STRAPS    := $$(wildcard flow/$(1)/straps.tcl)
+
 $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/synth.v flow/$(1).mk $$($(1)_FLOORPLAN) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/load.tcl \
-                               $(SCRIPTS)/pins.tcl $(SCRIPTS)/macros.tcl $(SCRIPTS)/tracks.tcl $$($(1)_BLOCK_LEFS)
+                               $(SCRIPTS)/pins.tcl $(SCRIPTS)/macros.tcl $(SCRIPTS)/tracks.tcl $$($(1)_BLOCK_LEFS) \
+                               $$($(1)_STRAPS)
 	@echo "$$@"
 	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/floorplan.tcl,$$(@D)/logs/floorplan.log) > /dev/null
 
@@ -62,7 +84,7 @@ $$($(1)_DIR)/scan.odb: $$($(1)_DIR)/floorplan.odb $(SCRIPTS)/scan.tcl
 	@echo "$$@"
 	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/scan.tcl,$$(@D)/logs/scan.log) > /dev/null
 
-$$($(1)_DIR)/grid.odb: $$($(1)_DIR)/scan.odb $$($(1)_GRID) $(SCRIPTS)/grid.tcl
+$$($(1)_DIR)/grid.odb: $$($(1)_DIR)/scan.odb $$($(1)_GRID) $(SCRIPTS)/grid.tcl $$($(1)_STRAPS)
 	@echo "$$@"
 	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/grid.tcl,$$(@D)/logs/grid.log) > /dev/null
 
@@ -90,6 +112,56 @@ $$($(1)_DIR)/images/placed.png: $$($(1)_DIR)/placed.odb $(SCRIPTS)/images.tcl
 	@echo "$$@"
 	@$$($(1)_ENV) $$(call run_viewer,$(SCRIPTS)/images.tcl,$$($(1)_DIR)/logs/images.log) > /dev/null
 
+# The flow's constraints leave scan_en and test_mode free, so that hold
+# repair sees the shift paths too. The sign-off modes hold them by case
+# analysis.
+$$($(1)_FLOW_SDC): $$($(1)_SDC)
+	@mkdir -p $$(@D)
+	sed -E '/set_case_analysis .*(scan_en|test_mode)/d' $$< > $$@
+
+$$($(1)_DIR)/cts.odb: $$($(1)_DIR)/placed.odb $$($(1)_FLOW_SDC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl \
+                       $$($(1)_PNR_SETTINGS) $(PNR_STAGE_SETTINGS)
+	@echo "$$@"
+	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/cts.tcl,$$(@D)/logs/cts.log) > /dev/null
+
+$$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(SCRIPTS)/groute.tcl $(PNR_STAGE_SETTINGS)
+	@echo "$$@"
+	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/groute.tcl,$$(@D)/logs/groute.log) > /dev/null
+
+$$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(PNR_ROUTE_REPAIR)
+	@echo "$$@"
+	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr_route,$(SCRIPTS)/route.tcl,$$(@D)/logs/route.log) > /dev/null
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/routed.odb $(SCRIPTS)/final.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/final.tcl,$$(@D)/logs/final.log) > /dev/null
+
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR)/final.odb ;
+
+# Final timing, one corner and one mode a session, on extracted parasitics
+$$($(1)_DIR)/reports/final_%_summary.txt: $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $(SCRIPTS)/report.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) STAGE=final REPORT=final_$$* CORNER=$$(word 1,$$(subst _, ,$$*)) \
+	  REPORT_SDC=constraints/$(1).$$(word 2,$$(subst _, ,$$*)).sdc PARASITICS=$$($(1)_DIR)/final.spef \
+	  LIB_FILES="$$(call kit_libs,$$(shell echo $$(word 1,$$(subst _, ,$$*)) | tr a-z A-Z))" \
+	  $$(call run_pnr,$(SCRIPTS)/report.tcl,$$($(1)_DIR)/logs/report_final_$$*.log) > /dev/null
+
+$(1)_FINAL_REPORTS = $$(foreach r,ss_func ff_func ss_shift ff_shift,$$($(1)_DIR)/reports/final_$$(r)_summary.txt)
+
+$$($(1)_DIR)/reports/%_summary.txt: $$($(1)_DIR)/%.odb $(SCRIPTS)/report.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) STAGE=$$* $$(call run_pnr,$(SCRIPTS)/report.tcl,$$($(1)_DIR)/logs/report_$$*.log) > /dev/null
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def $(SCRIPTS)/merge_gds.py
+	@echo "$$@"
+	@DEF_FILE=$$< GDS_FILE=$$@ LEF_FILES="$$($(1)_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	  LAYER_TECH=$(KLAYOUT_TECH) $(GDS_MERGE) $(SCRIPTS)/merge_gds.py > $$($(1)_DIR)/logs/gds.log 2>&1
+
+$$($(1)_DIR)/images/routed.png: $$($(1)_DIR)/final.def $(SCRIPTS)/routed_image.tcl
+	@mkdir -p $$(@D)
+	@echo "$$@"
+	@$$($(1)_ENV) $$(call run_viewer,$(SCRIPTS)/routed_image.tcl,$$($(1)_DIR)/logs/routed_image.log) > /dev/null
+
 $(1)-synth:       $$($(1)_DIR)/synth.v
 $(1)-floorplan:   $$($(1)_DIR)/floorplan.odb
 $(1)-scan:        $$($(1)_DIR)/scan.odb
@@ -97,7 +169,12 @@ $(1)-grid:        $$($(1)_DIR)/grid.odb
 $(1)-place:       $$($(1)_DIR)/placed.odb
 $(1)-report:      $$($(1)_DIR)/reports/placed_summary.txt
 $(1)-route-trial: $$($(1)_DIR)/route_trial.odb
-$(1)-images:      $$($(1)_DIR)/images/placed.png
+$(1)-images:      $$($(1)_DIR)/images/placed.png $$($(1)_DIR)/images/routed.png
+$(1)-cts:         $$($(1)_DIR)/reports/cts_summary.txt
+$(1)-groute:      $$($(1)_DIR)/reports/groute_summary.txt
+$(1)-route:       $$($(1)_DIR)/reports/routed_summary.txt
+$(1)-final:       $$($(1)_DIR)/final.v $$($(1)_FINAL_REPORTS) $$($(1)_DIR)/final.gds
+$(1)-gds:         $$($(1)_DIR)/final.gds
 
 # Floorplan and scan targets on the placed layout, or on CHECK_DEF
 $(1)-checks: $$($(1)_DIR)/placed.def
@@ -113,7 +190,8 @@ $(foreach d,$(DESIGNS),$(eval $(call STAGES,$(d))))
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-# One corner a session, from the constraints less their driving cells, which
+# From the final database and its extracted parasitics, one corner a
+# session, and from the constraints less their driving cells, which
 # write_timing_model would count into every arc.
 PART_VIEWS     := build/l1d_partition/views
 
@@ -121,15 +199,17 @@ $(PART_VIEWS)/l1d_partition.sdc: $(l1d_partition_SDC)
 	@mkdir -p $(@D)
 	sed -e '/set_driving_cell/d' $< > $@
 
-$(PART_VIEWS)/l1d_partition_%.lib: build/l1d_partition/placed.odb $(PART_VIEWS)/l1d_partition.sdc $(SCRIPTS)/views.tcl
+$(PART_VIEWS)/l1d_partition_%.lib: build/l1d_partition/final.odb build/l1d_partition/final.spef \
+                                   $(PART_VIEWS)/l1d_partition.sdc $(SCRIPTS)/views.tcl
 	@echo "$@"
-	@$(l1d_partition_ENV) CORNER=$* VIEW_SDC=$(PART_VIEWS)/l1d_partition.sdc \
+	@$(l1d_partition_ENV) CORNER=$* VIEW_SDC=$(PART_VIEWS)/l1d_partition.sdc PARASITICS=build/l1d_partition/final.spef \
 	  LIB_FILES="$(call kit_libs,$(shell echo $* | tr a-z A-Z))" \
 	  $(call run_pnr,$(SCRIPTS)/views.tcl,build/l1d_partition/logs/views_$*.log) > /dev/null
 
 $(PART_VIEWS)/l1d_partition.lef: $(PART_VIEWS)/l1d_partition_ss.lib
 
-l1d_partition-views: $(foreach c,$(CORNERS),$(PART_VIEWS)/l1d_partition_$(c).lib) $(PART_VIEWS)/l1d_partition.lef
+l1d_partition-views: $(foreach c,$(CORNERS),$(PART_VIEWS)/l1d_partition_$(c).lib) $(PART_VIEWS)/l1d_partition.lef \
+                     build/l1d_partition/final.v
 
 # ----------------------------------------------------------------------------
 # Flat timing of the top with the partitions' placed netlists
@@ -169,7 +249,8 @@ lorgues_l1d-flat: $(FLAT_DIR)/flat_summary.txt
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-partition: l1d_partition-report l1d_partition-route-trial l1d_partition-views l1d_partition-images
+partition: l1d_partition-report l1d_partition-route-trial l1d_partition-cts l1d_partition-groute \
+           l1d_partition-route l1d_partition-final l1d_partition-views l1d_partition-images
 top:       lorgues_l1d-report lorgues_l1d-route-trial lorgues_l1d-images
 
 .PHONY: partition top l1d_partition-views

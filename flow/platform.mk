@@ -35,11 +35,29 @@ SRAM_LIB        = $(KIT_LIB_DIR)/$(1).lib
 # Cells kept out of synthesis and repair
 # ----------------------------------------------------------------------------
 # The smallest drive strengths crowd pin access. DFFHQx4 and DFFLQx4 have no
-# scan twin, and scan flops come only from the scan swap.
-DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*
+# scan twin, and scan flops come only from the scan swap. The DC clock gates
+# ask about 85 ps of enable setup at SS against 50 for the others.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICGx*DC_ASAP7*
 
 TAP_CELL       := TAPCELL_ASAP7_75t_R
-FILL_CELLS     := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
-                  DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R \
-                  DECAPx10_ASAP7_75t_R
+DIODE_CELL     :=
+# Gaps take fill of the flavour of the cells beside them
+FILL_CELLS     := $(foreach tag,$(VT_LEF_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) \
+                    DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \
+                    DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))
 RC_SCRIPT      := $(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# LVT buffers of the BUFx12 class on M5, whose resistance is about a third
+# of the platform's estimate for clock wires
+CTS_BUFFERS    := BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CLOCK_LAYER    := M5
+
+# ----------------------------------------------------------------------------
+# Layout stream
+# ----------------------------------------------------------------------------
+CELL_GDS       := $(foreach tag,$(VT_LEF_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -6,8 +6,23 @@ set design    $::env(DESIGN)
 set build     $::env(BUILD_DIR)
 file mkdir $build/reports
 
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+# The slow corner alone, or each corner of TIMING_CORNERS with the cell
+# libraries of LIB_FILES_<CORNER>. The macros have one view for every corner.
+set corners {}
+if {[info exists ::env(TIMING_CORNERS)]} {
+  set corners $::env(TIMING_CORNERS)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $::env(MACRO_LIB_FILES)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+  }
 }
 
 # Reads the design: the netlist at the first stage, else a checkpoint

@@ -1,14 +1,40 @@
 # ============================================================================
-# report.tcl : timing, area and cell counts of a stage at SS
+# report.tcl : timing, area and cell counts of a stage at one corner
 # ============================================================================
 
 source flow/scripts/load.tcl
 set stage $::env(STAGE)
 load_design $stage
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 
-set report $build/reports/${stage}
+# Propagated clocks behind the tree, and the port budgets from its mean
+# arrival. Estimates behind placement go by the stages' own settings.
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+  if {$::env(PNR_STAGE_SETTINGS) ne ""} {
+    source $::env(PNR_STAGE_SETTINGS)
+  }
+}
+
+# Parasitics: a SPEF where one is given, else those of the stage. Extraction
+# reaches the timer only through its SPEF.
+if {[info exists ::env(PARASITICS)]} {
+  read_spef $::env(PARASITICS)
+} elseif {$stage in {placed cts}} {
+  estimate_parasitics -placement
+} elseif {$stage eq "groute"} {
+  estimate_parasitics -global_routing
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/$stage.spef
+  read_spef $build/$stage.spef
+}
+
+# The constraints come after the parasitics, so that the register nearest the
+# mean arrival is found on them, as sign-off reads it
+read_sdc [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : $::env(SDC_FILE)}]
+
+set report $build/reports/[expr {[info exists ::env(REPORT)] ? $::env(REPORT) : $stage}]
 
 proc value_of {table key fallback} {
   expr {[dict exists $table $key] ? [dict get $table $key] : $fallback}
@@ -17,7 +43,7 @@ set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# Timing at SS with derates and uncertainty
+# Timing with derates and uncertainty
 # ----------------------------------------------------------------------------
 report_checks -path_delay max -group_path_count 20 -format full -fields {slew cap fanout} \
   -digits 1 > ${report}_timing.rpt

@@ -1,11 +1,12 @@
 # ============================================================================
-# views.tcl : abstract and timing view of the placed partition, one corner
+# views.tcl : abstract and timing view of the final partition, one corner
 # ============================================================================
 
 source flow/scripts/load.tcl
-load_design placed
+load_design final
+read_spef $::env(PARASITICS)
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-estimate_parasitics -placement
 
 set corner $::env(CORNER)
 set views  $build/views

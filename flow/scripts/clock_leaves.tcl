@@ -1,0 +1,107 @@
+# ============================================================================
+# clock_leaves.tcl : SRAM clock pins moved onto the register tree
+# ============================================================================
+
+# Disconnects the clock pin of every instance of the given masters and
+# returns {iterm clock-port} pairs for attach_sram_clocks
+proc detach_sram_clocks {masters} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net   [$iterm getNet]
+    set ports [$net getBTerms]
+    if {[llength $ports] != 1} {
+      error "[$inst getName]/clk is not driven by a clock port"
+    }
+    lappend detached [list $iterm [[lindex $ports 0] getName]]
+    $iterm disconnect
+  }
+  puts "detached [llength $detached] SRAM clock pins"
+  return $detached
+}
+
+# The clock port that reaches a net through buffers and inverters alone, or
+# an empty string where a clock gate or other logic stands between
+proc ungated_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Leaf nets of the tree: nets that a buffer drives into register clock pins,
+# with no clock gate above them, as a dict from clock port to nets
+proc register_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    if {$registers == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set port [ungated_source $net]
+    if {$port ne ""} {
+      dict lappend leaves $port $net
+    }
+  }
+  return $leaves
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Joins each detached clock pin to the leaf of its clock whose driver is
+# nearest to the pin
+proc attach_sram_clocks {detached} {
+  set leaves [register_leaves]
+  foreach item $detached {
+    lassign $item iterm port
+    if {![dict exists $leaves $port]} {
+      error "no register leaf of clock $port"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach net [dict get $leaves $port] {
+      lassign [[leaf_driver $net] getAvgXY] found dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    set dbu [[ord::get_db_block] getDefUnits]
+    puts [format "%s/clk on leaf %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+}

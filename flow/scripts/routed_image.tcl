@@ -1,0 +1,14 @@
+# ============================================================================
+# routed_image.tcl : picture of the routed layout
+# ============================================================================
+
+set build $::env(BUILD_DIR)
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $build/final.def
+
+file mkdir $build/images
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/images/routed.png
