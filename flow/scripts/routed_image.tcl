@@ -9,6 +9,6 @@ foreach lef $::env(LEF_FILES) {
 read_def $build/final.def
 
 file mkdir $build/images
-save_image -resolution 0.1 \
+save_image -width 300 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $build/images/routed.png
