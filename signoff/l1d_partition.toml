@@ -80,3 +80,15 @@ input_ns  = [0.0, 0.4447]
 output_ns = [0.0, 0.4447]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The flow swaps every flop for its scan twin after the floorplan and
+# stitches the chains by place after global placement. The RTL ties the
+# scan outputs low and leaves the scan inputs unread.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and their chains are added by the layout flow"
