@@ -7,10 +7,12 @@ Runs
 ====
 
 Each run of the layout flow that decided something is listed in the
-following table, with the stage it reached and its figures at SS with OCV.
-Slack is setup slack with ideal clocks before the clock tree. Overflow counts
-global-route edges over capacity. Area is standard-cell area after placement.
-A record of each run stands beside this table.
+following table, with the stage it reached and its figures with OCV. Setup
+slack is at SS, with ideal clocks before the clock tree and on extracted
+parasitics once routed. Hold is the worst of SS and FF once routed.
+Overflow counts global-route edges over capacity, and DRC the router's
+violations. Area is standard-cell area at the stage reached. A record of
+each run stands beside this table.
 
 ============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
 Run           Level            Stage     WNS (ps)   TNS (ns)    Hold (ps)  Overflow   DRC    Area (um2)    Record
@@ -21,6 +23,7 @@ part closure  l1d_partition    placed    +10.1      0           +15.2      0    
 top rework    lorgues_l1d      placed    -108.7     -61.9       +16.1      0          n/a    19,422        top_placement.rst
 top lanes     l1d_partition    placed    +16.2      0           +9.3       0          n/a    7,132         top_lanes.rst
 top lanes     lorgues_l1d      placed    +14.2      0           +15.6      0          n/a    17,617        top_lanes.rst
+part routed   l1d_partition    final     -137.2     -63.45      +0.2       0          0      7,986         partition_routed.rst
 ============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
 
-DRC is not counted before detailed routing, which no run has reached yet.
+DRC is not counted before detailed routing.
