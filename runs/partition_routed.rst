@@ -126,7 +126,11 @@ of the slow leaves over the slew limit the next size up and routed 14 nets again
 with no router violation. It cleared the clock slew but the fill stage's
 sector registers then missed hold by 2.2 ps at FF, and a hold repair in the
 same round, at the flow's margin and at twice it, left -5.5 ps and -2.2 ps
-with 1,500 and 4,000 more buffers. Neither converged, so both were dropped.
+with 1,500 and 4,000 more buffers. A second ECO, which judged the leaves
+in a session at TT alone, sized up seven and left hold at -2.0 ps at FF.
+Its own reading put some registers at 73 ps where sign-off read at most
+62 ps, so it took up leaves that sign-off passes. Neither change converged,
+so both were dropped.
 
 A first reading of the routed database gave -55 ps. That session timed
 after extraction without reading the SPEF back, which in this tool leaves
