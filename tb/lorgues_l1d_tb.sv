@@ -2070,32 +2070,57 @@ module lorgues_l1d_tb;
     wait_quiet();
   endtask
 
-  // The owner stores to three of its lines and then to a fourth, whose STORE
+  // The owner stores to two of its lines and then to a third, whose STORE
   // waits in its command FIFO behind the others' writes, and another core
-  // loads the fourth line at every offset from the last store. A remote read
-  // that meets the STORE in the FIFO or between its read and write is held
-  // (R15), and a load after the store in verdict order returns its bytes.
+  // loads the stored sector of the third line at every offset from that
+  // store. A remote read that meets the STORE in the FIFO, on lc_ or between
+  // its read and write is held (R15), and a load after the store in verdict
+  // order returns its bytes. The other STOREs use other banks, so that only
+  // the hold keeps the remote read from its bank. More stores would delay
+  // the third one's verdict, because their acknowledgements take the
+  // stream slots, and the remote hit's install then replays it (R2).
+  //
+  // The owner fills one set, ways 0 to 3 in turn. The loaded line is way 0
+  // of set 7 in one round and way 3 of set 56 in the other, so that over
+  // both rounds every bit of the {set, way} key that the hold compares is 0
+  // once and 1 once. The other stores differ from it in the way alone. Each
+  // round waits for the remote fill's install, which would replay the
+  // owner's next stores to the set.
   task automatic owner_stores_against_remote_reads();
     bit [39:0] lines[$];
+    int        sets[2]    = '{7, 56};
+    int        targets[2] = '{0, 3};
+    int        others[3];
+    int        target;
+    int        sector;
     int        requester;
     longint    start;
 
     u_l2.order = L2_ORDER_ARRIVAL;
     u_l2.set_latency(10);
     for (int owner = 0; owner < 4; owner++) begin
-      lines.delete();
-      for (int i = 0; i < 4; i++)
-        lines.push_back(private_line(owner, 12 + i, 36 + i));
-      warm(owner, lines);
-      wait_quiet();
-      for (int distance = 1; distance < 4; distance++) begin
-        requester = (owner + distance) % 4;
-        for (int offset = 0; offset < 10; offset++) begin
-          start = cycle + 2;
-          for (int i = 0; i < 4; i++)
-            void'(store(owner, lines[i], (i + offset) % 4, random_strobe(), start + i));
-          void'(load(requester, lines[3], 4'hF, start + 3 + offset));
-          wait_quiet();
+      for (int round = 0; round < 2; round++) begin
+        lines.delete();
+        for (int i = 0; i < 4; i++) begin
+          lines.push_back(private_line(owner, 12 + i, sets[round]));
+          load_expecting(owner, lines[i], 1, "line filling its set way by way");
+        end
+        target = targets[round];
+        for (int i = 0; i < 3; i++)
+          others[i] = i < target ? i : i + 1;
+
+        for (int distance = 1; distance < 4; distance++) begin
+          requester = (owner + distance) % 4;
+          for (int offset = 0; offset < 12; offset++) begin
+            sector = (offset + distance) % 4;
+            start  = cycle + 2;
+            for (int i = 0; i < 2; i++)
+              void'(store(owner, lines[others[i + offset % 2]], (sector + 1 + i) % 4, random_strobe(), start + i));
+            void'(store(owner, lines[target], sector, random_strobe(), start + 2));
+            void'(load(requester, lines[target], 4'b0001 << sector, start + 2 + offset));
+            wait_quiet();
+            wait_cycles(20);
+          end
         end
       end
     end
