@@ -1965,6 +1965,11 @@ module lorgues_l1d_tb;
         void'(load(core, shared_line(i, 4)));
     wait_quiet();
 
+    // rst_n while every core's STOREs fill its command FIFO, then the same
+    // again after the reset: no command from before the reset may issue or
+    // return a credit after it
+    stores_through_reset(2);
+
     // a request presented through a reset and in the first cycle after it
     serial = load(3, shared_line(1, 4));
     cluster_reset(4);
@@ -1972,6 +1977,44 @@ module lorgues_l1d_tb;
     wait_done(serial, "load presented through a clk reset");
     $display("load presented through the reset accepted %0d cycles after it ended",
              accept_cycle_of[serial] - released);
+  endtask
+
+  // Each core stores to lines that it holds, one store a cycle. Every STORE
+  // writes its bank two edges after its read, so the command FIFOs fill and
+  // the verdicts wait for lc_ credits. The reset lands in that state. After
+  // it each core loads the lines again and streams stores and loads to them,
+  // which fill the FIFOs once more.
+  task automatic stores_through_reset(int reset_cycles);
+    bit [39:0] lines[4][$];
+
+    u_l2.set_latency(8);
+    u_l2.latency_spread = 0;
+    u_l2.order          = L2_ORDER_ARRIVAL;
+    for (int core = 0; core < 4; core++) begin
+      lines[core].delete();
+      for (int i = 0; i < 4; i++)
+        lines[core].push_back(private_line(core, 4 + i, 8 + i));
+      warm(core, lines[core]);
+    end
+    wait_quiet();
+
+    for (int core = 0; core < 4; core++)
+      for (int i = 0; i < 40; i++)
+        void'(store(core, lines[core][i % 4], (i + core) % 4, random_strobe()));
+    wait_cycles(30);
+    cluster_reset(reset_cycles);
+    wait_quiet();
+
+    for (int core = 0; core < 4; core++)
+      warm(core, lines[core]);
+    wait_quiet();
+    for (int core = 0; core < 4; core++)
+      for (int i = 0; i < 40; i++) begin
+        void'(store(core, lines[core][i % 4], (i + core) % 4, random_strobe()));
+        if (i % 4 == 3)
+          void'(load(core, lines[core][i % 4], 4'hF));
+      end
+    wait_quiet();
   endtask
 
   // ===========================================================================
