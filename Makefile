@@ -16,7 +16,7 @@ include tools/sim.mk
 
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
-        scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims
+        scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims routed
 
 all: ci
 
@@ -125,10 +125,17 @@ layout-sims: flow
 	$(MAKE) -f flow/Makefile $(foreach l,$(LEVELS),build/$(l)/placed.v)
 	$(MAKE) scan-sim reset-sim scan-sim-bad reset-sim-bad
 
+# Routed levels: router rules and routing, and slack in every mode and corner
+# on the extracted layout; a miss passes only while signoff/pending lists it
+ROUTED_LEVELS  := l1d_partition
+
+routed: flow
+	$(foreach l,$(ROUTED_LEVELS),$(SIGNOFF) run signoff/$(l).toml --only routing,slack --out build/signoff/$(l).routed &&) true
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench mutants early checks equiv layout-sims
+ci: bench mutants early checks equiv layout-sims routed
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
