@@ -262,6 +262,7 @@ module lorgues_l1d_tb;
   longint         first_accept_after_reset;
   int             local_hit_bound;
   int             remote_hit_bound;
+  int             remote_beats_bound;
   bit [15:0]      way_disable_copy;
   bit             sharing_copy;
 
@@ -810,6 +811,7 @@ module lorgues_l1d_tb;
       fail($sformatf("remote hit took %0d cycles, bound %0d", remote_worst, remote_hit_bound));
 
     remote_beside_owner_traffic();
+    remote_beside_fill_beats();
   endtask
 
   // A remote read is held only behind a STORE or FILL of its own {set, way}
@@ -873,6 +875,69 @@ module lorgues_l1d_tb;
     if (worst > remote_hit_bound)
       fail($sformatf("remote hit beside unrelated owner traffic took %0d cycles, bound %0d", worst,
                      remote_hit_bound));
+  endtask
+
+
+  // The crossbar serves a requester's sources in turn, so a remote line that
+  // meets its requester's L2 beats waits for at most one of them. A first
+  // remote hit from the same owner leaves the requester's pointer just past
+  // that owner, which puts the L2 head first in the next contest. Three
+  // misses of the requester are then held in L2 and released at a swept
+  // offset from the timed remote hit, so that at one offset the first beat
+  // meets the line at the crossbar. Every pair of cores.
+  task automatic remote_beside_fill_beats();
+    bit [39:0] first;
+    bit [39:0] timed;
+    int        serial;
+    int        owner;
+    int        waited;
+    longint    worst;
+
+    u_l2.order = L2_ORDER_ARRIVAL;
+    u_l2.set_latency(4);
+    worst = 0;
+    for (int core = 0; core < 4; core++) begin
+      for (int distance = 1; distance < 4; distance++) begin
+        owner = (core + distance) % 4;
+        for (int offset = 0; offset < 10; offset++) begin
+          first = private_line(owner, 2 * distance - 2, 32 + offset);
+          timed = private_line(owner, 2 * distance - 1, 32 + offset);
+          void'(load(owner, first));
+          void'(load(owner, timed));
+          wait_quiet();
+          serial = load(core, first);
+          wait_done(serial, "remote hit ahead of fill beats");
+          if (latency(serial) > remote_hit_bound)
+            fail($sformatf("uncontended remote hit took %0d cycles, bound %0d", latency(serial), remote_hit_bound));
+          wait_quiet();
+
+          u_l2.hold = 1;
+          for (int i = 0; i < 3; i++)
+            void'(load(core, private_line(core, 6 + 3 * (distance - 1) + i, 32 + offset)));
+          waited = 0;
+          while (u_l2.reads_outstanding() < 3 && waited < 400) begin
+            wait_cycles(1);
+            waited++;
+          end
+          if (u_l2.reads_outstanding() < 3)
+            fail($sformatf("cycle %0d: the three held misses of core %0d did not reach L2", cycle, core));
+          serial = load(core, timed, 4'hF, cycle + 1);
+          wait_cycles(offset);
+          u_l2.hold = 0;
+          wait_done(serial, "remote hit beside fill beats");
+          wait_quiet();
+          $display("core %0d remote hit from core %0d, fill beats released after %0d cycles: %0d cycles", core, owner,
+                   offset, latency(serial));
+          if (latency(serial) > worst)
+            worst = latency(serial);
+        end
+      end
+    end
+
+    $display("FIGURE remote_hit_beside_fill_beats_cycles %0d", worst);
+    if (worst > remote_beats_bound)
+      fail($sformatf("remote hit beside its requester's fill beats took %0d cycles, bound %0d", worst,
+                     remote_beats_bound));
   endtask
 
   // ===========================================================================
@@ -2243,6 +2308,10 @@ module lorgues_l1d_tb;
       local_hit_bound = 9;
     if (!$value$plusargs("remote_hit_bound=%d", remote_hit_bound))
       remote_hit_bound = 12;
+
+    // A remote line one L2 beat late misses its RSLOT and is answered by its FILL
+    if (!$value$plusargs("remote_beats_bound=%d", remote_beats_bound))
+      remote_beats_bound = 24;
 
     random          = new(seed);
     reference_model = new();
