@@ -326,7 +326,9 @@ requester.
 
 ``xbar`` picks, for each requester and cycle, one source by round robin
 among the three owners whose head is addressed to it and the L2 response
-buffer head of that core. On ``ri_`` lane s writes sector s of fill slot
+buffer head of that core. A waiting source passes at most one line or beat
+of each other source before its own (*Lorgues-L1D specification*, section
+5.7). On ``ri_`` lane s writes sector s of fill slot
 ``ri_slot``, and all lanes of one cycle carry the same slot. A remote line
 uses the lanes of its sectors in one cycle, an L2 beat one lane. The lanes
 have no flow control, since each sector goes to a slot that was allocated
@@ -353,6 +355,11 @@ Edge  Event
 10    requester's fill slot written
 11    requester's return register loaded by RSLOT
 ====  ====================================================================
+
+A line that waits at the crossbar arrives after its RSLOT, and the load is
+answered by the slot's FILL or RETURN instead. The latency of a remote hit
+behind one L2 beat of its requester is derived in *Lorgues-L1D
+specification*, section 5.7.
 
 7 L2 link
 =========

@@ -181,10 +181,11 @@ Unit              Count  Function
                          its remote reads to the owners.
 ``fill_ctrl``     1      Fill slots, victim choice by pseudo-LRU, victim
                          clear, reserved ways, installs.
-``xbar``          1      Per requester one source a cycle, from the owners'
-                         remote-out lanes or the L2 response buffer, onto
-                         its four 256-bit sector lanes in the cycle after
-                         the grant. Reports arrivals.
+``xbar``          1      Per requester one source a cycle by round robin,
+                         from the owners' remote-out lanes or the L2
+                         response buffer, onto its four 256-bit sector
+                         lanes in the cycle after the grant (section 5.7).
+                         Reports arrivals.
 ``miss_queue``    4      Eight entries per core, load reads and write-through
                          stores in dispatch order. Store data waits in the
                          core's store data FIFO (section 5.2).
@@ -550,6 +551,50 @@ vector.
 Each miss queue entry carries the dispatch stamp ``mq_seq``, which advances
 once in each cycle in which any core pushes. Entries pushed in one cycle
 share the stamp, and ``l2_link`` sends them by core number.
+
+5.7 Crossbar sharing
+--------------------
+
+The four sector lanes into each requester are shared by four sources: the
+``remote_out`` heads of the three other partitions and the L2 response
+buffer head when it holds a beat for that requester. For requester r,
+``xbar`` numbers the sources by partition and puts the L2 head in position
+r. It keeps one round-robin pointer per requester, 0 after reset. In each
+cycle it grants the first requesting source at or after the pointer, in
+rising order with wrap-around, and moves the pointer to the position after
+the granted source. A waiting source therefore passes at most one line or
+beat of each other source before its own, and waits at most three cycles.
+A remote line can also wait at its owner, behind a ``remote_out`` head
+addressed to another requester.
+
+A remote line that waits at the crossbar reaches its fill slot after its
+RSLOT has passed the data stage (section 5.4), and the load is answered by
+the slot's FILL or RETURN. The following table gives the edges of a remote
+hit whose line loses its first crossbar cycle to an L2 beat of the same
+requester, counted as in section 5.1. Its slot is taken to be the only
+complete fill slot of the cluster.
+
+====  ====================================================================
+Edge  Event
+====  ====================================================================
+8     owner's ``remote_out``, ``ro_valid`` high, an L2 beat for the
+      requester at the buffer head, the L2 head granted
+9     grant register of ``xbar`` with the L2 beat, the line granted
+10    grant register with the line, RSLOT finds the slot incomplete
+11    requester's fill slot written
+12    arrival report registered in ``fill_ctrl``
+13    slot complete, picked
+14    ``fill_ctrl`` stage 0, followed by stages 1 and 2
+18    ``fill_ctrl`` act
+19    FILL or RETURN in the ``lc_`` command register
+23    return register loaded by the FILL or RETURN, core samples at edge 24
+====  ====================================================================
+
+A remote hit whose line meets only the L2 beats of its own requester at the
+crossbar waits there for at most one beat, so it takes at most 24 cycles
+while its slot is the only complete one. A wait of one cycle at the
+crossbar thus costs the load twelve cycles. Slots picked before it delay
+its FILL further, and that case has no bound of its own.
 
 6 Bank arbitration
 ==================
@@ -1093,6 +1138,8 @@ local hit latency                  at most 9 cycles        ``+test=latency``,   
                                                            ``local_hit_cycles``
 remote hit latency                 at most 12 cycles       ``+test=latency``,                        to be measured
                                                            ``remote_hit_cycles``
+remote hit behind an L2 beat       section 5.7             ``+test=latency``, ``remote_hit_``        to be measured
+                                                           ``beside_fill_beats_cycles``
 local-hit throughput               1 load per core cycle   ``+test=workload``,                       to be measured
                                                            ``hit_loads_per_core_cycle``
 throughput beside a store stream   1 load per core cycle   ``+test=mixed``                           to be measured
