@@ -562,7 +562,7 @@ buffer head when it holds a beat for that requester. For requester r,
 r. It keeps one round-robin pointer per requester, 0 after reset. In each
 cycle it grants the first requesting source at or after the pointer, in
 rising order with wrap-around, and moves the pointer to the position after
-the granted source. A waiting source therefore passes at most one line or
+the granted source. In a cycle without a grant the pointer stays. A waiting source therefore passes at most one line or
 beat of each other source before its own, and waits at most three cycles.
 A remote line can also wait at its owner, behind a ``remote_out`` head
 addressed to another requester.

@@ -883,14 +883,17 @@ module lorgues_l1d_tb;
   // remote hit from the same owner leaves the requester's pointer just past
   // that owner, which puts the L2 head first in the next contest. Three
   // misses of the requester are then held in L2 and released at a swept
-  // offset from the timed remote hit, so that at one offset the first beat
-  // meets the line at the crossbar. Every pair of cores.
+  // offset from the timed remote hit. At exactly one offset the first beat
+  // meets the line at the crossbar and the line waits. At earlier offsets
+  // the beats have moved the pointer past L2, and at later ones the line
+  // crosses alone. Every pair of cores.
   task automatic remote_beside_fill_beats();
     bit [39:0] first;
     bit [39:0] timed;
     int        serial;
     int        owner;
     int        waited;
+    int        late;
     longint    worst;
 
     u_l2.order = L2_ORDER_ARRIVAL;
@@ -899,6 +902,7 @@ module lorgues_l1d_tb;
     for (int core = 0; core < 4; core++) begin
       for (int distance = 1; distance < 4; distance++) begin
         owner = (core + distance) % 4;
+        late  = 0;
         for (int offset = 0; offset < 10; offset++) begin
           first = private_line(owner, 2 * distance - 2, 32 + offset);
           timed = private_line(owner, 2 * distance - 1, 32 + offset);
@@ -928,9 +932,14 @@ module lorgues_l1d_tb;
           wait_quiet();
           $display("core %0d remote hit from core %0d, fill beats released after %0d cycles: %0d cycles", core, owner,
                    offset, latency(serial));
+          if (latency(serial) > remote_hit_bound)
+            late++;
           if (latency(serial) > worst)
             worst = latency(serial);
         end
+        if (late != 1)
+          fail($sformatf("core %0d remote hit from core %0d waited at %0d of 10 release offsets of its fill beats, expected 1",
+                         core, owner, late));
       end
     end
 
