@@ -562,10 +562,11 @@ buffer head when it holds a beat for that requester. For requester r,
 r. It keeps one round-robin pointer per requester, 0 after reset. In each
 cycle it grants the first requesting source at or after the pointer, in
 rising order with wrap-around, and moves the pointer to the position after
-the granted source. In a cycle without a grant the pointer stays. A waiting source therefore passes at most one line or
-beat of each other source before its own, and waits at most three cycles.
-A remote line can also wait at its owner, behind a ``remote_out`` head
-addressed to another requester.
+the granted source. In a cycle without a grant the pointer stays. A
+waiting source therefore passes at most one line or beat of each other
+source before its own, and waits at most three cycles. A remote line can
+also wait at its owner, behind a ``remote_out`` head addressed to another
+requester.
 
 A remote line that waits at the crossbar reaches its fill slot after its
 RSLOT has passed the data stage (section 5.4), and the load is answered by
@@ -1120,29 +1121,29 @@ The targets are listed in the following table with the run that measures
 each. Each measured figure is to be filled from that run. None has been
 made yet.
 
-=================================  ======================  ========================================  ==============
-Target                             Value                   Measured by                               Measured
-=================================  ======================  ========================================  ==============
-clock, ``func``                    0.7407 ns at SS,        sign-off timing, partition and top,       to be measured
+=================================  ======================  ==========================================  ==============
+Target                             Value                   Measured by                                 Measured
+=================================  ======================  ==========================================  ==============
+clock, ``func``                    0.7407 ns at SS,        sign-off timing, partition and top,         to be measured
                                    0.63 V, 100 C, OCV      A0 and B0
-hold                               SS and FF               sign-off timing                           to be measured
-uncertainty                        setup 22 ps, hold 8 ps  constraints                               set
-port delays                        section 10              sign-off port budgets                     to be measured
-SLVT share                         at most 25%             sign-off                                  to be measured
-partition utilization              66%                     project's utilization script              to be measured
-channels between partitions        at most 10 um           project's floorplan check                 to be measured
-routing layers                     M1 to M6 partition,     project's floorplan check, router         to be measured
+hold                               SS and FF               sign-off timing                             to be measured
+uncertainty                        setup 22 ps, hold 8 ps  constraints                                 set
+port delays                        section 10              sign-off port budgets                       to be measured
+SLVT share                         at most 25%             sign-off                                    to be measured
+partition utilization              66%                     project's utilization script                to be measured
+channels between partitions        at most 10 um           project's floorplan check                   to be measured
+routing layers                     M1 to M6 partition,     project's floorplan check, router           to be measured
                                    M1 to M7 top
-static IR drop                     1.5% a level, 3% sum    sign-off power grid                       to be measured
-local hit latency                  at most 9 cycles        ``+test=latency``,                        to be measured
+static IR drop                     1.5% a level, 3% sum    sign-off power grid                         to be measured
+local hit latency                  at most 9 cycles        ``+test=latency``,                          to be measured
                                                            ``local_hit_cycles``
-remote hit latency                 at most 12 cycles       ``+test=latency``,                        to be measured
+remote hit latency                 at most 12 cycles       ``+test=latency``,                          to be measured
                                                            ``remote_hit_cycles``
-remote hit behind an L2 beat       section 5.7             ``+test=latency``, ``remote_hit_``        to be measured
-                                                           ``beside_fill_beats_cycles``
-local-hit throughput               1 load per core cycle   ``+test=workload``,                       to be measured
+remote hit behind an L2 beat       section 5.7             ``+test=latency``,                          to be measured
+                                                           ``remote_hit_beside_fill_beats_cycles``
+local-hit throughput               1 load per core cycle   ``+test=workload``,                         to be measured
                                                            ``hit_loads_per_core_cycle``
-throughput beside a store stream   1 load per core cycle   ``+test=mixed``                           to be measured
-B0 ECO size                        at most 400 cells       B0 ECO run record                         to be measured
-routing at macro pins              no violation            sign-off, routed partition                to be measured
-=================================  ======================  ========================================  ==============
+throughput beside a store stream   1 load per core cycle   ``+test=mixed``                             to be measured
+B0 ECO size                        at most 400 cells       B0 ECO run record                           to be measured
+routing at macro pins              no violation            sign-off, routed partition                  to be measured
+=================================  ======================  ==========================================  ==============
