@@ -328,9 +328,9 @@ requester.
 among the three owners whose head is addressed to it and the L2 response
 buffer head of that core. A waiting source passes at most one line or beat
 of each other source before its own (*Lorgues-L1D specification*, section
-5.7). On ``ri_`` lane s writes sector s of fill slot
-``ri_slot``, and all lanes of one cycle carry the same slot. A remote line
-uses the lanes of its sectors in one cycle, an L2 beat one lane. The lanes
+5.7). On ``ri_`` lane s writes sector s of fill slot ``ri_slot``, and all
+lanes of one cycle carry the same slot. A remote line uses the lanes of its
+sectors in one cycle, an L2 beat one lane. The lanes
 have no flow control, since each sector goes to a slot that was allocated
 for it before its read was sent (R16). ``xbar`` reports the sectors written
 to ``fill_ctrl``, which sees each slot complete.
