@@ -299,3 +299,22 @@ each change had to survive and the test that covers it.
        the compare stage applies to it the writes pending for its own edge.
        The result equals a read at the compare stage.
      - ``+test=races``, ``+test=store``, ``+test=random``.
+   * - CR-6
+     - medium
+     - The lanes leave 185 ps in the receiving partition. The fill stage
+       decoded ``ri_valid`` and ``ri_slot`` into the enables of its 16 clock
+       gates, which are clocked about 120 ps ahead of their registers and
+       ask 54 ps of setup, and missed by up to 138 ps at SS (run "part
+       routed"). Load enables in place of the gates put a fan-out of 256 on
+       each decode in the same time. A register of the lanes, read only
+       after it has written the slot, adds a cycle to the remote hit, which
+       is at the specification's limit of 12.
+     - The lanes are registered at the pins, without an enable, and the
+       slot is written from that register one edge later through the
+       gates, whose enables then come from flip-flops. In the cycle between,
+       the data stage counts the sector in the register as present in its
+       slot and returns its data from there. A FILL comes only after the
+       fill decision, so the bank write reads the slots alone.
+     - ``+test=latency`` (``remote_hit_cycles`` 12), ``+test=remote``,
+       ``+test=races``. The testbench fails in five runs with the return
+       path from the lane register cut. Run "part lanes".

@@ -332,7 +332,9 @@ of each other source before its own (*Lorgues-L1D specification*, section
 lanes of one cycle carry the same slot. A remote line uses the lanes of its
 sectors in one cycle, an L2 beat one lane. The lanes
 have no flow control, since each sector goes to a slot that was allocated
-for it before its read was sent (R16). ``xbar`` reports the sectors written
+for it before its read was sent (R16). The partition registers the lanes at
+its pins and writes the slot one edge later. In the cycle between, a FILL,
+RETURN or RSLOT of that slot sees the sector as present, with its data. ``xbar`` reports the sectors written
 to ``fill_ctrl``, which sees each slot complete.
 
 6.4 Remote hit timing
@@ -352,8 +354,8 @@ Edge  Event
 8     owner's ``remote_out``, ``ro_valid`` high, RSLOT in the requester's
       command FIFO
 9     grant register of ``xbar``, the line on ``ri_`` and ``ro_taken`` high
-10    requester's fill slot written
-11    requester's return register loaded by RSLOT
+10    requester's lane register loaded from ``ri_``
+11    requester's return register loaded by RSLOT, fill slot written
 ====  ====================================================================
 
 A line that waits at the crossbar arrives after its RSLOT, and the load is

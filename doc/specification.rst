@@ -156,7 +156,9 @@ location after the first global placement, and no chain mixes ``clk`` and
 ``hclk``. Each clock gate is the kit's integrated clock gate behind the
 ``clock_gate`` wrapper, with its test enable driven by ``scan_en | test_mode``.
 Clock gates sit on registers that load only with a valid transfer, such as
-the queues, the fill slots and the store buffer.
+the queues, the fill slots and the store buffer. No clock gate takes its
+enable from a lane input, because the lanes leave a quarter of the period
+in the receiving partition (section 10).
 
 3 Units
 =======
@@ -213,8 +215,9 @@ Unit               Count      Function
 ``bank``           ``BANKS``  Two 256x128 SRAMs per sector bank (four when
                               ``BANKS`` is 2), bank arbiter, read-data
                               register.
-``fill_stage``     1          Four fill slots of one line each, written by
-                              the lanes, read by FILL, RETURN and RSLOT.
+``fill_stage``     1          Lane register at the ``ri_`` pins, and four
+                              fill slots of one line each, written from
+                              it, read by FILL, RETURN and RSLOT.
 ``return_mux``     1          One response a cycle on the 1,024-bit return
                               port, in stream order.
 ``remote_out``     1          Two-entry buffer of lines read for other cores.
@@ -329,8 +332,8 @@ Edge  Local hit                                        Remote hit
 7     read-data register beside the SRAMs              owner's read-data register, RSLOT sent to requester
 8     return register, core samples at edge 9          owner's ``remote_out``
 9                                                      grant register of ``xbar``
-10                                                     requester's ``fill_stage``
-11                                                     return register by RSLOT, core samples at edge 12
+10                                                     requester's lane register in ``fill_stage``
+11                                                     return register by RSLOT, fill slot, core samples at edge 12
 ====  ===============================================  ===============================================
 
 The resulting latencies, without contention, are given in the following
@@ -474,9 +477,13 @@ or a store acknowledgement therefore waits at most for the commands already
 issued, never for a stream of later local hits. A remote hit pays the
 ``lc_`` credit of its RSLOT at its verdict, so the RSLOT always issues
 exactly three edges after the verdict (edge 7). It reaches the requester's
-data stage at edge 10, in the cycle in which the line is written into the
-fill slot. A remote line that is late for its RSLOT is returned by the FILL
-or RETURN of its slot.
+data stage at edge 10, in the cycle in which the line stands in the lane
+register of ``fill_stage``. The data stage counts a sector in the lane
+register as present in its slot and takes its data from there, and the
+slot is written from the register at edge 11. A remote line that is late
+for its RSLOT is returned by the FILL or RETURN of its slot. A FILL reaches
+the banks only after the fill decision of section 5.5, several cycles after
+the last sector has been written into the slot.
 
 ``l2_link`` reports a store's acknowledgement on ``stack_valid`` in the
 cycle in which the store's write is on ``l2_req_valid``. ``dispatch`` keeps
@@ -969,6 +976,16 @@ pins. The lane's spine share covers at least 270 um of wire and a 4:1
 multiplexer, whose select comes from the grant register of ``xbar``. The
 22 ps setup uncertainty applies within each share.
 
+The receiver's 185 ps end at the lane register at the ``ri_`` pins, which
+has no enable. A slot decode of ``ri_valid`` and ``ri_slot`` into the clock
+gates of the 16 sector registers did not fit. Each gate is clocked ahead of
+its 256 registers by its own subtree and asks about 54 ps of setup at SS,
+and the decode missed by up to 138 ps in the first routed partition (run
+"part routed"). A load enable on each sector register in place of the gate
+would put a fan-out of 256 on each decode in the same 185 ps. The lane
+register adds no cycle, because the data stage reads a sector from it in
+the cycle before it reaches its slot (section 5.4).
+
 At first ``xbar`` granted a line and passed it in the same cycle, so the
 grant lay in the lane's path. At the top's placement the spine's part of
 that path then took 490 to 510 ps against its 370 ps, and the path missed
@@ -1099,10 +1116,11 @@ Storage                                       Level      Bits
 input FIFO, 4 x 339                           partition  1,356
 store buffer, 8 x 288                         partition  2,304
 read-data registers                           partition  1,024
+lane register, 1,024 + 6                      partition  1,030
 fill slots, 4 x 1,024                         partition  4,096
 return register                               partition  1,036
 ``remote_out``, 2 x 1,032                     partition  2,064
-partition sum, with command FIFOs             partition  about 12,200
+partition sum, with command FIFOs             partition  about 13,200
 spine input FIFOs, 4 x 8 x 51                 top        1,632
 store data FIFOs, 4 x 8 x 288                 top        9,216
 miss queues, 4 x 8 x 59                       top        1,888

@@ -32,8 +32,14 @@ module fill_stage
   output logic                   fc_returned
 );
 
+  logic [SECTORS-1:0]              lane_valid;
+  logic [SLOT_W-1:0]               lane_slot;
+  logic [LINE_BITS-1:0]            lane_data;
+  logic [FILL_SLOTS*SECTORS-1:0]   lane_write;
+  logic [SECTORS-1:0]              lane_return;
   logic [FILL_SLOTS*LINE_BITS-1:0] slot_data;
   logic [FILL_SLOTS*SECTORS-1:0]   present;
+  logic [FILL_SLOTS*SECTORS-1:0]   present_seen;
   logic [FILL_SLOTS-1:0]           returned;
   logic [FILL_SLOTS-1:0]           release_slot;
   logic [FILL_SLOTS-1:0]           data_select;
@@ -44,25 +50,51 @@ module fill_stage
   logic                            rslot_return;
 
   // ---------------------------------------------------------------------------
+  // Lane register
+  // ---------------------------------------------------------------------------
+  // The lanes have a quarter of the period in this partition, too little for
+  // a slot decode and a clock gate. They are registered at the pins, and the
+  // slot is written from this register one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+      lane_slot  <= '0;
+    end
+    else begin
+      lane_valid <= ri_valid;
+      lane_slot  <= ri_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_data <= ri_data;
+  end
+
+  always_comb begin
+    for (int k = 0; k < FILL_SLOTS; k++) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        lane_write[k*SECTORS + s] = lane_valid[s] & (lane_slot == SLOT_W'(k));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Slot data, one clock gate a sector
   // ---------------------------------------------------------------------------
   for (genvar k = 0; k < FILL_SLOTS; k++) begin : g_slot
     for (genvar s = 0; s < SECTORS; s++) begin : g_sector
-      logic                   sector_write;
       logic                   sector_clock;
       logic [SECTOR_BITS-1:0] sector_data;
 
-      assign sector_write = ri_valid[s] & (ri_slot == SLOT_W'(k));
-
       clock_gate u_gate (
         .clk_in      (clk),
-        .enable      (sector_write),
+        .enable      (lane_write[k*SECTORS + s]),
         .test_enable (test_enable),
         .clk_out     (sector_clock)
       );
 
       always_ff @(posedge sector_clock) begin
-        sector_data <= ri_data[s*SECTOR_BITS +: SECTOR_BITS];
+        sector_data <= lane_data[s*SECTOR_BITS +: SECTOR_BITS];
       end
 
       assign slot_data[k*LINE_BITS + s*SECTOR_BITS +: SECTOR_BITS] = sector_data;
@@ -80,11 +112,14 @@ module fill_stage
     end
   end
 
+  // A sector in the lane register counts as present in its slot
+  assign present_seen = present | lane_write;
+
   always_comb begin
     data_present  = '0;
     data_returned = 1'b0;
     for (int k = 0; k < FILL_SLOTS; k++) begin
-      data_present  |= {SECTORS{data_select[k]}} & present[k*SECTORS +: SECTORS];
+      data_present  |= {SECTORS{data_select[k]}} & present_seen[k*SECTORS +: SECTORS];
       data_returned |= data_select[k] & returned[k];
     end
   end
@@ -101,8 +136,7 @@ module fill_stage
     else begin
       for (int k = 0; k < FILL_SLOTS; k++) begin
         for (int s = 0; s < SECTORS; s++) begin
-          present[k*SECTORS + s] <= (present[k*SECTORS + s] & ~release_slot[k])
-                                  | (ri_valid[s] & (ri_slot == SLOT_W'(k)));
+          present[k*SECTORS + s] <= present_seen[k*SECTORS + s] & ~release_slot[k];
         end
         returned[k] <= (returned[k] & ~release_slot[k]) | (rslot_return & data_select[k]);
       end
@@ -112,12 +146,29 @@ module fill_stage
   // ---------------------------------------------------------------------------
   // Line selects
   // ---------------------------------------------------------------------------
+  // An RSLOT right behind its line reads the slot while the sector still
+  // waits in the lane register, so the return line takes it from there. A
+  // FILL comes only after the fill decision, cycles after its last sector,
+  // so the bank write line reads the slots alone.
+  always_comb begin
+    for (int s = 0; s < SECTORS; s++) begin
+      lane_return[s] = lane_valid[s] & (lane_slot == data_slot);
+    end
+  end
+
   always_comb begin
     write_line  = '0;
     return_line = '0;
     for (int k = 0; k < FILL_SLOTS; k++) begin
-      write_line  |= {LINE_BITS{write_select[k]}} & slot_data[k*LINE_BITS +: LINE_BITS];
-      return_line |= {LINE_BITS{data_select[k]}}  & slot_data[k*LINE_BITS +: LINE_BITS];
+      write_line |= {LINE_BITS{write_select[k]}} & slot_data[k*LINE_BITS +: LINE_BITS];
+      for (int s = 0; s < SECTORS; s++) begin
+        return_line[s*SECTOR_BITS +: SECTOR_BITS] |= {SECTOR_BITS{data_select[k] & ~lane_return[s]}}
+                                                   & slot_data[k*LINE_BITS + s*SECTOR_BITS +: SECTOR_BITS];
+      end
+    end
+    for (int s = 0; s < SECTORS; s++) begin
+      return_line[s*SECTOR_BITS +: SECTOR_BITS] |= {SECTOR_BITS{lane_return[s]}}
+                                                 & lane_data[s*SECTOR_BITS +: SECTOR_BITS];
     end
   end
 
