@@ -17,10 +17,11 @@ l1d_partition_PLACE      := flow/l1d_partition/place.tcl
 # Outline
 # ----------------------------------------------------------------------------
 # The height carries the inner edge's pins; the width follows from the area.
-# Growth is placed over synthesized cell area (scan, ports, repair, hold).
+# Growth is final over synthesized cell area (scan, ports, repair, hold and
+# the clock tree), 1.43 in the first routed run with the lane register.
 l1d_partition_HEIGHT     := 246.24
 l1d_partition_UTIL       := 0.66
-l1d_partition_GROWTH     := 1.20
+l1d_partition_GROWTH     := 1.46
 l1d_partition_LAYERS     := M2-M6
 l1d_partition_DENSITY    := 0.62
 
