@@ -25,5 +25,13 @@ l1d_partition_GROWTH     := 1.46
 l1d_partition_LAYERS     := M2-M6
 l1d_partition_DENSITY    := 0.62
 
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold repair keeps 5 ps in hand, half the flow's margin. The lane register's
+# inputs leave about 10 ps between hold at FF and setup at SS, and padding
+# for 10 ps there cost them their setup.
+l1d_partition_HOLD_MARGIN := 5
+
 # Scan chains as index and clock port
 l1d_partition_SCAN_CHAINS := 0 clk 1 clk 2 clk 3 clk
