@@ -24,6 +24,7 @@ top rework    lorgues_l1d      placed    -108.7     -61.9       +16.1      0    
 top lanes     l1d_partition    placed    +16.2      0           +9.3       0          n/a    7,132         top_lanes.rst
 top lanes     lorgues_l1d      placed    +14.2      0           +15.6      0          n/a    17,617        top_lanes.rst
 part routed   l1d_partition    final     -137.2     -63.45      +0.2       0          0      7,986         partition_routed.rst
+part lanes    l1d_partition    final     +1.4       0           -3.8       0          0      8,548         partition_lanes.rst
 ============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
 
 DRC is not counted before detailed routing.
