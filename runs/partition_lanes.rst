@@ -62,14 +62,17 @@ the same, hold margin 10 ps                 -14.2 ps    +1.4 ps     65.2%   236-
 SLVT lane register, skew limit 20 ps        -10.8 ps    -4.7 ps     65.2%   261-278 ps
 SLVT lane register, skew limit 30 ps        +1.4 ps     -3.8 ps     66.6%   216-239 ps
 the same, hold margin 7 ps                  -9.3 ps     -4.6 ps     66.5%   216-239 ps
+the same, margin 5 ps, inclusive region     -25.7 ps    +1.2 ps     66.1%   229-253 ps
 ==========================================  ==========  ==========  ======  =============
 
 The run kept is the one with the SLVT lane register and the skew limit of
 30 ps, with a hold margin of 5 ps. In the region at the pins the port strip of
 3 um had no room for the hold buffers of 1,030 inputs, and repair left
-them further off. The tighter skew limit lengthened the tree by 15 to 40
-ps, which the derates on both clock paths of a port register turn into
-lost slack.
+them further off. An inclusive region of a quarter density at the same pins
+left room for them, but missed setup at SS by 26 ps, on paths that were not
+studied.
+The tighter skew limit lengthened the tree by 15 to 40 ps, which the
+derates on both clock paths of a port register turn into lost slack.
 
 The lane register's inputs are held between two checks. Their hold at FF
 counts from the mean clock arrival with an input delay of 0, so each input
