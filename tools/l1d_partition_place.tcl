@@ -9,7 +9,8 @@
 set_opt_config -close_reachable 1
 set_effort high
 
-# Leaves of the tree span at most 35 um. The SRAM clock pins join the
-# nearest leaf after the tree is built, and a leaf of 54 um that took two of
-# them reached 62 ps of slew at its far registers once routed.
+# Leaves of the tree span at most 35 um, against 54 um for the slowest leaf
+# of the first routed run. That alone does not hold the clock slew: the
+# SRAM clock pins, 25 fF each, join the nearest leaf after the tree is
+# built, and each leaf over the limit carries one or two of them.
 set_cts_config -sink_clustering_max_diameter 35
