@@ -43,7 +43,11 @@ setup of about 20 ps at SS against 35 ps.
 
 The slow clock leaf carried two SRAM clock pins, which join the nearest
 leaf after the tree is built, at 25 fF each, on a span of 54 um. The tree
-builder now holds its leaves to 35 um.
+builder now holds its leaves to 35 um, but that did not hold the slew. In
+the kept layout 6 register clock pins reach 64.3 ps at TT, and each leaf
+over the limit carries one or two SRAM clock pins. The cause lies in the
+shared clock script, which hangs the SRAMs on the leaves after the tree has
+sized them, and was not changed in this run.
 
 3 Trials
 ========
@@ -127,7 +131,22 @@ slack,clocks,electrical``) on this layout gave the following lines.
      fail hold/func/FF: -0.003621 ns, ri_data[235] to u_fill_stage.lane_data[235]$_DFF_P_/D;
           9 of 29470 endpoints miss, by 0.01419 ns in all
      fail hold/shift/FF: the same ends
+   OPEN  clocks       8 of 10 items passed
+     fail slew/func/TT: 64.262 ps (at most 60), u_fill_stage.lane_data[146]$_DFF_P_/CLK;
+          6 of 14029 pins over
+     fail slew/shift/TT: the same pins
 
 The lane outputs, setup at TT and FF, and hold at TT pass, so their rows
-left ``signoff/pending``, and the lane register's setup and hold took
-their place with these figures.
+left ``signoff/pending``. The lane register's setup and hold took their
+place, and the clock slew rows took the new figure and cause.
+
+6 Open and not run
+==================
+
+The lane register's setup (-3.3 ps at SS, 2 ends) and hold (-3.6 ps at FF,
+9 ends) and the clock slew (64.3 ps at 6 pins) stay open. The whole
+sign-off run with ``--record`` waited for the machine's sign-off lock
+behind a run of the top and had not started when this record was written,
+so ``runs/signoff.csv`` still holds the run "part routed". Drc, lvs,
+power, IR drop, coverage and mutants were therefore not run on this
+layout. The README's figures are older than this run.
