@@ -333,8 +333,11 @@ lanes of one cycle carry the same slot. A remote line uses the lanes of its
 sectors in one cycle, an L2 beat one lane. The lanes
 have no flow control, since each sector goes to a slot that was allocated
 for it before its read was sent (R16). The partition registers the lanes at
-its pins and writes the slot one edge later. In the cycle between, a FILL,
-RETURN or RSLOT of that slot sees the sector as present, with its data. ``xbar`` reports the sectors written
+its pins and writes the slot one edge later. In the cycle between, the
+data stage counts the sector as present in its slot and returns its data
+from the register, so an RSLOT right behind its line still returns it. A
+FILL writes the banks from the slot, which it reaches only after the fill
+decision in the spine. ``xbar`` reports the sectors written
 to ``fill_ctrl``, which sees each slot complete.
 
 6.4 Remote hit timing
