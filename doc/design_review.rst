@@ -318,3 +318,16 @@ each change had to survive and the test that covers it.
      - ``+test=latency`` (``remote_hit_cycles`` 12), ``+test=remote``,
        ``+test=races``. The testbench fails in five runs with the return
        path from the lane register cut. Run "part lanes".
+   * - CR-7
+     - low
+     - A remote line that loses one cycle at the crossbar to an L2 beat of
+       its requester crosses after its RSLOT, so the load is answered by
+       the FILL at edge 24 instead of 12 (specification, section 5.7; found
+       by the crossbar test of ``+test=latency``). One cycle of wait costs
+       twelve.
+     - None in this stepping: the specification's 12-cycle limit holds
+       without contention, and the crossbar's round robin bounds the wait
+       to one line or beat of each other source. Holding the RSLOT for a
+       late line is a candidate for a later stepping.
+     - ``+test=latency`` (``remote_beside_fill_beats``, bound 24 cycles,
+       ``FIGURE remote_hit_beside_fill_beats_cycles``).
