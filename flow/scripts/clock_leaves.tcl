@@ -80,9 +80,12 @@ proc leaf_driver {net} {
 }
 
 # Joins each detached clock pin to the leaf of its clock whose driver is
-# nearest to the pin
-proc attach_sram_clocks {detached} {
+# nearest to the pin. An SRAM clock pin loads a leaf like a dozen registers,
+# which the tree was not sized for, so each leaf that takes one gets the
+# next larger driver, before the repairs that follow the tree.
+proc attach_sram_clocks {detached {larger ""}} {
   set leaves [register_leaves]
+  set loaded {}
   foreach item $detached {
     lassign $item iterm port
     if {![dict exists $leaves $port]} {
@@ -103,5 +106,22 @@ proc attach_sram_clocks {detached} {
     set dbu [[ord::get_db_block] getDefUnits]
     puts [format "%s/clk on leaf %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
       [expr {$best_distance / double($dbu)}]]
+    dict set loaded [[leaf_driver $best] getInst] 1
+  }
+
+  # Leaf drivers upsized
+  if {$larger eq ""} {
+    return
+  }
+  set master [[ord::get_db] findMaster $larger]
+  if {$master eq "NULL"} {
+    error "no master $larger"
+  }
+  foreach driver [dict keys $loaded] {
+    set from [[$driver getMaster] getName]
+    if {$from ne $larger && [regexp {^BUF} $from]} {
+      $driver swapMaster $master
+      puts "leaf driver [$driver getName] from $from to $larger"
+    }
   }
 }

@@ -36,7 +36,7 @@ clock_tree_synthesis \
   -max_skew $::env(CTS_MAX_SKEW) \
   {*}$::env(CTS_ARGS)
 
-attach_sram_clocks $srams
+attach_sram_clocks $srams $::env(CTS_ROOT_BUFFER)
 
 # The port budgets count from the register nearest the mean arrival, which
 # the constraints find once the tree has parasitics
