@@ -49,7 +49,7 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   LAYERS=$$($(1)_LAYERS) HEIGHT=$$($(1)_HEIGHT) UTIL=$$($(1)_UTIL) \
                   GROWTH=$$($(1)_GROWTH) FLOORPLAN_SCRIPT=$$($(1)_FLOORPLAN) \
                   GRID_SCRIPT=$$($(1)_GRID) PLACE_SCRIPT=$$($(1)_PLACE) PLATFORM_DIR=$(PLATFORM_DIR) \
-                  PNR_SETTINGS=$$($(1)_PNR_SETTINGS) \
+                  PNR_SETTINGS=$$($(1)_PNR_SETTINGS) PNR_ROUTE_SETTINGS=$$($(1)_PNR_ROUTE_SETTINGS) \
                   SPINE=$$($(1)_SPINE) CHANNEL=$$($(1)_CHANNEL) EDGE_STRIP=$$($(1)_EDGE_STRIP) \
                   SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" RESET_INPUTS="$$($(1)_RESETS)" PLACE_DENSITY=$$($(1)_DENSITY) \
                   FLOW_SDC=$$($(1)_FLOW_SDC) SRAMS="$$($(1)_MACROS)" \
@@ -59,8 +59,12 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   SETUP_MARGIN=$$(or $$($(1)_SETUP_MARGIN),$(SETUP_MARGIN)) \
                   HOLD_MARGIN=$$(or $$($(1)_HOLD_MARGIN),$(HOLD_MARGIN))
 
-# Stages behind the tree repair at the slow and the fast corner together
-$(1)_CORNER_ENV = TIMING_CORNERS="ss ff" LIB_FILES_SS="$$(call kit_libs,SS)" LIB_FILES_FF="$$(call kit_libs,FF)"
+# Stages behind the tree repair at the slow and the fast corner together,
+# each with its own view of a hardened block
+$(1)_SRAM_LIBS  = $$(foreach m,$$($(1)_MACROS),$$(call SRAM_LIB,$$(m)))
+$(1)_CORNER_ENV = TIMING_CORNERS="ss ff" LIB_FILES_SS="$$(call kit_libs,SS)" LIB_FILES_FF="$$(call kit_libs,FF)" \
+                  MACRO_LIB_FILES_SS="$$($(1)_SRAM_LIBS) $$($(1)_BLOCK_LIBS)" \
+                  MACRO_LIB_FILES_FF="$$($(1)_SRAM_LIBS) $$(or $$($(1)_BLOCK_LIBS_FF),$$($(1)_BLOCK_LIBS))"
 
 # The list of sources is a prerequisite too, rewritten only when it changes
 $$(shell mkdir -p $$($(1)_DIR) && echo "$$($(1)_RTL) $$($(1)_BLACKBOXES) $$($(1)_BLOCK_LIBS)" > $$($(1)_DIR)/sources.new \
@@ -124,11 +128,11 @@ $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/placed.odb $$($(1)_FLOW_SDC) $(SCRIPTS)/cts.t
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/cts.tcl,$$(@D)/logs/cts.log) > /dev/null
 
-$$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(SCRIPTS)/groute.tcl $(PNR_STAGE_SETTINGS)
+$$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(SCRIPTS)/groute.tcl $(PNR_STAGE_SETTINGS) $$($(1)_PNR_ROUTE_SETTINGS)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/groute.tcl,$$(@D)/logs/groute.log) > /dev/null
 
-$$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(PNR_ROUTE_REPAIR)
+$$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(PNR_ROUTE_REPAIR) $$($(1)_PNR_ROUTE_SETTINGS)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr_route,$(SCRIPTS)/route.tcl,$$(@D)/logs/route.log) > /dev/null
 
@@ -144,6 +148,7 @@ $$($(1)_DIR)/reports/final_%_summary.txt: $$($(1)_DIR)/final.odb $$($(1)_DIR)/fi
 	@$$($(1)_ENV) STAGE=final REPORT=final_$$* CORNER=$$(word 1,$$(subst _, ,$$*)) \
 	  REPORT_SDC=constraints/$(1).$$(word 2,$$(subst _, ,$$*)).sdc PARASITICS=$$($(1)_DIR)/final.spef \
 	  LIB_FILES="$$(call kit_libs,$$(shell echo $$(word 1,$$(subst _, ,$$*)) | tr a-z A-Z))" \
+	  MACRO_LIB_FILES="$$($(1)_SRAM_LIBS) $$(or $$($(1)_BLOCK_LIBS_$$(shell echo $$(word 1,$$(subst _, ,$$*)) | tr a-z A-Z)),$$($(1)_BLOCK_LIBS))" \
 	  $$(call run_pnr,$(SCRIPTS)/report.tcl,$$($(1)_DIR)/logs/report_final_$$*.log) > /dev/null
 
 $(1)_FINAL_REPORTS = $$(foreach r,ss_func ff_func ss_shift ff_shift,$$($(1)_DIR)/reports/final_$$(r)_summary.txt)
@@ -152,9 +157,10 @@ $$($(1)_DIR)/reports/%_summary.txt: $$($(1)_DIR)/%.odb $(SCRIPTS)/report.tcl
 	@echo "$$@"
 	@$$($(1)_ENV) STAGE=$$* $$(call run_pnr,$(SCRIPTS)/report.tcl,$$($(1)_DIR)/logs/report_$$*.log) > /dev/null
 
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def $(SCRIPTS)/merge_gds.py
+# A hardened block's layout comes from its own final GDS
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def $(SCRIPTS)/merge_gds.py $$($(1)_BLOCK_GDS)
 	@echo "$$@"
-	@DEF_FILE=$$< GDS_FILE=$$@ LEF_FILES="$$($(1)_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	@DEF_FILE=$$< GDS_FILE=$$@ LEF_FILES="$$($(1)_LEFS)" CELL_GDS="$(CELL_GDS) $$($(1)_BLOCK_GDS)" \
 	  LAYER_TECH=$(KLAYOUT_TECH) $(GDS_MERGE) $(SCRIPTS)/merge_gds.py > $$($(1)_DIR)/logs/gds.log 2>&1
 
 $$($(1)_DIR)/images/routed.png: $$($(1)_DIR)/final.def $(SCRIPTS)/routed_image.tcl
@@ -244,13 +250,37 @@ $(FLAT_DIR)/flat_summary.txt: $(FLAT_DIR)/l1d_partition.spef $(FLAT_DIR)/lorgues
 
 lorgues_l1d-flat: $(FLAT_DIR)/flat_summary.txt
 
-.PHONY: lorgues_l1d-flat
+# ----------------------------------------------------------------------------
+# Flat timing of the routed levels
+# ----------------------------------------------------------------------------
+# Both levels' final netlists and extracted parasitics, one corner and one
+# mode a session, clocks propagated
+FLAT_ROUTED_DIR = $(lorgues_l1d_DIR)/flat_routed
+FLAT_ROUTED_ENV = PARTITION_NETLIST=$(l1d_partition_DIR)/final.v PARTITION_SPEF=$(l1d_partition_DIR)/final.spef \
+                  TOP_NETLIST=$(lorgues_l1d_DIR)/final.v TOP_SPEF=$(lorgues_l1d_DIR)/final.spef ROUTED=1
+flat_corner     = $(shell echo $(word 1,$(subst _, ,$(1))) | tr a-z A-Z)
+flat_mode       = $(word 2,$(subst _, ,$(1)))
+
+$(FLAT_ROUTED_DIR)/%_summary.txt: $(l1d_partition_DIR)/final.v $(l1d_partition_DIR)/final.spef \
+                                  $(lorgues_l1d_DIR)/final.v $(lorgues_l1d_DIR)/final.spef $(FLAT_SCRIPT)
+	@mkdir -p $(@D)
+	@echo "$@"
+	@$(lorgues_l1d_ENV) $(FLAT_ENV) $(FLAT_ROUTED_ENV) FLAT_STEP=flat FLAT_DIR=$(FLAT_ROUTED_DIR) FLAT_REPORT=$* \
+	  LIB_FILES="$(call kit_libs,$(call flat_corner,$*))" \
+	  MACRO_LIB_FILES="$(call SRAM_LIB,$(TAG_SRAM)) $(call SRAM_LIB,$(DATA_SRAM))" \
+	  FLAT_SDC=constraints/lorgues_l1d.$(call flat_mode,$*).sdc \
+	  $(call run_flat_timer,$(FLAT_SCRIPT),$(@D)/$*.log)
+
+lorgues_l1d-flat-routed: $(foreach r,ss_func ff_func ss_shift ff_shift,$(FLAT_ROUTED_DIR)/$(r)_summary.txt)
+
+.PHONY: lorgues_l1d-flat lorgues_l1d-flat-routed
 
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
 partition: l1d_partition-report l1d_partition-route-trial l1d_partition-cts l1d_partition-groute \
            l1d_partition-route l1d_partition-final l1d_partition-views l1d_partition-images
-top:       lorgues_l1d-report lorgues_l1d-route-trial lorgues_l1d-images
+top:       lorgues_l1d-report lorgues_l1d-cts lorgues_l1d-groute lorgues_l1d-route lorgues_l1d-final \
+           lorgues_l1d-images
 
 .PHONY: partition top l1d_partition-views

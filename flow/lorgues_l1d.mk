@@ -5,6 +5,8 @@
 # The partition is a black box: its views once written, its RTL ports before
 PART_LIB                 := $(wildcard build/l1d_partition/views/l1d_partition_ss.lib)
 PART_LEF                 := $(wildcard build/l1d_partition/views/l1d_partition.lef)
+PART_LIB_FF              := $(wildcard build/l1d_partition/views/l1d_partition_ff.lib)
+PART_LIB_TT              := $(wildcard build/l1d_partition/views/l1d_partition_tt.lib)
 
 lorgues_l1d_RTL          := rtl/common/l1d_pkg.sv \
                             rtl/common/clock_gate.sv \
@@ -16,7 +18,10 @@ lorgues_l1d_RTL          := rtl/common/l1d_pkg.sv \
 lorgues_l1d_BLACKBOXES   := $(if $(PART_LIB),,l1d_partition)
 lorgues_l1d_RESETS       := rst_n hresetn
 lorgues_l1d_BLOCK_LIBS   := $(PART_LIB)
+lorgues_l1d_BLOCK_LIBS_FF := $(PART_LIB_FF)
+lorgues_l1d_BLOCK_LIBS_TT := $(PART_LIB_TT)
 lorgues_l1d_BLOCK_LEFS   := $(PART_LEF)
+lorgues_l1d_BLOCK_GDS    := $(if $(PART_LEF),build/l1d_partition/final.gds)
 lorgues_l1d_MACROS       := $(TAG_SRAM)
 lorgues_l1d_FLOORPLAN    := flow/lorgues_l1d/floorplan.tcl
 lorgues_l1d_GRID         := flow/lorgues_l1d/grid.tcl

@@ -7,7 +7,8 @@ set build     $::env(BUILD_DIR)
 file mkdir $build/reports
 
 # The slow corner alone, or each corner of TIMING_CORNERS with the cell
-# libraries of LIB_FILES_<CORNER>. The macros have one view for every corner.
+# libraries of LIB_FILES_<CORNER> and the macros of MACRO_LIB_FILES_<CORNER>.
+# The SRAMs have one view for every corner, a hardened block one a corner.
 set corners {}
 if {[info exists ::env(TIMING_CORNERS)]} {
   set corners $::env(TIMING_CORNERS)
@@ -15,7 +16,11 @@ if {[info exists ::env(TIMING_CORNERS)]} {
 if {[llength $corners] > 1} {
   define_corners {*}$corners
   foreach corner $corners {
-    foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $::env(MACRO_LIB_FILES)] {
+    set macros $::env(MACRO_LIB_FILES)
+    if {[info exists ::env(MACRO_LIB_FILES_[string toupper $corner])]} {
+      set macros $::env(MACRO_LIB_FILES_[string toupper $corner])
+    }
+    foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $macros] {
       read_liberty -corner $corner $lib
     }
   }
