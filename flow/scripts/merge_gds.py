@@ -77,5 +77,25 @@ children = {layout.cell(index).name for index in top.each_child_cell()}
 missing = sorted(name for name in children - known if not name.startswith("VIA_"))
 print(f"cells without a layout: {' '.join(missing) if missing else 'none'}")
 
+# ----------------------------------------------------------------------------
+# Cells that a hardened block brings again
+# ----------------------------------------------------------------------------
+# A block's GDS holds its own copy of every cell that it uses, which the
+# reader keeps under the name and a suffix ($1). Its instances are moved to
+# the cell of the plain name, which comes from the same cell GDS, so that
+# each cell is defined once.
+duplicates = {}
+for cell in layout.each_cell():
+    base, _, suffix = cell.name.rpartition("$")
+    if base and suffix.isdigit() and layout.has_cell(base):
+        duplicates[cell.cell_index()] = layout.cell(base).cell_index()
+for cell in layout.each_cell():
+    for instance in cell.each_inst():
+        if instance.cell_index in duplicates:
+            instance.cell_index = duplicates[instance.cell_index]
+for index in duplicates:
+    layout.delete_cell(index)
+print(f"cells defined again by a block: {len(duplicates)}")
+
 layout.write(gds_file)
-print(f"wrote {gds_file}: {layout.cells()} cells")
+print(f"wrote {gds_file}: {sum(1 for cell in layout.each_cell())} cells")
