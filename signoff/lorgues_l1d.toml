@@ -4,6 +4,10 @@
 include = "signoff/lorgues_l1d.limits.toml"
 design  = "signoff/designs/lorgues_l1d.json"
 
+# The flat top, about 140,000 cells with the partitions by their views,
+# takes longer than the default time-outs allow
+patience = 2
+
 [files]
 synth = "build/lorgues_l1d/synth.v"
 def   = "build/lorgues_l1d/final.def"
@@ -100,3 +104,38 @@ load_ff   = 10
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The flow swaps the top's flops for their scan twins after the floorplan
+# and stitches chains 16 to 19 by place. Chains 0 to 15 pass through the
+# partitions. The RTL ties the top's own scan outputs low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and their chains are added by the layout flow"
+
+# ----------------------------------------------------------------------------
+# Ports that the logic leaves unused
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
+reason = "the configuration port takes every transfer as single and unprotected, and SEQ and NONSEQ alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[2*]", "ahb_hwdata[3*]"]
+reason = "the configuration registers hold 16 bits, so the upper half of the write data is not stored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["l2_rsp_tag[2]"]
+reason = "L2 answers reads alone, whose tags have bit 2 clear (a store's has it set), so a response's tag is read for its core and fill slot only"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hresp"]
+reason = "every configuration access completes with an OKAY response"
