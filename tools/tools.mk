@@ -28,8 +28,8 @@ CTS_ARGS       := -clone_clock_gates
 l1d_partition_PNR_SETTINGS := tools/l1d_partition_place.tcl
 lorgues_l1d_PNR_SETTINGS   := tools/lorgues_l1d_place.tcl
 
-# Settings of laypnr's own for a level's global and detailed routing stages
-lorgues_l1d_PNR_ROUTE_SETTINGS := tools/lorgues_l1d_route.tcl
+# Settings of laypnr's own for a level's stages behind placement
+lorgues_l1d_PNR_POST_PLACE_SETTINGS := tools/lorgues_l1d_post_place.tcl
 
 # Settings of laypnr's own for the stages behind placement, and its repair
 # of the routed design
