@@ -49,7 +49,7 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   LAYERS=$$($(1)_LAYERS) HEIGHT=$$($(1)_HEIGHT) UTIL=$$($(1)_UTIL) \
                   GROWTH=$$($(1)_GROWTH) FLOORPLAN_SCRIPT=$$($(1)_FLOORPLAN) \
                   GRID_SCRIPT=$$($(1)_GRID) PLACE_SCRIPT=$$($(1)_PLACE) PLATFORM_DIR=$(PLATFORM_DIR) \
-                  PNR_SETTINGS=$$($(1)_PNR_SETTINGS) PNR_ROUTE_SETTINGS=$$($(1)_PNR_ROUTE_SETTINGS) \
+                  PNR_SETTINGS=$$($(1)_PNR_SETTINGS) PNR_POST_PLACE_SETTINGS=$$($(1)_PNR_POST_PLACE_SETTINGS) \
                   SPINE=$$($(1)_SPINE) CHANNEL=$$($(1)_CHANNEL) EDGE_STRIP=$$($(1)_EDGE_STRIP) \
                   SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" RESET_INPUTS="$$($(1)_RESETS)" PLACE_DENSITY=$$($(1)_DENSITY) \
                   FLOW_SDC=$$($(1)_FLOW_SDC) SRAMS="$$($(1)_MACROS)" \
@@ -124,15 +124,15 @@ $$($(1)_FLOW_SDC): $$($(1)_SDC)
 	sed -E '/set_case_analysis .*(scan_en|test_mode)/d' $$< > $$@
 
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/placed.odb $$($(1)_FLOW_SDC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl \
-                       $$($(1)_PNR_SETTINGS) $(PNR_STAGE_SETTINGS)
+                       $$($(1)_PNR_SETTINGS) $(PNR_STAGE_SETTINGS) $$($(1)_PNR_POST_PLACE_SETTINGS)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/cts.tcl,$$(@D)/logs/cts.log) > /dev/null
 
-$$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(SCRIPTS)/groute.tcl $(PNR_STAGE_SETTINGS) $$($(1)_PNR_ROUTE_SETTINGS)
+$$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(SCRIPTS)/groute.tcl $(PNR_STAGE_SETTINGS) $$($(1)_PNR_POST_PLACE_SETTINGS)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/groute.tcl,$$(@D)/logs/groute.log) > /dev/null
 
-$$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(PNR_ROUTE_REPAIR) $$($(1)_PNR_ROUTE_SETTINGS)
+$$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(PNR_ROUTE_REPAIR) $$($(1)_PNR_POST_PLACE_SETTINGS)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr_route,$(SCRIPTS)/route.tcl,$$(@D)/logs/route.log) > /dev/null
 
@@ -254,7 +254,8 @@ lorgues_l1d-flat: $(FLAT_DIR)/flat_summary.txt
 # Flat timing of the routed levels
 # ----------------------------------------------------------------------------
 # Both levels' final netlists and extracted parasitics, one corner and one
-# mode a session, clocks propagated
+# mode a session, clocks propagated, with the clock arrival at the port
+# registers of both levels
 FLAT_ROUTED_DIR = $(lorgues_l1d_DIR)/flat_routed
 FLAT_ROUTED_ENV = PARTITION_NETLIST=$(l1d_partition_DIR)/final.v PARTITION_SPEF=$(l1d_partition_DIR)/final.spef \
                   TOP_NETLIST=$(lorgues_l1d_DIR)/final.v TOP_SPEF=$(lorgues_l1d_DIR)/final.spef ROUTED=1
@@ -262,7 +263,8 @@ flat_corner     = $(shell echo $(word 1,$(subst _, ,$(1))) | tr a-z A-Z)
 flat_mode       = $(word 2,$(subst _, ,$(1)))
 
 $(FLAT_ROUTED_DIR)/%_summary.txt: $(l1d_partition_DIR)/final.v $(l1d_partition_DIR)/final.spef \
-                                  $(lorgues_l1d_DIR)/final.v $(lorgues_l1d_DIR)/final.spef $(FLAT_SCRIPT)
+                                  $(lorgues_l1d_DIR)/final.v $(lorgues_l1d_DIR)/final.spef $(FLAT_SCRIPT) \
+                                  scripts/port_clocks.tcl
 	@mkdir -p $(@D)
 	@echo "$@"
 	@$(lorgues_l1d_ENV) $(FLAT_ENV) $(FLAT_ROUTED_ENV) FLAT_STEP=flat FLAT_DIR=$(FLAT_ROUTED_DIR) FLAT_REPORT=$* \

@@ -14,8 +14,9 @@ set_routing_layers -signal $::env(LAYERS)
 # resistance of the M5 that the tree's long wires take
 set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 
-# The router's own settings of this level and of the stages behind placement
-foreach script [list $::env(PNR_SETTINGS) $::env(PNR_STAGE_SETTINGS)] {
+# The router's own settings of this level, and those behind placement of
+# every level and of this one
+foreach script [list $::env(PNR_SETTINGS) $::env(PNR_STAGE_SETTINGS) $::env(PNR_POST_PLACE_SETTINGS)] {
   if {$script ne ""} {
     source $script
   }

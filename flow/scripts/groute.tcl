@@ -7,9 +7,9 @@ load_design cts
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(LAYERS)
-# The router's own settings of this level, of the stages behind placement
-# and of this level's routing stages
-foreach script [list $::env(PNR_SETTINGS) $::env(PNR_STAGE_SETTINGS) $::env(PNR_ROUTE_SETTINGS)] {
+# The router's own settings of this level, and those behind placement of
+# every level and of this one
+foreach script [list $::env(PNR_SETTINGS) $::env(PNR_STAGE_SETTINGS) $::env(PNR_POST_PLACE_SETTINGS)] {
   if {$script ne ""} {
     source $script
   }

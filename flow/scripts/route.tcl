@@ -7,7 +7,7 @@ load_design groute
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(LAYERS)
-foreach script [list $::env(PNR_SETTINGS) $::env(PNR_STAGE_SETTINGS) $::env(PNR_ROUTE_SETTINGS)] {
+foreach script [list $::env(PNR_SETTINGS) $::env(PNR_STAGE_SETTINGS) $::env(PNR_POST_PLACE_SETTINGS)] {
   if {$script ne ""} {
     source $script
   }
