@@ -25,6 +25,11 @@ top lanes     l1d_partition    placed    +16.2      0           +9.3       0    
 top lanes     lorgues_l1d      placed    +14.2      0           +15.6      0          n/a    17,617        top_lanes.rst
 part routed   l1d_partition    final     -137.2     -63.45      +0.2       0          0      7,986         partition_routed.rst
 part lanes    l1d_partition    final     +1.4       0           -3.8       0          0      8,548         partition_lanes.rst
+top routed A  l1d_partition    final     -118.0     -77.94      +0.8       0          0      8,135         top_routed.rst
+top routed A  lorgues_l1d      routed    -106.6     -34.85      +30.8      0          2,135  18,638        top_routed.rst
+top routed B  lorgues_l1d      routed    -114.0     -70.94      +1.8       0          28     n/a           top_routed.rst
 ============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
 
-DRC is not counted before detailed routing.
+DRC is not counted before detailed routing. The top's routed rows give the
+timing at global route, since extraction of run A stopped at its shorts
+and run B had not reached its final database.

@@ -26,9 +26,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# The partitions' supply pins are their M6 straps, under the top's M7
+# The partitions' supply pins are their M6 straps, under the top's M7. The
+# halo keeps the top's own M5 and M6 straps 1 um off the partitions' west
+# and east edges. Ending at the edge, beside the partitions' M6 signal pins,
+# they left 790 router violations there.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells l1d_partition \
-  -halo {0.0 0.0 0.0 0.0}
+  -halo {1.0 0.0 1.0 0.0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ----------------------------------------------------------------------------

@@ -264,7 +264,9 @@ puts [format "region l2_responses: %d registers, x %.3f to %.3f um, %d rows abov
 
 # The response buffer behind that register, whose entries keep their RTL
 # names, stands just south of the spine's centre beside the crossbar, whose
-# grant pops the buffer in the same cycle
+# grant pops the buffer in the same cycle. Its region is twice as tall as it
+# is wide. In a band twice as wide as tall, the entries' wires to the west
+# lanes left 800 router violations in the 28 um at its west end.
 set buffer_registers {}
 foreach inst [$block getInsts] {
   if {[string match {u_l2_link.entry*} [$inst getName]]} {
@@ -282,14 +284,14 @@ set spine_centre_x [expr {([[[$block findInst u_part0] getBBox] xMax] + [[[$bloc
 set spine_centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set region [odb::dbRegion_create $block l2_response_buffer]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {$spine_centre_x - $buffer_side}] [expr {$spine_centre_y - $buffer_side - $dbu}] \
-  [expr {$spine_centre_x + $buffer_side}] [expr {$spine_centre_y - $dbu}]
+odb::dbBox_create $region [expr {$spine_centre_x - $buffer_side / 2}] [expr {$spine_centre_y - 2 * $buffer_side - $dbu}] \
+  [expr {$spine_centre_x + $buffer_side / 2}] [expr {$spine_centre_y - $dbu}]
 set group [odb::dbGroup_create $region l2_response_buffer]
 foreach inst $buffer_registers {
   $group addInst $inst
 }
 puts [format "region l2_response_buffer: %d registers in %.1f x %.1f um below the spine's centre" \
-  [llength $buffer_registers] [microns [expr {2 * $buffer_side}]] [microns $buffer_side]]
+  [llength $buffer_registers] [microns $buffer_side] [microns [expr {2 * $buffer_side}]]]
 
 # ----------------------------------------------------------------------------
 # Reset synchronizers

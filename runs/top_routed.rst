@@ -1,0 +1,194 @@
+.. ============================================================================
+.. top_routed.rst : first routed top and its sign-off run
+.. ============================================================================
+
+================================
+Run 5: top routed and signed off
+================================
+
+1 Run
+=====
+
+The partition was built with ``make -f flow/Makefile partition`` and the top
+in a second call, now through the clock tree, global route, detailed route,
+final database and GDS (``make -f flow/Makefile top``). The partition's
+sign-off ran first, then the top's with ``-j 2 --record``. The top was routed
+twice. The first layout, called "top routed A" below, is the one that the
+sign-off run read. The second ("top routed B") changes the grid and one
+placement region, as section 4 describes, and was routed while the sign-off
+ran.
+
+The stage times below were measured on this machine with 4 threads (8 for
+detailed routing), beside other engineers' runs of the flow and sign-off.
+
+=========================================  ==============  ==============
+Stage                                      Top routed A    Top routed B
+=========================================  ==============  ==============
+Partition, synthesis to views and images   7 min           (reused)
+Top synthesis, floorplan, scan, grid       25 s            5 s (grid)
+Top placement with repair                  4.8 min         2.7 min
+Clock tree and repair at SS and FF         23 min (high)   6.8 min
+Global route and repair                    3.1 min         3.6 min
+Detailed route alone                       not kept        25 min
+Detailed route, routed repair and fill     16.6 min        over 27 min
+Final database and netlist (no SPEF)       1 min           not run
+GDS with the partitions' GDS               2.5 min         not run
+Partition sign-off (whole)                 34 min          n/a
+Top sign-off (whole, ``-j 2``)             over 42 min     n/a
+=========================================  ==============  ==============
+
+The clock tree stage of run A repaired at high effort, as placement does.
+It spent 20 minutes on the core request inputs of the partitions for 1 ps
+of worst slack, so the stages behind placement now repair at normal effort.
+
+2 Clock tree
+============
+
+The tree builder reads the partition's insertion delay from its timing
+views (``max_clock_tree_path`` of 274 ps and ``min_clock_tree_path`` of
+94 ps at SS). It balanced the top's registers against the latest of them.
+The SRAM clock pins were taken off the tree and hung on the nearest
+register leaf afterwards. The clock wires were estimated on M5 and the skew
+was bounded at 30 ps. The following table gives the arrivals at SS from
+run A after the tree.
+
+====================================  ============
+Point                                 Arrival (ps)
+====================================  ============
+Partition clock pins (late)           about 240
+Partition port registers inside       +265 beyond the pin
+Mean of the top's registers           505
+Top registers, latest                 548
+====================================  ============
+
+The partitions' port registers therefore stand within a few picoseconds of
+the top's mean arrival, which the port budgets count from.
+
+3 Timing
+========
+
+After the tree every miss lies on the partitions' core request inputs
+(``u_partN/c_req_*``). The worst path at global route:
+
+.. code-block:: text
+
+   330.0  872.3 ^ input external delay
+     9.0  881.3 ^ c0_req_addr[1] (in)
+    37.7  919.0 ^ input39553/Y (BUFx2_ASAP7_75t_L)
+     2.3  921.3 ^ u_part0/c_req_addr[1] (l1d_partition)
+   ...
+  -160.6  784.5   library setup time
+          -136.9   slack (VIOLATED)
+
+The partition's own budget for these inputs is the top's (330 ps outside),
+and the partition misses it by 15 ps alone. The top adds its port buffer
+and the wire across the edge strip, about 60 ps, which neither level's
+budget leaves room for. No repair at the top can close it, so the budget
+must be split between the levels (the partition's core request budget
+330 ps plus the top's port path).
+
+The figures at each stage are listed in the following table (SS, OCV, one
+corner a report).
+
+==========================  ============  ============  ============  ============
+Figure                      Placed        Tree (A)      Groute (A)    Groute (B)
+==========================  ============  ============  ============  ============
+Cells (taps and fill aside) 125,792       124,684       128,599       not reported
+SLVT share                  12.3%         24.8%         24.2%         not reported
+Setup WNS                   +13.1 ps      -105.1 ps     -106.6 ps     -114.0 ps
+Setup TNS                   0             -34.6 ns      -34.9 ns      -70.9 ns
+Hold WNS                    +16.2 ps      +30.8 ps      +30.8 ps      +1.8 ps
+Global route overflow       0             n/a           0             0
+==========================  ============  ============  ============  ============
+
+Run B repaired the tree at normal effort, which left twice the total
+negative slack of run A at global route (-70.9 ns against -34.9 ns) and the
+same worst path. Its hold figure is the repair's own, at SS and FF
+together, where the others are the SS report's.
+
+A first global route of run A took the design to 150,385 cells and 33.7%
+SLVT. Its repair buffered 35,761 nets into and over the partitions against
+switching neighbours (43,714 buffers), which no limit asks for, and resized
+cells to SLVT. The router's noise cures are now off behind placement and
+each cell keeps its threshold voltage there. The tree stage had already
+taken SLVT from 12.3% to 24.8% at high effort.
+
+4 Routing
+=========
+
+Global routing ended with no overflow in both runs, but the router judged
+10.5% of the die (10.1% in run B) above what detailed routing can fill.
+Detailed routing of run A started from 139,520 violations and stopped at
+2,135 after fill. The violations were in two places:
+
+- 792 at the partitions' west and east edges, where the top's own M5 and
+  M6 straps ended at the edge beside the partitions' M6 signal pins
+  (shorts, spacing and end-of-line rules on M6 against VDD and VSS).
+- 809 in 15 x 26 um at the west end of the L2 response buffer's region,
+  a band 55 um wide and 28 um tall below the spine's centre. All of the
+  entries' wires toward the west lanes left through its 28 um side.
+
+The remaining 530 were spread over the spine. With 788 shorts, extraction
+refused the layout (RCX-0577), so run A has no final SPEF and no final
+timing reports. For run B, the partition grid's halo keeps the top's
+straps 1 um off the partitions' west and east edges (pdngen cut them back
+to the last strap crossing, 1 to 6 um), and the response buffer's region
+is twice as tall as it is wide. Detailed routing of run B started from
+84,172 violations and ended with 28 after 24 rounds, all of them at the
+die's west edge:
+
+.. code-block:: text
+
+   Corner Spacing net:c1_req_addr[13] net:VSS 0.2400 80.4720 M4
+   Lef58SpacingEndOfLine net:c1_req_addr[13] net:VSS 0.2400 80.4480 M4
+
+The core grid's first M5 strap stands 0.24 um from the west edge, and its
+via stack to the M2 rails puts M4 pads beside the core ports' M4 pins,
+where a port's wire turns. On the east edge the straps fall 6 um inside.
+The next run moves the first M5 strap off the die edge (a core grid offset
+of 2.7 um, say), which changes the grid and so needs placement again.
+
+The global router's congestion figures moved little between the runs
+(tightest place 123% and then 130%, now at the response buffer's new west
+edge), while the detailed router's violations fell from 2,135 to 28. The
+figure of "above what detailed routing can fill" did not foretell the
+violations, which came from pin access at fixed shapes.
+
+5 Sign-off
+==========
+
+The partition's whole run, on the layout of this run, ended in SIGNOFF FAIL
+after 34 minutes: slack (setup -119.3 ps at SS, hold -0.5 ps at FF on two
+ends), clocks (port skew 46.9 ps against 37.0 at 443 registers),
+electrical (two ``c_req_wdata`` inputs without a buffer) and record. Its
+pending rows are kept by the partition's own work and were not changed here.
+Its GDS was streamed again after that run, with the same content.
+
+The top's whole run read the layout "top routed A". At the time of this
+record it had run 42 minutes and these checks had ended, as follows.
+
+.. code-block:: text
+
+   PASS  lock, size, design, placement, grid, equiv
+   FAIL  structure    4 of 6 items passed
+   ERROR rtl          read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+   FAIL  crossings    1 of 2 items passed (2644 crossings with no [[crossing]] entry)
+   FAIL  lvs          6 of 7 items passed (258 shorts)
+
+Structure failed on 25 unused inputs and the constant ``ahb_hresp``; these
+are now listed with their reasons, and ``--only structure`` passes. The
+``rtl`` check cannot read the store data FIFO, whose entries are written
+on eight gated clocks (``entry_wdata``, ``entry_wstrb``), as a memory. The
+top's other open items stand in ``signoff/pending``.
+
+6 Not run
+=========
+
+Run B did not reach its final database, GDS or sign-off before this record.
+Flat timing of the routed levels (``make -f flow/Makefile
+lorgues_l1d-flat-routed``, with the clock arrivals at the port registers of
+both levels from ``scripts/port_clocks.tcl``) was written but not run:
+run A has no SPEF and run B no final netlist yet. Hold at FF, IR drop, power
+and the top's SLVT share on a final layout are not known. The routed
+picture ``doc/images/lorgues_l1d_routed.png`` shows run A, drawn by
+``routed_image.tcl`` at 300 pixels wide.
