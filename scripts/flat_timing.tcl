@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_timing.tcl : top and partitions timed flat at SS
+# flat_timing.tcl : top and partitions timed flat
 # ============================================================================
 
 set step $::env(FLAT_STEP)
@@ -41,21 +41,31 @@ if {$step eq "level"} {
 # ----------------------------------------------------------------------------
 # The partition's netlist stands in for its timing view, so paths run from
 # register to register across the boundary, with the top's constraints and
-# derates on the cells of both levels
+# derates on the cells of both levels. The levels' netlists and parasitics
+# are those of their placed DEFs, or the final ones where given.
 set top        $::env(DESIGN)
 set partition  $::env(PARTITION)
 set copies     $::env(PARTITION_COPIES)
-read_verilog $out/$partition.v
-read_verilog $out/$top.v
-link_design $top
-read_sdc $::env(SDC_FILE)
 
-read_spef $out/$top.spef
-foreach copy $copies {
-  read_spef -path $copy $out/$partition.spef
+proc level_file {name fallback} {
+  expr {[info exists ::env($name)] ? $::env($name) : $fallback}
 }
+read_verilog [level_file PARTITION_NETLIST $out/$partition.v]
+read_verilog [level_file TOP_NETLIST $out/$top.v]
+link_design $top
 
-set report $out/flat
+# Behind the tree the clocks are propagated, and the port budgets count from
+# the mean arrival on the parasitics, so these come first
+read_spef [level_file TOP_SPEF $out/$top.spef]
+foreach copy $copies {
+  read_spef -path $copy [level_file PARTITION_SPEF $out/$partition.spef]
+}
+if {[info exists ::env(ROUTED)]} {
+  set ::clock_tree_built 1
+}
+read_sdc [level_file FLAT_SDC $::env(SDC_FILE)]
+
+set report $out/[level_file FLAT_REPORT flat]
 report_parasitic_annotation > ${report}_annotation.rpt
 
 # ----------------------------------------------------------------------------
@@ -127,3 +137,9 @@ report_checks -through $all_pins -path_delay max -group_path_count 200 -format e
   > ${report}_ends.rpt
 
 puts [exec cat ${report}_summary.txt]
+
+# Clock arrival at the registers on both sides of every boundary, once the
+# clocks are propagated
+if {[info exists ::env(ROUTED)]} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+}
