@@ -27,9 +27,8 @@ part routed   l1d_partition    final     -137.2     -63.45      +0.2       0    
 part lanes    l1d_partition    final     +1.4       0           -3.8       0          0      8,548         partition_lanes.rst
 top routed A  l1d_partition    final     -118.0     -77.94      +0.8       0          0      8,135         top_routed.rst
 top routed A  lorgues_l1d      routed    -106.6     -34.85      +30.8      0          2,135  18,638        top_routed.rst
-top routed B  lorgues_l1d      routed    -114.0     -70.94      +1.8       0          28     n/a           top_routed.rst
+top routed B  lorgues_l1d      routed    -133.6     -124.40     +30.5      0          28     19,645        top_routed.rst
 ============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
 
-DRC is not counted before detailed routing. The top's routed rows give the
-timing at global route, since extraction of run A stopped at its shorts
-and run B had not reached its final database.
+DRC is not counted before detailed routing. The row of the top's run A
+gives the timing at global route, since extraction stopped at its shorts.

@@ -184,11 +184,11 @@ top's other open items stand in ``signoff/pending``.
 6 Not run
 =========
 
-Run B did not reach its final database, GDS or sign-off before this record.
-Flat timing of the routed levels (``make -f flow/Makefile
-lorgues_l1d-flat-routed``, with the clock arrivals at the port registers of
-both levels from ``scripts/port_clocks.tcl``) was written but not run:
-run A has no SPEF and run B no final netlist yet. Hold at FF, IR drop, power
-and the top's SLVT share on a final layout are not known. The routed
-picture ``doc/images/lorgues_l1d_routed.png`` shows run A, drawn by
-``routed_image.tcl`` at 300 pixels wide.
+Run B's routed stage ended at 15:26 with 133,783 cells (10.4% SLVT, cell
+area 19,645 um2, utilization 70.8%) and, on extracted wires at SS, setup WNS
+-133.6 ps, TNS -124.4 ns and hold +30.5 ps. Its final database and SPEF
+were written by ``final.tcl`` outside the build folder, which the running
+sign-off was reading. Its GDS, final reports and sign-off were not run
+before this record. Hold at FF, IR drop and power on a final layout are not
+known. The routed picture ``doc/images/lorgues_l1d_routed.png`` shows run
+B, drawn by ``routed_image.tcl`` at 300 pixels wide.
