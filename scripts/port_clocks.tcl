@@ -59,10 +59,10 @@ proc arrival_rows {channel group side arrivals} {
 # ----------------------------------------------------------------------------
 # Port registers by interface group
 # ----------------------------------------------------------------------------
-set clock_inputs [get_ports {clk hclk}]
-set data_inputs  {}
+set clock_names [lmap port [get_ports {clk hclk}] {get_full_name $port}]
+set data_inputs {}
 foreach port [all_inputs] {
-  if {[lsearch -exact [get_full_name $clock_inputs] [get_full_name $port]] < 0} {
+  if {[get_full_name $port] ni $clock_names} {
     lappend data_inputs $port
   }
 }
