@@ -181,14 +181,43 @@ are now listed with their reasons, and ``--only structure`` passes. The
 on eight gated clocks (``entry_wdata``, ``entry_wstrb``), as a memory. The
 top's other open items stand in ``signoff/pending``.
 
-6 Not run
+6 Flat timing
+=============
+
+Both levels were timed flat in sta, with run B's final netlist and SPEF
+and the partition's, each of the four copies read with ``read_spef -path``,
+the top's functional constraints and clocks propagated. The boundary
+groups are listed in the following table (worst slack of the paths through
+each group's partition pins, in ps).
+
+===========  =====  =========  ========  =========  ========
+Group        Pins   Setup SS   Hold SS   Setup FF   Hold FF
+===========  =====  =========  ========  =========  ========
+lanes_out    4136   -39.9      +71.3     +214.8     +13.4
+lanes_in     4120   -67.2      +258.4    +214.8     +136.1
+requests     1364   -9.3       +37.9     +261.3     +12.2
+commands     100    -17.0      +90.4     +315.3     +17.4
+remote       216    -28.2      +99.5     +296.7     +27.9
+installs     16     +148.4     +88.0     +434.5     +17.2
+core         5508   -98.2      +29.6     +108.2     +4.4
+===========  =====  =========  ========  =========  ========
+
+Over the whole design the worst setup slack is -101.0 ps at SS (TNS
+-168.7 ns) and +50.6 ps at FF, and the worst hold slack +29.6 ps at SS and
+-6.2 ps at FF. The worst incoming lane path ends at a fill-stage clock gate
+enable inside the partition, which misses alone too. 43 drivers were not
+annotated. The first run stopped in the port clock report on a list given
+to ``get_full_name``, which is mended; its table of arrivals was not
+produced in time for this record.
+
+7 Not run
 =========
 
-Run B's routed stage ended at 15:26 with 133,783 cells (10.4% SLVT, cell
+Run B's routed stage ended with 133,783 cells (10.4% SLVT, cell
 area 19,645 um2, utilization 70.8%) and, on extracted wires at SS, setup WNS
 -133.6 ps, TNS -124.4 ns and hold +30.5 ps. Its final database and SPEF
 were written by ``final.tcl`` outside the build folder, which the running
 sign-off was reading. Its GDS, final reports and sign-off were not run
-before this record. Hold at FF, IR drop and power on a final layout are not
-known. The routed picture ``doc/images/lorgues_l1d_routed.png`` shows run
+before this record, so the top's own timing at FF, IR drop and power on a
+final layout are not known. The routed picture ``doc/images/lorgues_l1d_routed.png`` shows run
 B, drawn by ``routed_image.tcl`` at 300 pixels wide.
