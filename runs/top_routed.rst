@@ -175,6 +175,19 @@ record it had run 42 minutes and these checks had ended, as follows.
    FAIL  crossings    1 of 2 items passed (2644 crossings with no [[crossing]] entry)
    FAIL  lvs          6 of 7 items passed (258 shorts)
 
+Its timing on the layout of run A, with parasitics that it extracted
+itself, is listed in the following table (worst slack in ps).
+
+=============  ===============  ============  =============
+Mode, corner   Setup            Hold          Output setup
+=============  ===============  ============  =============
+func, SS       -107.2           +28.6         +76.6
+func, FF       +103.5           +9.3          +216.6
+shift, SS      +8362.8          +28.6         +8192.1
+=============  ===============  ============  =============
+
+The only setup miss is the core request inputs' (``u_part0/c_req_addr[1]``).
+
 Structure failed on 25 unused inputs and the constant ``ahb_hresp``; these
 are now listed with their reasons, and ``--only structure`` passes. The
 ``rtl`` check cannot read the store data FIFO, whose entries are written
