@@ -186,7 +186,9 @@ func, FF       +103.5           +9.3          +216.6
 shift, SS      +8362.8          +28.6         +8192.1
 =============  ===============  ============  =============
 
-The only setup miss is the core request inputs' (``u_part0/c_req_addr[1]``).
+The setup misses are the core request inputs' (``u_part0/c_req_addr[1]``,
+938 of 48,815 ends), and the minimum period of the partition's view at its
+clock pins (-11.6 ps), which comes from the partition's own misses.
 
 Structure failed on 25 unused inputs and the constant ``ahb_hresp``; these
 are now listed with their reasons, and ``--only structure`` passes. The
