@@ -28,6 +28,7 @@ part lanes    l1d_partition    final     +1.4       0           -3.8       0    
 top routed A  l1d_partition    final     -118.0     -77.94      +0.8       0          0      8,135         top_routed.rst
 top routed A  lorgues_l1d      routed    -106.6     -34.85      +30.8      0          2,135  18,638        top_routed.rst
 top routed B  lorgues_l1d      routed    -133.6     -124.40     +30.5      0          28     19,645        top_routed.rst
+part slew     l1d_partition    final     -6.8       -0.06       -4.5       0          0      8,535         partition_slew.rst
 ============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
 
 DRC is not counted before detailed routing. The row of the top's run A
