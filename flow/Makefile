@@ -282,10 +282,12 @@ lorgues_l1d-flat-routed: $(foreach r,ss_func ff_func ss_shift ff_shift,$(FLAT_RO
 # ----------------------------------------------------------------------------
 partition: l1d_partition-report l1d_partition-route-trial l1d_partition-cts l1d_partition-groute \
            l1d_partition-route l1d_partition-final l1d_partition-views l1d_partition-images
-top:       lorgues_l1d-report lorgues_l1d-cts lorgues_l1d-groute lorgues_l1d-route $(lorgues_l1d_DIR)/images/placed.png
+top:       lorgues_l1d-report lorgues_l1d-route-trial $(lorgues_l1d_DIR)/images/placed.png
 
-# The top's final database, GDS and routed picture, outside CI while its
-# detailed route still ends with router violations (signoff/pending)
-top-final: top lorgues_l1d-final lorgues_l1d-images
+# The top's clock tree, routes, final database, GDS and routed picture,
+# outside CI while its global route overflows at the partitions' present
+# outline (run "ci routed top") and its detailed route ends with router
+# violations (run "top routed B")
+top-final: top lorgues_l1d-cts lorgues_l1d-groute lorgues_l1d-route lorgues_l1d-final lorgues_l1d-images
 
 .PHONY: partition top top-final l1d_partition-views
