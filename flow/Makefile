@@ -286,7 +286,7 @@ top:       lorgues_l1d-report lorgues_l1d-route-trial $(lorgues_l1d_DIR)/images/
 
 # The top's clock tree, routes, final database, GDS and routed picture,
 # outside CI while its global route overflows at the partitions' present
-# outline (run "ci routed top") and its detailed route ends with router
+# outline (run "ci routed") and its detailed route ends with router
 # violations (run "top routed B")
 top-final: top lorgues_l1d-cts lorgues_l1d-groute lorgues_l1d-route lorgues_l1d-final lorgues_l1d-images
 
