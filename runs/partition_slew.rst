@@ -60,9 +60,35 @@ CR-6): its inputs leave about 10 ps between setup at SS and hold at FF on a
 quarter of the period, and the clock change moved them by a few
 picoseconds. They stand in ``signoff/pending``.
 
-5 Not run
-=========
+5 Whole sign-off
+================
 
-DRC, LVS, power, IR drop, the bench and mutants were not run on this
-layout; the last whole sign-off of the partition is that of run "part
-routed".
+A whole ``signoff run signoff/l1d_partition.toml --record`` then ran on the
+same layout and sources (commit effac39), in 27 minutes. It ended in
+SIGNOFF OPEN: 26 checks passed and slack is open on the three rows that
+``signoff/pending`` lists. The recorded figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+     fail setup/func/SS: -0.006823 ns, ri_data[29] to u_fill_stage.lane_data[29]$_DFF_P_/D;
+          6 of 29470 endpoints miss
+     fail hold/func/FF: -0.004522 ns, ri_data[250] to u_fill_stage.lane_data[250]$_DFF_P_/D;
+          31 of 29470 endpoints miss
+     fail hold/shift/FF: -0.004522 ns, the same ends
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       10 of 10 items passed
+   SIGNOFF OPEN l1d_partition (not signed off): 26 passed; open: slack
+
+================================  ==========
+Figure                            Value
+================================  ==========
+Static IR drop                    0.50% (3.5 mV)
+Power                             102.5 mW (SRAMs 79.4 mW)
+Clock latency / skew / port skew  217.8 / 41.4 / 25.4 ps
+Clock slew, worst                 55.7 ps
+Synthesized cells                 32,195
+Die area                          29,998 um2
+================================  ==========

@@ -1,19 +1,20 @@
 name,figure,value
 l1d_partition,bench_hit_loads_per_core_cycle,1
 l1d_partition,bench_local_hit_cycles,9
-l1d_partition,bench_remote_hit_beside_owner_traffic_cycles,11
-l1d_partition,bench_remote_hit_cycles,11
+l1d_partition,bench_remote_hit_beside_fill_beats_cycles,24
+l1d_partition,bench_remote_hit_beside_owner_traffic_cycles,12
+l1d_partition,bench_remote_hit_cycles,12
 l1d_partition,bench_store_stream_hit_loads_per_core_cycle,1
 l1d_partition,bench_store_stream_stores_per_cycle,0.335
-l1d_partition,cell_area_um2,7986.18
-l1d_partition,core_area_um2,29359.7
-l1d_partition,die_area_um2,29359.7
+l1d_partition,cell_area_um2,8535.03
+l1d_partition,core_area_um2,29997.9
+l1d_partition,die_area_um2,29997.9
 l1d_partition,excepted_endpoints,0
 l1d_partition,exceptions,4
-l1d_partition,hold_slack_ns,0.00137
+l1d_partition,hold_slack_ns,-0.004522
 l1d_partition,period_ns,0.7407
-l1d_partition,power_mw,98.8207
-l1d_partition,setup_slack_ns,-0.137743
-l1d_partition,synth_cells,29862
-l1d_partition,timed_endpoints,59208
-l1d_partition,wire_length_um,772483
+l1d_partition,power_mw,102.529
+l1d_partition,setup_slack_ns,-0.006823
+l1d_partition,synth_cells,32195
+l1d_partition,timed_endpoints,63784
+l1d_partition,wire_length_um,795264
