@@ -54,7 +54,7 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   SCAN_CHAINS="$$($(1)_SCAN_CHAINS)" RESET_INPUTS="$$($(1)_RESETS)" PLACE_DENSITY=$$($(1)_DENSITY) \
                   FLOW_SDC=$$($(1)_FLOW_SDC) SRAMS="$$($(1)_MACROS)" \
                   CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CLOCK_LAYER=$(CLOCK_LAYER) \
-                  CTS_ARGS="$(CTS_ARGS)" PNR_STAGE_SETTINGS=$(PNR_STAGE_SETTINGS) PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR) \
+                  CTS_ARGS="$(CTS_ARGS)" PNR_STAGE_SETTINGS=$(PNR_STAGE_SETTINGS) PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR) PNR_ROUTE_TRIAL=$(PNR_ROUTE_TRIAL) \
                   CTS_MAX_SKEW=$$(or $$($(1)_MAX_SKEW),$(CTS_MAX_SKEW)) \
                   SETUP_MARGIN=$$(or $$($(1)_SETUP_MARGIN),$(SETUP_MARGIN)) \
                   HOLD_MARGIN=$$(or $$($(1)_HOLD_MARGIN),$(HOLD_MARGIN))
@@ -107,7 +107,7 @@ $$($(1)_DIR)/reports/placed_summary.txt: $$($(1)_DIR)/placed.odb $(SCRIPTS)/repo
 	@echo "$$@"
 	@$$($(1)_ENV) STAGE=placed $$(call run_pnr,$(SCRIPTS)/report.tcl,$$(@D)/../logs/report.log) > /dev/null
 
-$$($(1)_DIR)/route_trial.odb: $$($(1)_DIR)/placed.odb $(SCRIPTS)/route_trial.tcl
+$$($(1)_DIR)/route_trial.odb: $$($(1)_DIR)/placed.odb $(SCRIPTS)/route_trial.tcl $(PNR_ROUTE_TRIAL)
 	@echo "$$@"
 	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/route_trial.tcl,$$(@D)/logs/route_trial.log) > /dev/null
 

@@ -10,7 +10,10 @@ set_routing_layers -signal $::env(LAYERS)
 set report $build/reports/route_trial
 file delete -force ${report}_overflow.rpt ${report}_crowded.rpt
 global_route -allow_congestion -congestion_report_file ${report}_overflow.rpt -verbose
-check_routability -allow_congestion -report_file ${report}_crowded.rpt
+# The router's own report of crowded places, where it gives one
+if {[info exists ::env(PNR_ROUTE_TRIAL)] && $::env(PNR_ROUTE_TRIAL) ne ""} {
+  source $::env(PNR_ROUTE_TRIAL)
+}
 
 # Crowded places inside each soft blockage and 2 um around it, which at the
 # partition are the SRAM pin channels with their halos and mouths
