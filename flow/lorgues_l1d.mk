@@ -7,6 +7,7 @@ PART_LIB                 := $(wildcard build/l1d_partition/views/l1d_partition_s
 PART_LEF                 := $(wildcard build/l1d_partition/views/l1d_partition.lef)
 PART_LIB_FF              := $(wildcard build/l1d_partition/views/l1d_partition_ff.lib)
 PART_LIB_TT              := $(wildcard build/l1d_partition/views/l1d_partition_tt.lib)
+PART_LATENCY             := $(wildcard build/l1d_partition/views/l1d_partition_ss.latency)
 
 lorgues_l1d_RTL          := rtl/common/l1d_pkg.sv \
                             rtl/common/clock_gate.sv \
@@ -22,6 +23,7 @@ lorgues_l1d_BLOCK_LIBS_FF := $(PART_LIB_FF)
 lorgues_l1d_BLOCK_LIBS_TT := $(PART_LIB_TT)
 lorgues_l1d_BLOCK_LEFS   := $(PART_LEF)
 lorgues_l1d_BLOCK_GDS    := $(if $(PART_LEF),build/l1d_partition/final.gds)
+lorgues_l1d_BLOCK_LATENCY := $(if $(PART_LATENCY),l1d_partition $(PART_LATENCY))
 lorgues_l1d_MACROS       := $(TAG_SRAM)
 lorgues_l1d_FLOORPLAN    := flow/lorgues_l1d/floorplan.tcl
 lorgues_l1d_GRID         := flow/lorgues_l1d/grid.tcl
@@ -37,7 +39,13 @@ lorgues_l1d_EDGE_STRIP   := 12.0
 lorgues_l1d_UTIL         := 0.66
 lorgues_l1d_GROWTH       := 1.20
 lorgues_l1d_LAYERS       := M2-M7
-lorgues_l1d_DENSITY      := 0.62
+
+# The crossbar's lanes meet at the spine's centre, where the cells packed to
+# the target density asked for twice the tracks that exist after the tree
+# (run "ci routed"). A lower target and cells swollen where routes crowd
+# spread them over the spine, which is three quarters empty.
+lorgues_l1d_DENSITY      := 0.50
+lorgues_l1d_ROUTABILITY  := 1
 
 # Scan chains the top stitches itself, as index and clock port; the others
 # pass through the partitions

@@ -11,11 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Standard cells, and M7 over the whole die
 # ----------------------------------------------------------------------------
-# The deck wants 45 nm between V6 cuts, which pdngen's default arrays miss
+# The deck wants 45 nm between V6 cuts, which pdngen's default arrays miss.
+# The first M5 strap stands 3 um inside the die, since at 0.3 um its via
+# pads met the core ports' M4 pins (28 router violations, run "top routed B").
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 3.000
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.000
 add_pdn_connect -grid core -layers {M1 M2}

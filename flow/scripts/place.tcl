@@ -21,7 +21,11 @@ foreach script [list $::env(PNR_SETTINGS) $::env(PLACE_SCRIPT)] {
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+set routability {}
+if {$::env(PLACE_ROUTABILITY)} {
+  set routability -routability_driven
+}
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 
 stitch_scan_chains $::env(SCAN_CHAINS)
 
