@@ -55,6 +55,7 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   PLACE_ROUTABILITY=$$(or $$($(1)_ROUTABILITY),0) \
                   FLOW_SDC=$$($(1)_FLOW_SDC) SRAMS="$$($(1)_MACROS)" \
                   CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CLOCK_LAYER=$(CLOCK_LAYER) \
+                  CLOCK_DELAY_CELL=$(CLOCK_DELAY_CELL) BLOCK_LATENCY="$$($(1)_BLOCK_LATENCY)" \
                   CTS_ARGS="$(CTS_ARGS)" PNR_STAGE_SETTINGS=$(PNR_STAGE_SETTINGS) PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR) PNR_ROUTE_TRIAL=$(PNR_ROUTE_TRIAL) \
                   CTS_MAX_SKEW=$$(or $$($(1)_MAX_SKEW),$(CTS_MAX_SKEW)) \
                   SETUP_MARGIN=$$(or $$($(1)_SETUP_MARGIN),$(SETUP_MARGIN)) \
@@ -133,7 +134,8 @@ $$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(SCRIPTS)/groute.tcl $(PNR_STAGE_
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/groute.tcl,$$(@D)/logs/groute.log) > /dev/null
 
-$$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(PNR_ROUTE_REPAIR) $$($(1)_PNR_POST_PLACE_SETTINGS)
+$$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/block_clocks.tcl $(PNR_ROUTE_REPAIR) \
+                          $$($(1)_PNR_POST_PLACE_SETTINGS) $$(wordlist 2,2,$$($(1)_BLOCK_LATENCY))
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr_route,$(SCRIPTS)/route.tcl,$$(@D)/logs/route.log) > /dev/null
 
@@ -215,7 +217,17 @@ $(PART_VIEWS)/l1d_partition_%.lib: build/l1d_partition/final.odb build/l1d_parti
 
 $(PART_VIEWS)/l1d_partition.lef: $(PART_VIEWS)/l1d_partition_ss.lib
 
+# Mean clock latency inside the partition, which the top's clock pins are
+# balanced to
+$(PART_VIEWS)/l1d_partition_%.latency: build/l1d_partition/final.odb build/l1d_partition/final.spef \
+                                       $(PART_VIEWS)/l1d_partition.sdc $(SCRIPTS)/block_latency.tcl
+	@echo "$@"
+	@$(l1d_partition_ENV) CORNER=$* VIEW_SDC=$(PART_VIEWS)/l1d_partition.sdc PARASITICS=build/l1d_partition/final.spef \
+	  LIB_FILES="$(call kit_libs,$(shell echo $* | tr a-z A-Z))" \
+	  $(call run_pnr,$(SCRIPTS)/block_latency.tcl,build/l1d_partition/logs/latency_$*.log) > /dev/null
+
 l1d_partition-views: $(foreach c,$(CORNERS),$(PART_VIEWS)/l1d_partition_$(c).lib) $(PART_VIEWS)/l1d_partition.lef \
+                     $(PART_VIEWS)/l1d_partition_ss.latency \
                      build/l1d_partition/final.v
 
 # ----------------------------------------------------------------------------

@@ -55,6 +55,8 @@ RC_SCRIPT      := $(PLATFORM_DIR)/setRC.tcl
 CTS_BUFFERS    := BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 CLOCK_LAYER    := M5
+# Delay in front of a hardened block's clock pin
+CLOCK_DELAY_CELL := BUFx4f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Layout stream

@@ -28,6 +28,40 @@ detailed_route -output_drc ${report}_drc.rpt \
   -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
 # ----------------------------------------------------------------------------
+# Hardened blocks' clock pins
+# ----------------------------------------------------------------------------
+# Measured on extracted wires and routed incrementally, in two rounds at
+# most, since a buffer's own wires are known only once routed
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {$::env(BLOCK_LATENCY) ne ""} {
+  source flow/scripts/block_clocks.tcl
+  set latencies [read_block_latencies $::env(BLOCK_LATENCY)]
+  set corner    [lindex $::env(TIMING_CORNERS) 0]
+
+  for {set round 0} {$round < 2} {incr round} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build/route_blocks.spef
+    read_spef $build/route_blocks.spef
+    global_route -start_incremental
+    set nets [balance_block_clocks $latencies clk clk $corner $::env(CLOCK_DELAY_CELL)]
+    if {$nets eq ""} {
+      global_route -end_incremental
+      break
+    }
+    detailed_placement
+    foreach name $nets {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc ${report}_drc.rpt \
+      -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 # The routed tree and wires differ from their estimates, so the router's own
