@@ -1,5 +1,5 @@
 # ============================================================================
-# equiv.mk : equivalence check of each level's placed netlist
+# equiv.mk : equivalence check of each level's final netlist
 # ============================================================================
 
 EQUIV_SCRIPT        := tools/equiv.sh

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# equiv.sh : placed netlist of one level proved against its RTL
+# equiv.sh : layout netlist of one level proved against its RTL
 # ============================================================================
 set -euo pipefail
 
@@ -41,9 +41,9 @@ gatesyn ref --top "$DESIGN" "${lib_options[@]}" "${box_options[@]}" "${remove_op
 # ----------------------------------------------------------------------------
 # Candidate
 # ----------------------------------------------------------------------------
-# A copy of the placed netlist without those ports, which become wires
-netlist=$work/in/placed.v
-cp "$BUILD_DIR/placed.v" "$netlist"
+# A copy of the layout netlist without those ports, which become wires
+netlist=$work/in/layout.v
+cp "${EQUIV_NETLIST:?EQUIV_NETLIST is not set}" "$netlist"
 for port in $EQUIV_REMOVED_PORTS; do
   sed -z -i \
     -e "s/,\n *$port)/)/" \
@@ -64,7 +64,15 @@ quoted() {
   echo "$list"
 }
 
+# Both designs start from the level's resets, all active low, held for the
+# four cycles that the integration notes ask for
+resets=""
+for port in ${RESET_INPUTS:?RESET_INPUTS is not set}; do
+  resets="$resets${resets:+, }$port: 0"
+done
+
 sed -e "s|@TOP@|$DESIGN|g" \
+    -e "s|@RESETS@|$resets|" \
     -e "s|@LIBS@|$(quoted "${libs[@]}")|" \
     -e "s|@CLOCKS@|$(quoted $EQUIV_CLOCKS)|" \
     -e "s|@THREADS@|$THREADS|" \
