@@ -16,7 +16,8 @@ include tools/sim.mk
 
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
-        scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims routed
+        scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims routed \
+        ir-sum ir-sum-bad
 
 all: ci
 
@@ -71,14 +72,35 @@ checks: flow checks-bad
 	$(foreach l,$(LEVELS),$(GATE) $(l)-slvt tclsh scripts/check_vt_share.tcl $(call layout_def,$(l)) &&) true
 
 # The own layout checks fail on bad inputs: a turned macro and a moved pin,
-# every RVT cell turned SLVT, and a DEF cut short
-checks-bad: partition-flow
+# every RVT cell turned SLVT, a DEF cut short, and bad sign-off reports for
+# the IR sum
+checks-bad: partition-flow ir-sum-bad
 	@def=$$(tests/cases/bad_floorplan.sh l1d_partition) && \
 	  scripts/expect_fail.sh '^FAIL (macro_orientation|pin)' build/checks/bad_floorplan.log \
 	    $(MAKE) -f flow/Makefile l1d_partition-checks CHECK_DEF=$$def
 	@set -- $$(tests/cases/bad_vt_share.sh l1d_partition) && \
 	  scripts/expect_fail.sh '^FAIL slvt_share .* SLVT of' build/checks/bad_vt.log tclsh scripts/check_vt_share.tcl $$1 && \
 	  scripts/expect_fail.sh '^FAIL slvt_share read' build/checks/short_vt.log tclsh scripts/check_vt_share.tcl $$2
+
+# Static IR drop of both levels added up, from each level's sign-off report
+IR_SUM_LIMIT   := 3.0
+IR_REPORTS     ?= $(foreach l,$(LEVELS),build/signoff/$(l)/report.json)
+
+ir-sum:
+	@$(GATE) ir-sum tclsh scripts/check_ir_sum.tcl $(IR_SUM_LIMIT) $(IR_REPORTS)
+
+# The sum fails over the limit, and on a report that is missing, cut short
+# or without its figure
+ir-sum-bad: FORCE
+	@set -- $$(tests/cases/bad_ir_sum.sh) && \
+	  scripts/expect_fail.sh '^FAIL ir_sum .* over the limit' build/checks/ir_sum_high.log \
+	    tclsh scripts/check_ir_sum.tcl $(IR_SUM_LIMIT) $$1 $$2 && \
+	  scripts/expect_fail.sh '^FAIL ir_sum cannot parse' build/checks/ir_sum_short.log \
+	    tclsh scripts/check_ir_sum.tcl $(IR_SUM_LIMIT) $$1 $$3 && \
+	  scripts/expect_fail.sh '^FAIL ir_sum no IR drop figure' build/checks/ir_sum_error.log \
+	    tclsh scripts/check_ir_sum.tcl $(IR_SUM_LIMIT) $$1 $$4 && \
+	  scripts/expect_fail.sh '^FAIL ir_sum no report' build/checks/ir_sum_missing.log \
+	    tclsh scripts/check_ir_sum.tcl $(IR_SUM_LIMIT) $$1 $$5
 
 equiv: flow
 	$(foreach l,$(LEVELS),$(GATE) $(l)-equiv $(MAKE) -f flow/Makefile $(l)-equiv &&) true

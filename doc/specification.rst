@@ -1152,7 +1152,7 @@ partition utilization              66%                     project's utilization
 channels between partitions        at most 10 um           project's floorplan check                   to be measured
 routing layers                     M1 to M6 partition,     project's floorplan check, router           to be measured
                                    M1 to M7 top
-static IR drop                     1.5% a level, 3% sum    sign-off power grid                         to be measured
+static IR drop                     1.5% a level, 3% sum    sign-off ir, the sum by ``make ir-sum``     to be measured
 local hit latency                  at most 9 cycles        ``+test=latency``,                          to be measured
                                                            ``local_hit_cycles``
 remote hit latency                 at most 12 cycles       ``+test=latency``,                          to be measured
