@@ -17,7 +17,7 @@ include tools/sim.mk
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
         scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims routed \
-        ir-sum ir-sum-bad
+        ir-sum ir-sum-bad flat-routed flat-routed-bad
 
 all: ci
 
@@ -153,6 +153,20 @@ ROUTED_LEVELS  := l1d_partition
 
 routed: flow
 	$(foreach l,$(ROUTED_LEVELS),$(SIGNOFF) run signoff/$(l).toml --only routing,slack --out build/signoff/$(l).routed &&) true
+
+# Flat timing of the routed levels in both modes at SS and FF, with the
+# clocks of both levels' port registers, outside CI while the top is routed
+# outside it; a miss passes only while signoff/pending lists it
+flat-routed: partition-flow
+	@$(GATE) lorgues_l1d-flat-routed $(MAKE) -k -f flow/Makefile lorgues_l1d-flat-routed
+
+# The port clock report fails on a top whose first partition takes its
+# clock from the port, ahead of the top's tree
+flat-routed-bad: FORCE
+	@netlist=$$(tests/cases/bad_port_clocks.sh) && \
+	  scripts/expect_fail.sh '^worst on clk +-[0-9]{3}\.[0-9] ps .* at u_part0/' build/checks/port_clocks.log \
+	    $(MAKE) -f flow/Makefile build/checks/flat_routed/ss_func_summary.txt \
+	      FLAT_ROUTED_DIR=build/checks/flat_routed FLAT_TOP_NETLIST=$$netlist
 
 # ----------------------------------------------------------------------------
 # Continuous integration

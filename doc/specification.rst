@@ -950,6 +950,16 @@ partition's timing view. Each partition builds its own tree from its
 insertion delay and the top's skew are to be measured at clock tree
 synthesis.
 
+The port budgets of both levels count from the mean clock arrival at the
+top's own registers. Every register at either end of a path across a
+partition edge, or behind a top input or ahead of a top output, must
+therefore be clocked within the larger of 5% of its clock's period and
+30 ps of that mean, at every corner. In functional mode this is 37.0 ps on
+``clk`` and 125 ps on ``hclk``, and in shift mode 500 ps. The arrival at a
+register is taken midway between its early and late arrival. Each level's
+sign-off sees only its own registers, so the flat timing of the routed
+levels measures this limit.
+
 ``hclk`` enters at the north edge and clocks only ``ahb_cfg``'s AHB side and
 its reset synchronizer, in the north end of the spine. In ``shift`` mode
 both clocks carry the 100 MHz shift clock on the same trees.
@@ -1147,6 +1157,8 @@ clock, ``func``                    0.7407 ns at SS,        sign-off timing, part
 hold                               SS and FF               sign-off timing                             to be measured
 uncertainty                        setup 22 ps, hold 8 ps  constraints                                 set
 port delays                        section 10              sign-off port budgets                       to be measured
+clock at port registers            37.0 ps of the top's    flat timing of the routed levels            to be measured
+                                   mean (section 9)
 SLVT share                         at most 25%             sign-off                                    to be measured
 partition utilization              66%                     project's utilization script                to be measured
 channels between partitions        at most 10 um           project's floorplan check                   to be measured

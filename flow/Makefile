@@ -268,15 +268,18 @@ lorgues_l1d-flat: $(FLAT_DIR)/flat_summary.txt
 # ----------------------------------------------------------------------------
 # Both levels' final netlists and extracted parasitics, one corner and one
 # mode a session, clocks propagated, with the clock arrival at the port
-# registers of both levels
+# registers of both levels. A session fails when a port register lies
+# outside its limit. FLAT_TOP_NETLIST takes another top netlist on the
+# same parasitics, for the bad case of that report.
 FLAT_ROUTED_DIR = $(lorgues_l1d_DIR)/flat_routed
+FLAT_TOP_NETLIST = $(lorgues_l1d_DIR)/final.v
 FLAT_ROUTED_ENV = PARTITION_NETLIST=$(l1d_partition_DIR)/final.v PARTITION_SPEF=$(l1d_partition_DIR)/final.spef \
-                  TOP_NETLIST=$(lorgues_l1d_DIR)/final.v TOP_SPEF=$(lorgues_l1d_DIR)/final.spef ROUTED=1
+                  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(lorgues_l1d_DIR)/final.spef ROUTED=1
 flat_corner     = $(shell echo $(word 1,$(subst _, ,$(1))) | tr a-z A-Z)
 flat_mode       = $(word 2,$(subst _, ,$(1)))
 
 $(FLAT_ROUTED_DIR)/%_summary.txt: $(l1d_partition_DIR)/final.v $(l1d_partition_DIR)/final.spef \
-                                  $(lorgues_l1d_DIR)/final.v $(lorgues_l1d_DIR)/final.spef $(FLAT_SCRIPT) \
+                                  $(FLAT_TOP_NETLIST) $(lorgues_l1d_DIR)/final.spef $(FLAT_SCRIPT) \
                                   scripts/port_clocks.tcl
 	@mkdir -p $(@D)
 	@echo "$@"
@@ -284,7 +287,8 @@ $(FLAT_ROUTED_DIR)/%_summary.txt: $(l1d_partition_DIR)/final.v $(l1d_partition_D
 	  LIB_FILES="$(call kit_libs,$(call flat_corner,$*))" \
 	  MACRO_LIB_FILES="$(call SRAM_LIB,$(TAG_SRAM)) $(call SRAM_LIB,$(DATA_SRAM))" \
 	  FLAT_SDC=constraints/lorgues_l1d.$(call flat_mode,$*).sdc \
-	  $(call run_flat_timer,$(FLAT_SCRIPT),$(@D)/$*.log)
+	  $(call run_flat_timer,$(FLAT_SCRIPT),$(@D)/$*.log); \
+	  status=$$?; grep -h -E '^(worst on|PASS|FAIL) ' $(@D)/$*_port_clocks.txt; exit $$status
 
 lorgues_l1d-flat-routed: $(foreach r,ss_func ff_func ss_shift ff_shift,$(FLAT_ROUTED_DIR)/$(r)_summary.txt)
 
