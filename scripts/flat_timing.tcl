@@ -63,6 +63,16 @@ foreach copy $copies {
 if {[info exists ::env(ROUTED)]} {
   set ::clock_tree_built 1
 }
+
+# The timer passes no rising edge through a clock gate whose test enable is
+# held at 1, which leaves most registers unclocked in shift mode. The test
+# enables are held at 0 instead, ahead of the constraints that find the mean
+# arrival. The gates' clock arcs are the same, and in functional mode the
+# enables are 0 anyway.
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICGx*"]
+if {[llength $gates]} {
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+}
 read_sdc [level_file FLAT_SDC $::env(SDC_FILE)]
 
 set report $out/[level_file FLAT_REPORT flat]
