@@ -30,9 +30,12 @@ top routed A  lorgues_l1d      routed    -106.6     -34.85      +30.8      0    
 top routed B  lorgues_l1d      routed    -133.6     -124.40     +30.5      0          28     19,645        top_routed.rst
 part slew     l1d_partition    final     -6.8       -0.06       -4.5       0          0      8,535         partition_slew.rst
 ci routed     lorgues_l1d      groute    -74.6      -26.81      +30.9      27,181     n/a    18,543        ci_routed_top.rst
+flat routed   both, flat       routed    -101.0     -168.67     -6.2       n/a        n/a    n/a           flat_routed_b.rst
 top spread    lorgues_l1d      final     -74.0      -43.84      +7.0       0          0      19,152        top_spread.rst
 ============  ===============  ========  =========  ==========  =========  =========  =====  ============  ==================
 
-DRC is not counted before detailed routing. The row of the top's run A
+DRC is not counted before detailed routing. Run "flat routed" timed the
+partition of run "top routed A" and the top of run B flat, and built no
+layout. The row of the top's run A
 gives the timing at global route, since extraction stopped at its shorts,
 and that of run "ci routed" the timing after the clock tree.
