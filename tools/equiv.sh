@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
-# equiv.sh : layout netlist of one level proved against its RTL
+# equiv.sh : layout netlists of one level proved against its RTL
 # ============================================================================
 set -euo pipefail
 
 # eqcheck refuses a path through a link and inputs in its working folder,
 # so it runs in the level's real folder with its inputs one folder below
 level_dir=$(cd "$BUILD_DIR" && pwd -P)
+template=$(realpath "$EQUIV_JOB")
 work=$level_dir/equiv
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -39,22 +40,27 @@ gatesyn ref --top "$DESIGN" "${lib_options[@]}" "${box_options[@]}" "${remove_op
   > "$work/ref.log" 2>&1
 
 # ----------------------------------------------------------------------------
-# Candidate
+# Candidates
 # ----------------------------------------------------------------------------
-# A copy of the layout netlist without those ports, which become wires
-netlist=$work/in/layout.v
-cp "${EQUIV_NETLIST:?EQUIV_NETLIST is not set}" "$netlist"
-for port in $EQUIV_REMOVED_PORTS; do
-  sed -z -i \
-    -e "s/,\n *$port)/)/" \
-    -e "s/\n *$port,\n/\n/" \
-    -e "s/\n *output \(\[[0-9]*:[0-9]*\] \)\?$port;/\n wire \1$port;/" \
-    "$netlist"
+# Copies of the layout netlists, oldest first, without those ports, which
+# become wires
+candidates=()
+for source in ${EQUIV_NETLISTS:?EQUIV_NETLISTS is not set}; do
+  netlist=in/layout${#candidates[@]}.v
+  cp "$source" "$work/$netlist"
+  for port in $EQUIV_REMOVED_PORTS; do
+    sed -z -i \
+      -e "s/,\n *$port)/)/" \
+      -e "s/\n *$port,\n/\n/" \
+      -e "s/\n *output \(\[[0-9]*:[0-9]*\] \)\?$port;/\n wire \1$port;/" \
+      "$work/$netlist"
+  done
+  candidates+=("$netlist")
 done
 cp -r "$BUILD_DIR/stages" "$work/in/stages"
 
 # ----------------------------------------------------------------------------
-# Job
+# Jobs
 # ----------------------------------------------------------------------------
 quoted() {
   local list=""
@@ -71,25 +77,44 @@ for port in ${RESET_INPUTS:?RESET_INPUTS is not set}; do
   resets="$resets${resets:+, }$port: 0"
 done
 
-sed -e "s|@TOP@|$DESIGN|g" \
-    -e "s|@RESETS@|$resets|" \
-    -e "s|@LIBS@|$(quoted "${libs[@]}")|" \
-    -e "s|@CLOCKS@|$(quoted $EQUIV_CLOCKS)|" \
-    -e "s|@THREADS@|$THREADS|" \
-    -e "s|@WALL@|$EQUIV_WALL_S|" \
-    "$EQUIV_JOB" > "$work/job.yaml"
-if [ -n "$EQUIV_KEYS" ]; then
-  printf '%s\n' "$EQUIV_KEYS" >> "$work/job.yaml"
-fi
+# job STEP GOLDEN CANDIDATE writes jobSTEP.yaml. Synthesis hints serve
+# only the first step, from the RTL to the first netlist.
+job() {
+  sed -e "s|@TOP@|$DESIGN|g" \
+      -e "s|@GOLDEN@|$2|" \
+      -e "s|@CANDIDATE@|$3|" \
+      -e "s|@RESETS@|$resets|" \
+      -e "s|@LIBS@|$(quoted "${libs[@]}")|" \
+      -e "s|@CLOCKS@|$(quoted $EQUIV_CLOCKS)|" \
+      -e "s|@THREADS@|$THREADS|" \
+      -e "s|@WALL@|$EQUIV_WALL_S|" \
+      -e "s|@STEP@|$1|g" \
+      "$template" > "$work/job$1.yaml"
+  if [ "$1" -gt 0 ]; then
+    sed -i '/^hints:/d' "$work/job$1.yaml"
+  fi
+  if [ -n "$EQUIV_KEYS" ]; then
+    printf '%s\n' "$EQUIV_KEYS" >> "$work/job$1.yaml"
+  fi
+}
 
 # ----------------------------------------------------------------------------
-# Proof
+# Proofs
 # ----------------------------------------------------------------------------
+# The first netlist against the RTL, each later one against the one before.
 # Only exit 0 is a proof. Exit 2 is no answer and can hide a fault.
 cd "$work"
-start=$(date +%s)
-status=0
-eqcheck --config job.yaml > run.log 2>&1 || status=$?
-echo "eqcheck of $DESIGN: exit $status after $(( $(date +%s) - start )) s, log $work/run.log"
-tail -n 5 run.log
-exit $status
+golden=in/ref.v
+for step in "${!candidates[@]}"; do
+  job "$step" "$golden" "${candidates[$step]}"
+  start=$(date +%s)
+  status=0
+  eqcheck --config "job$step.yaml" > "run$step.log" 2>&1 || status=$?
+  echo "eqcheck of $DESIGN, ${golden#in/} against ${candidates[$step]#in/}: exit $status" \
+    "after $(( $(date +%s) - start )) s, log $work/run$step.log"
+  tail -n 5 "run$step.log"
+  if [ "$status" -ne 0 ]; then
+    exit "$status"
+  fi
+  golden=${candidates[$step]}
+done
