@@ -106,7 +106,7 @@ equiv: flow
 	$(foreach l,$(LEVELS),$(GATE) $(l)-equiv $(MAKE) -f flow/Makefile $(l)-equiv &&) true
 
 # ----------------------------------------------------------------------------
-# Scan shift and reset simulations, outside CI
+# Scan shift and reset simulations
 # ----------------------------------------------------------------------------
 # Each level runs its newest layout netlist in build/, or NETLIST_<level>,
 # and the top runs with the partition's netlist inside it
@@ -142,27 +142,26 @@ reset-sim-bad: FORCE
 	  $(RESET_SIM) RUN_TAG=bad scripts/expect_fail.sh '^UNKNOWN c_req_ready' build/checks/reset_sim.log \
 	    scripts/reset_xcheck.sh l1d_partition rtl $$rtl
 
-# Layout netlists first, then the simulations on them and on bad inputs
+# The routed netlists, and the simulations on them and on bad inputs
 layout-sims: flow
-	$(MAKE) -f flow/Makefile $(foreach l,$(LEVELS),build/$(l)/placed.v)
-	$(MAKE) scan-sim reset-sim scan-sim-bad reset-sim-bad
+	$(MAKE) scan-sim reset-sim scan-sim-bad reset-sim-bad $(foreach l,$(LEVELS),NETLIST_$(l)=build/$(l)/final.v)
 
 # Routed levels: router rules and routing, and slack in every mode and corner
 # on the extracted layout; a miss passes only while signoff/pending lists it
-ROUTED_LEVELS  := l1d_partition
+ROUTED_LEVELS  := $(LEVELS)
 
 routed: flow
 	$(foreach l,$(ROUTED_LEVELS),$(SIGNOFF) run signoff/$(l).toml --only routing,slack --out build/signoff/$(l).routed &&) true
 
 # Flat timing of the routed levels in both modes at SS and FF, with the
-# clocks of both levels' port registers, outside CI while the top is routed
-# outside it; a miss passes only while signoff/pending lists it
-flat-routed: partition-flow
+# clocks of both levels' port registers; a miss passes only while
+# signoff/pending lists it
+flat-routed: flow
 	@$(GATE) lorgues_l1d-flat-routed $(MAKE) -k -f flow/Makefile lorgues_l1d-flat-routed
 
 # The port clock report fails on a top whose first partition takes its
 # clock from the port, ahead of the top's tree
-flat-routed-bad: FORCE
+flat-routed-bad: flow
 	@netlist=$$(tests/cases/bad_port_clocks.sh) && \
 	  scripts/expect_fail.sh '^worst on clk +-[0-9]{3}\.[0-9] ps .* at u_part0/' build/checks/port_clocks.log \
 	    $(MAKE) -f flow/Makefile build/checks/flat_routed/ss_func_summary.txt \
@@ -171,7 +170,7 @@ flat-routed-bad: FORCE
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench mutants early checks equiv layout-sims routed
+ci: bench mutants early checks equiv layout-sims routed flat-routed flat-routed-bad
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI

@@ -189,9 +189,10 @@ $(1)-gds:         $$($(1)_DIR)/final.gds
 $(1)-checks: $$($(1)_DIR)/placed.def
 	@$$($(1)_ENV) DEF_FILE=$$(or $$(CHECK_DEF),$$<) $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl
 
-# Placed netlist against the RTL
-$(1)-equiv: $$($(1)_DIR)/placed.v $$($(1)_DIR)/synth.v $(EQUIV_SCRIPT) $(EQUIV_JOB)
-	@$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" $$(call run_equiv,$(1))
+# Placed netlist against the RTL, and the final one against the placed one
+$(1)-equiv: $$($(1)_DIR)/placed.v $$($(1)_DIR)/final.v $$($(1)_DIR)/synth.v $(EQUIV_SCRIPT) $(EQUIV_JOB)
+	@$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	  EQUIV_NETLISTS="$$($(1)_DIR)/placed.v $$($(1)_DIR)/final.v" $$(call run_equiv,$(1))
 endef
 
 $(foreach d,$(DESIGNS),$(eval $(call STAGES,$(d))))
@@ -299,12 +300,7 @@ lorgues_l1d-flat-routed: $(foreach r,ss_func ff_func ss_shift ff_shift,$(FLAT_RO
 # ----------------------------------------------------------------------------
 partition: l1d_partition-report l1d_partition-route-trial l1d_partition-cts l1d_partition-groute \
            l1d_partition-route l1d_partition-final l1d_partition-views l1d_partition-images
-top:       lorgues_l1d-report lorgues_l1d-route-trial $(lorgues_l1d_DIR)/images/placed.png
+top:       lorgues_l1d-report lorgues_l1d-route-trial lorgues_l1d-cts lorgues_l1d-groute \
+           lorgues_l1d-route lorgues_l1d-final lorgues_l1d-images
 
-# The top's clock tree, routes, final database, GDS and routed picture,
-# outside CI while its global route overflows at the partitions' present
-# outline (run "ci routed") and its detailed route ends with router
-# violations (run "top routed B")
-top-final: top lorgues_l1d-cts lorgues_l1d-groute lorgues_l1d-route lorgues_l1d-final lorgues_l1d-images
-
-.PHONY: partition top top-final l1d_partition-views
+.PHONY: partition top l1d_partition-views
