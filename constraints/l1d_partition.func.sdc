@@ -47,15 +47,17 @@ set edge [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 # Core port, outer edge
 # ----------------------------------------------------------------------------
+# The top's budgets plus its share of the path to these pins: port cell,
+# edge strip wire and the clock balance between the levels
 set core_in    [get_ports c_req_* -filter "direction == input"]
 set core_ready [get_ports c_req_ready]
 set core_rsp   [get_ports c_rsp_*]
 
-set_input_delay  {*}$edge -max 330 $core_in
+set_input_delay  {*}$edge -max 370 $core_in
 set_input_delay  {*}$edge -min 0   $core_in
-set_output_delay {*}$edge -max 330 $core_ready
+set_output_delay {*}$edge -max 370 $core_ready
 set_output_delay {*}$edge -min 0   $core_ready
-set_output_delay {*}$edge -max 300 $core_rsp
+set_output_delay {*}$edge -max 330 $core_rsp
 set_output_delay {*}$edge -min 0   $core_rsp
 
 # ----------------------------------------------------------------------------

@@ -1035,6 +1035,29 @@ Each port has a register at the pin, apart from ``cK_req_ready`` and
 ``l2_link_reset``, which pass one gate with a synchronized reset
 (section 2.2). The reset's assertion is asynchronous and is not timed.
 
+The core ports cross the top between the die edge and the partition's
+outer edge, through the top's port cell and the 12 um edge strip. The
+partition's external delays on ``c_req_*`` and ``c_rsp_*`` are therefore
+the top's plus the top's share of the path, derived in the following
+table. The clock balance is the time by which the top's tree may deliver
+the partitions' port registers away from the top's own mean arrival: 20 ps
+early, which costs the requests, and 10 ps late, which costs the ready and
+the responses. The cell figures are estimates at SS, apart from the input
+buffer, which was read at the top's sign-off of the layout "top routed A".
+An output cell is counted less the time that the partition's driver gains
+on the lighter load at its pin.
+
+=======================  ============  ===========  =======  ===========  ==================
+Partition pins           Top's cells   Strip wire   Clock    Top's share  Partition's delay
+=======================  ============  ===========  =======  ===========  ==================
+``c_req_*`` inputs       16 ps         4 ps         20 ps    40 ps        370 ps
+``c_req_ready`` output   26 ps         4 ps         10 ps    40 ps        370 ps
+``c_rsp_*`` outputs      16 ps         4 ps         10 ps    30 ps        330 ps
+=======================  ============  ===========  =======  ===========  ==================
+
+The ready's cells are the top's reset gate and its output buffer. Minimum
+delays stay at 0 ps on both levels.
+
 11 Power grid and IR drop
 =========================
 

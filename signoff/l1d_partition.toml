@@ -27,25 +27,26 @@ model = ["tb/models/fakeram7_64x256.v"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Outer edge: the top's core budgets. Inner edge: 40% of the period inside
-# each level and 20% for the channel and spine (444.7 ps outside), lanes 25%
-# in the owner and the requester (555 ps outside). Scan passes straight
-# through to the top's scan ports.
+# Outer edge: the top's core budgets and the top's share of the path to the
+# partition's pins (40 ps on requests and ready, 30 ps on responses). Inner
+# edge: 40% of the period inside each level and 20% for the channel and
+# spine (444.7 ps outside), lanes 25% in the owner and the requester
+# (555 ps outside). Scan passes straight through to the top's scan ports.
 [[timing.port]]
 name      = "c_req_ready"
-output_ns = [0.0, 0.330]
+output_ns = [0.0, 0.370]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name     = "c_req_*"
-input_ns = [0.0, 0.330]
+input_ns = [0.0, 0.370]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 10
 
 [[timing.port]]
 name      = "c_rsp_*"
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.330]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
