@@ -48,18 +48,27 @@ proc ungated_source {net} {
   return ""
 }
 
-# Leaf nets of the tree: nets that a buffer drives into register clock pins,
-# with no clock gate above them, as a dict from clock port to nets
+# Leaf nets of the tree: nets that a buffer drives into flip-flop clock pins
+# alone, with no clock gate above them, as a dict from clock port to nets.
+# A net that also drives clock buffers or gates lies higher in the tree, and
+# an SRAM pin there would delay every register below it.
 proc register_leaves {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
     set registers 0
+    set others    0
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]} {
         incr registers
+      } else {
+        incr others
       }
     }
-    if {$registers == 0 || [llength [$net getBTerms]] > 0} {
+    if {$registers == 0 || $others > 0 || [llength [$net getBTerms]] > 0} {
       continue
     }
     set port [ungated_source $net]
