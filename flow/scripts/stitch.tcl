@@ -100,6 +100,14 @@ proc stitch_scan_chains {chains} {
       set last  [nearest_flop $flops "scan_out\[$index\]"]
       set flops [lsearch -all -inline -not -exact $flops $last]
       dict set ends $index [list $first $last]
+
+      # The last flop drives the scan output, whose budget holds in
+      # functional mode too, and repair never resizes a scan flop, so it
+      # takes the SLVT twin
+      set master [[$last getMaster] getName]
+      if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast] && $fast ne $master} {
+        $last swapMaster [[ord::get_db] findMaster $fast]
+      }
     }
     set ordered [serpentine $flops [expr {8 * [llength $indexes]}]]
     set count   [llength $ordered]
