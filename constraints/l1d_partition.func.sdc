@@ -78,14 +78,15 @@ set_output_delay {*}$edge -min 0     $spine_out
 # ----------------------------------------------------------------------------
 # The lane path runs combinationally through the crossbar from the owner's
 # remote_out to the requester's fill_stage: 25% of the period in each
-# partition, 50% in the spine
+# partition, 50% in the spine. The crossbar's multiplexer and wire take at
+# least 20 ps at FF, which the top holds, so the lanes in arrive no earlier.
 set lanes_out [get_ports {ro_valid ro_dest ro_slot ro_sectors ro_data}]
 set lanes_in  [get_ports {ri_*}]
 
 set_output_delay {*}$edge -max 555 $lanes_out
 set_output_delay {*}$edge -min 0   $lanes_out
 set_input_delay  {*}$edge -max 555 $lanes_in
-set_input_delay  {*}$edge -min 0   $lanes_in
+set_input_delay  {*}$edge -min 20  $lanes_in
 
 # ----------------------------------------------------------------------------
 # Scan ports

@@ -57,7 +57,8 @@ set_output_delay {*}$edge -min 0   [get_ports scan_out]
 # ----------------------------------------------------------------------------
 # Functional ports
 # ----------------------------------------------------------------------------
-# The functional budgets stay, well inside the shift period
+# The functional budgets stay, well inside the shift period. The crossbar
+# keeps its minimum delay ahead of the lanes in.
 set core_in    [get_ports c_req_* -filter "direction == input"]
 set core_ready [get_ports c_req_ready]
 set core_rsp   [get_ports c_rsp_*]
@@ -79,4 +80,4 @@ set_output_delay {*}$edge -min 0     $spine_out
 set_output_delay {*}$edge -max 555   $lanes_out
 set_output_delay {*}$edge -min 0     $lanes_out
 set_input_delay  {*}$edge -max 555   $lanes_in
-set_input_delay  {*}$edge -min 0     $lanes_in
+set_input_delay  {*}$edge -min 20    $lanes_in

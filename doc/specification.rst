@@ -996,6 +996,21 @@ would put a fan-out of 256 on each decode in the same 185 ps. The lane
 register adds no cycle, because the data stage reads a sector from it in
 the cycle before it reaches its slot (section 5.4).
 
+The lanes in have a minimum delay as well. Every path into the ``ri_``
+pins passes the AND-OR select of ``xbar``, whose select is the registered
+grant, and the wire across the spine, from an owner's ``ro_`` pins or from
+the top's L2 beat register. That takes at least 20 ps at FF, so the
+partition is constrained with a minimum input delay of 20 ps on ``ri_*``,
+while ``ro_*`` keep 0 ps. With 0 ps at both ends the receiver padded each
+of its 1,030 inputs with about 45 ps of buffers at FF, which take about
+125 ps of its 185 ps at SS (run "part region"), and the lane register
+missed setup at SS and hold at FF together. The top must therefore hold
+every path into a partition's ``ri_`` pins to at least 20 ps at FF after
+that partition's mean clock arrival. From an owner's ``ro_`` pins that is
+20 ps plus the time by which the owner's clock leads the requester's.
+Flat timing of the layout "top routed B" read +136.1 ps of hold at FF on
+these paths, with the receiver's earlier padding.
+
 At first ``xbar`` granted a line and passed it in the same cycle, so the
 grant lay in the lane's path. At the top's placement the spine's part of
 that path then took 490 to 510 ps against its 370 ps, and the path missed

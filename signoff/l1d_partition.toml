@@ -31,7 +31,8 @@ model = ["tb/models/fakeram7_64x256.v"]
 # partition's pins (40 ps on requests and ready, 30 ps on responses). Inner
 # edge: 40% of the period inside each level and 20% for the channel and
 # spine (444.7 ps outside), lanes 25% in the owner and the requester
-# (555 ps outside). Scan passes straight through to the top's scan ports.
+# (555 ps outside), with at least 20 ps in the crossbar ahead of the lanes
+# in. Scan passes straight through to the top's scan ports.
 [[timing.port]]
 name      = "c_req_ready"
 output_ns = [0.0, 0.370]
@@ -64,7 +65,7 @@ load_ff   = 10
 
 [[timing.port]]
 name     = "ri_*"
-input_ns = [0.0, 0.555]
+input_ns = [0.020, 0.555]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 10
 
