@@ -48,9 +48,9 @@ proc ungated_source {net} {
   return ""
 }
 
-# Leaf nets of the tree: nets that a buffer drives into flip-flop clock pins
-# alone, with no clock gate above them, as a dict from clock port to nets.
-# A net that also drives clock buffers or gates lies higher in the tree, and
+# Leaf nets of the tree: nets that a buffer drives into register and clock
+# gate pins alone, with no clock gate above them, as a dict from clock port
+# to nets. A net that also drives clock buffers lies higher in the tree, and
 # an SRAM pin there would delay every register below it.
 proc register_leaves {} {
   set leaves {}
@@ -62,7 +62,7 @@ proc register_leaves {} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]} {
         incr registers
       } else {
         incr others
