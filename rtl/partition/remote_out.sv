@@ -112,9 +112,14 @@ module remote_out
     .clk_out     (head_clock)
   );
 
+  // The second entry's data takes every pushed line. It is read only while
+  // second_valid is set, which only a second_load sets, and every push in
+  // that time is a second_load too. The gate is clocked about 160 ps ahead
+  // of its registers, and an enable through the ro_taken input missed its
+  // setup.
   clock_gate u_second_gate (
     .clk_in      (clk),
-    .enable      (second_load),
+    .enable      (push),
     .test_enable (test_enable),
     .clk_out     (second_clock)
   );
