@@ -314,10 +314,13 @@ each change had to survive and the test that covers it.
        gates, whose enables then come from flip-flops. In the cycle between,
        the data stage counts the sector in the register as present in its
        slot and returns its data from there. A FILL comes only after the
-       fill decision, so the bank write reads the slots alone.
+       fill decision, so the bank write reads the slots alone. The lanes
+       in take the crossbar's minimum delay of 20 ps (specification,
+       section 10), so that hold padding at FF leaves room for setup at SS.
      - ``+test=latency`` (``remote_hit_cycles`` 12), ``+test=remote``,
        ``+test=races``. The testbench fails in five runs with the return
-       path from the lane register cut. Run "part lanes".
+       path from the lane register cut. Runs "part lanes" and "part
+       split".
    * - CR-7
      - low
      - A remote line that loses one cycle at the crossbar to an L2 beat of
