@@ -178,17 +178,21 @@ hold end at FF is a scan input too (+2.9 ps).
 6 Not run
 =========
 
-The whole sign-off run (``--record``) was not run on this layout, so
-``runs/signoff.csv`` still holds run "part slew", and drc, lvs, antenna,
-power and IR drop, electrical and the constraint checks were not read on
-run "part split". The floorplan and scan target check passed (20 of 20),
-the equivalence checker proved the placed netlist equal to the RTL (exit
-0), the scan shift simulation passed on all four chains of the final
-netlist (3,508, 3,508, 3,508 and 3,505 flops), the reset simulation passed
-on the RTL and the final netlist, and the twelve testbench runs passed.
-``make bench`` and ``make mutants``, which the RTL change of run "part
-gate" calls for, waited for the machine's sign-off lock behind other runs
-and had not started when this record was written.
+``signoff run --only electrical,sdc`` passed on the same layout (13 of 13
+and 20 of 20 items), the port budgets above among them. The whole sign-off
+run (``--record``) was not run on this layout, so ``runs/signoff.csv``
+still holds run "part slew", and drc, lvs, antenna, power and IR drop were
+not read on run "part split".
+
+The floorplan and scan target check passed (20 of 20), and the
+equivalence checker proved the placed netlist equal to the RTL (exit 0).
+The scan shift simulation passed on all four chains of the final netlist
+(3,508, 3,508, 3,508 and 3,505 flops), and the reset simulation on the RTL
+and the final netlist. The twelve testbench runs passed, and ``make
+bench`` passed at both levels (15 of 15 and 16 of 16 bench items,
+``remote_hit_cycles`` 12). ``make mutants``, which the RTL change of run
+"part gate" also calls for, waited for the machine's sign-off lock behind
+other runs and had not ended when this record was written.
 
 The top was not rebuilt. It has yet to take the new partition views, meet
 its share of the core budgets (its port cells, the edge strip and a clock
