@@ -190,9 +190,10 @@ The scan shift simulation passed on all four chains of the final netlist
 (3,508, 3,508, 3,508 and 3,505 flops), and the reset simulation on the RTL
 and the final netlist. The twelve testbench runs passed, and ``make
 bench`` passed at both levels (15 of 15 and 16 of 16 bench items,
-``remote_hit_cycles`` 12). ``make mutants``, which the RTL change of run
-"part gate" also calls for, waited for the machine's sign-off lock behind
-other runs and had not ended when this record was written.
+``remote_hit_cycles`` 12). ``make mutants`` passed with the RTL of run
+"part gate": 30 of 30 mutants caught, 18 of 20 of the control logic's, with
+the same two survivors as at commit 25b68e3, and line and branch coverage
+of 99.6% and 99.1%.
 
 The top was not rebuilt. It has yet to take the new partition views, meet
 its share of the core budgets (its port cells, the edge strip and a clock
