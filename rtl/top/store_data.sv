@@ -28,14 +28,18 @@ module store_data
   // Stores arrive and leave for L2 in program order. A store's request credit
   // comes back only once it has left, so an arrival always finds a free entry.
   // Each entry has its own clock gate, so the late arrival drives eight gate
-  // enables rather than the load multiplexers of 2,304 flip-flops.
-  logic [SECTOR_BITS-1:0] entry_wdata [SPINE_FIFO];
-  logic [STRB_W-1:0]      entry_wstrb [SPINE_FIFO];
-  logic [INDEX_W-1:0]     head;
-  logic [INDEX_W-1:0]     tail;
+  // enables rather than the load multiplexers of 2,304 flip-flops. Each entry
+  // is a register of its own in its generate block, because one array written
+  // on eight clocks reads as a memory.
+  logic [SPINE_FIFO-1:0][SECTOR_BITS-1:0] entry_wdata;
+  logic [SPINE_FIFO-1:0][STRB_W-1:0]      entry_wstrb;
+  logic [INDEX_W-1:0]                     head;
+  logic [INDEX_W-1:0]                     tail;
 
   for (genvar e = 0; e < SPINE_FIFO; e++) begin : g_entry
-    logic entry_clock;
+    logic                   entry_clock;
+    logic [SECTOR_BITS-1:0] wdata;
+    logic [STRB_W-1:0]      wstrb;
 
     clock_gate u_gate (
       .clk_in      (clk),
@@ -45,9 +49,12 @@ module store_data
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_wdata[e] <= push_wdata;
-      entry_wstrb[e] <= push_wstrb;
+      wdata <= push_wdata;
+      wstrb <= push_wstrb;
     end
+
+    assign entry_wdata[e] = wdata;
+    assign entry_wstrb[e] = wstrb;
   end
 
   // --------------------------------------------------------------------------
