@@ -111,9 +111,8 @@ set_output_delay {*}$hclk_edge -min 0   $scan_out_hclk
 # two-stage reset synchronizers: rst_n through the spine's and one beside
 # each core ready port, hresetn through its own. Only the synchronizers see
 # them, so the bound is one period of their clock and no hold check applies.
-# The bound names the synchronizers: synthesis builds the test-mode bypass
-# behind them with a consensus term, through which the timer still traces
-# the pin to every reset load although test_mode is held low.
+# The bound names the synchronizers, the pins' only loads while test_mode
+# is low.
 set clk_reset_sync  [get_cells {u_clk_reset_sync.stage* u_core*_reset_sync.stage*}]
 set hclk_reset_sync [get_cells u_hclk_reset_sync.stage*]
 set_max_delay $clk_period  -ignore_clock_latency -from [get_ports rst_n]   -to $clk_reset_sync

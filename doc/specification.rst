@@ -91,13 +91,16 @@ through a two-stage reset synchronizer in the top. ``rst_n`` also has four
 more synchronizers, one for each core's ready port (below). These six
 synchronizers are the only flip-flops with an asynchronous reset, and they
 are left out of scan. While ``test_mode`` is 1 they pass their reset pin
-straight through, so that scan test controls the reset. All other
-flip-flops take the synchronized reset synchronously, because the kit's
-scan flip-flop has no asynchronous reset. Only control state is reset (valid bits, pointers,
-counters, credits, state machines and the header fields of output
-registers). Data registers, the wide data fields of output registers and
-SRAM contents are not. The partition receives ``clk`` and the synchronized
-``rst_n`` from the top.
+straight through, so that scan test controls the reset. The bypass is the
+synchronizer's output ORed with the pin gated by ``test_mode``, which gives
+the pin while ``test_mode`` is 1 because the synchronizer holds its output
+low while the pin is low. While ``test_mode`` is 0 the pin reaches only the
+synchronizers. All other flip-flops take the synchronized reset
+synchronously, because the kit's scan flip-flop has no asynchronous reset.
+Only control state is reset (valid bits, pointers, counters, credits, state
+machines and the header fields of output registers). Data registers, the
+wide data fields of output registers and SRAM contents are not. The
+partition receives ``clk`` and the synchronized ``rst_n`` from the top.
 
 A reset of ``clk`` alone has the following effects.
 

@@ -57,10 +57,20 @@ puts "$fixed core port cells fixed beside their ports"
 # between the column's partitions, 2 um from the die edge, clear of the taps
 # at the row ends. rst_n and test_mode then reach them through the channel,
 # the only way into the strip that does not cross a partition, and only the
-# synchronized reset runs along the strip to the gate.
+# synchronized reset runs along the strip to the gate. The bypass term of
+# the pins alone (test_mode and rst_n) is one cell that synthesis shares
+# between the four gates, so it is left to the placer like rst_n itself.
 set edge_room  [expr {2 * $dbu}]
 set site_width [$site getWidth]
 set row_step   [$site getHeight]
+
+set ready_gates {}
+for {set core 0} {$core < 4} {incr core} {
+  foreach iterm [[[$block findBTerm c${core}_req_ready] getNet] getITerms] {
+    lappend ready_gates [$iterm getInst]
+  }
+}
+
 for {set core 0} {$core < 4} {incr core} {
   set bterm [$block findBTerm c${core}_req_ready]
   set north [expr {$core % 2 == 0}]
@@ -79,6 +89,15 @@ for {set core 0} {$core < 4} {incr core} {
   foreach iterm [[$bterm getNet] getITerms] {
     foreach input [[$iterm getInst] getITerms] {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set gates 0
+      foreach sink [[$input getNet] getITerms] {
+        if {[$sink getInst] in $ready_gates} {
+          incr gates
+        }
+      }
+      if {$gates > 1} {
         continue
       }
       foreach source [[$input getNet] getITerms] {

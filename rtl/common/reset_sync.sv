@@ -24,7 +24,11 @@ module reset_sync (
     end
   end
 
-  // Scan test drives the reset straight from the pin
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Scan test drives the reset straight from the pin. The bypass is written
+  // without a select, because synthesis gave the select a consensus term
+  // through which the pin reached every reset load with test_mode low.
+  // stage2 is held low while rst_in_n is low, so in test mode the output
+  // still follows the pin.
+  assign rst_out_n = stage2 | (test_mode & rst_in_n);
 
 endmodule
