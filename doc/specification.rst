@@ -79,7 +79,8 @@ The cluster clock is a quarter of the 5.4 Gb/s HBM pin rate. The only
 crossing between the domains is the configuration handshake in ``ahb_cfg``.
 It is a four-phase request and acknowledgement through two-stage
 synchronizers (``sync_2ff``), with a second request from the ``clk`` side
-that asks for the registers again after a ``clk`` reset. The handshake is
+that asks for the registers again after a ``clk`` reset. Each of the three
+crossing signals is sent from a flip-flop of its own. The handshake is
 correct only for ``clk`` faster than ``hclk``, as in the table.
 
 2.2 Resets

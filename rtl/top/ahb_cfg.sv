@@ -185,18 +185,20 @@ module ahb_cfg (
   assign dirty_next = (dirty && !start) || changed;
   assign busy_next  = dirty_next || (send_state_next != SEND_IDLE) || need_sync;
 
+  // The request leaves hclk from a flip-flop of its own, so that the
+  // synchronizer samples one signal and not a decode of two state bits.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       send_state <= SEND_IDLE;
+      request    <= 1'b0;
       dirty      <= 1'b1;
     end
     else begin
       send_state <= send_state_next;
+      request    <= (send_state_next == SEND_REQUEST);
       dirty      <= dirty_next;
     end
   end
-
-  assign request = (send_state == SEND_REQUEST);
 
   // --------------------------------------------------------------------------
   // Ready and read data
@@ -294,11 +296,13 @@ module ahb_cfg (
   // request that follows is taken afresh. An hclk reset holds the request low
   // for at least two hclk cycles, which clk sees because it is the faster
   // clock; any acknowledge it raised meanwhile has fallen before the hclk
-  // side leaves reset.
+  // side leaves reset. The acknowledge is a flip-flop of its own, like the
+  // request, set on entry to TAKE_ACKNOWLEDGE and cleared on leaving it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_state <= TAKE_IDLE;
-      voided     <= 1'b0;
+      take_state  <= TAKE_IDLE;
+      acknowledge <= 1'b0;
+      voided      <= 1'b0;
     end
     else begin
       case (take_state)
@@ -317,20 +321,20 @@ module ahb_cfg (
               take_state <= TAKE_IDLE;
             end
             else begin
-              take_state <= TAKE_ACKNOWLEDGE;
+              take_state  <= TAKE_ACKNOWLEDGE;
+              acknowledge <= 1'b1;
             end
           end
         end
         default: begin
           if (!request_sync) begin
-            take_state <= TAKE_IDLE;
+            take_state  <= TAKE_IDLE;
+            acknowledge <= 1'b0;
           end
         end
       endcase
     end
   end
-
-  assign acknowledge = (take_state == TAKE_ACKNOWLEDGE);
 
   // --------------------------------------------------------------------------
   // Captured values
