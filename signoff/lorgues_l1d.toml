@@ -8,9 +8,14 @@ design  = "signoff/designs/lorgues_l1d.json"
 # takes longer than the default time-outs allow
 patience = 2
 
+# The logic checks can judge the placed layout with -D layout=placed while
+# the top's detailed route does not end clean
+[vars]
+layout = "final"
+
 [files]
 synth = "build/lorgues_l1d/synth.v"
-def   = "build/lorgues_l1d/final.def"
+def   = "build/lorgues_l1d/$layout.def"
 gds   = "build/lorgues_l1d/final.gds"
 
 [[mode]]
@@ -139,3 +144,43 @@ reason = "L2 answers reads alone, whose tags have bit 2 clear (a store's has it 
 what   = "constant_output"
 names  = ["ahb_hresp"]
 reason = "every configuration access completes with an OKAY response"
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted at once and released through two-stage synchronizers on clk, the spine's and one beside each core ready gate"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+modes  = ["func"]
+reason = "asserted at once and released through a two-stage synchronizer on hclk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so that scan test drives each reset straight from its pin"
+
+# ----------------------------------------------------------------------------
+# Configuration handshake between hclk and clk
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_cfg.request"]
+reason = "request of the four-phase change handshake, a level held until the acknowledge rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_cfg.acknowledge", "u_ahb_cfg.need"]
+reason = "acknowledge, held until the request falls, and the fetch after a clk reset, held until a change is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_cfg.way_disable", "u_ahb_cfg.sharing"]
+to     = ["u_ahb_cfg.cfg_way_disable", "u_ahb_cfg.cfg_sharing"]
+reason = "AHB writes wait while a change is on its way, so the words stay still from the request until its acknowledge, and clk captures them only once the synchronized request has risen"
