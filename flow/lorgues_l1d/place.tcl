@@ -59,12 +59,13 @@ puts "$fixed core port cells fixed beside their ports"
 # the only way into the strip that does not cross a partition, and only the
 # synchronized reset runs along the strip to the gate. The bypass term of
 # the pins alone (test_mode and rst_n) is one cell that synthesis shares
-# between the four gates, so it is left to the placer like rst_n itself.
+# between the four gates, and it joins the spine's synchronizer below.
 set edge_room  [expr {2 * $dbu}]
 set site_width [$site getWidth]
 set row_step   [$site getHeight]
 
-set ready_gates {}
+set ready_gates   {}
+set shared_bypass {}
 for {set core 0} {$core < 4} {incr core} {
   foreach iterm [[[$block findBTerm c${core}_req_ready] getNet] getITerms] {
     lappend ready_gates [$iterm getInst]
@@ -98,6 +99,11 @@ for {set core 0} {$core < 4} {incr core} {
         }
       }
       if {$gates > 1} {
+        foreach source [[$input getNet] getITerms] {
+          if {[$source isOutputSignal] && [$source getInst] ni $shared_bypass} {
+            lappend shared_bypass [$source getInst]
+          }
+        }
         continue
       }
       foreach source [[$input getNet] getITerms] {
@@ -317,7 +323,11 @@ puts [format "region l2_response_buffer: %d registers in %.1f x %.1f um below th
 # ----------------------------------------------------------------------------
 # The spine's synchronized reset reaches the partitions' inner edges and the
 # whole spine, so its synchronizer stands at the centre of the spine, the
-# same distance from every edge
+# same distance from every edge. The ready gates' shared bypass cell stands
+# with it, at the channels' height, so that its wires to the gates leave
+# through the channels. Left free, it stood in the south of the spine and
+# its wires crossed the south partitions, over which no horizontal track is
+# free (428 overflowed edges in the trial route).
 set centre_x [expr {[$site getWidth] * ((([$west xMax] + [$east xMin]) / 2) / [$site getWidth])}]
 set centre_y [expr {$row_height * ((([$die yMin] + [$die yMax]) / 2) / $row_height)}]
 set region [odb::dbRegion_create $block clk_reset_sync]
@@ -330,5 +340,8 @@ foreach inst [$block getInsts] {
     $group addInst $inst
   }
 }
-puts [format "region clk_reset_sync: %d registers at x %.3f um, y %.3f um" \
+foreach inst $shared_bypass {
+  $group addInst $inst
+}
+puts [format "region clk_reset_sync: %d cells at x %.3f um, y %.3f um" \
   [llength [$group getInsts]] [microns $centre_x] [microns $centre_y]]
