@@ -34,6 +34,7 @@ part budget   l1d_partition    final     -17.6      -0.16       -2.5       not k
 part split    l1d_partition    final     +0.7       0           +2.9       1          0         8,340         partition_split.rst
 flat routed   both, flat       routed    -101.0     -168.67     -6.2       n/a        n/a       n/a           flat_routed_b.rst
 top spread    lorgues_l1d      final     -74.0      -43.84      +7.0       0          0         19,152        top_spread.rst
+top logic     lorgues_l1d      placed    +4.6       0           +16.0      0          n/a       17,603        top_logic.rst
 ============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
 
 DRC is not counted before detailed routing. Run "flat routed" timed the
