@@ -104,10 +104,17 @@ functional mode. The scan shift simulation passes on all 20 chains (chain
 19 is now 64 flops long) and the reset simulation on the RTL and netlists
 of both levels.
 
+The mutants run of the sign-off (``make mutants``, ``--only
+mutants,coverage``) on this RTL caught 30 of 30 mutants of the whole
+design and 18 of 20 of the control logic, with the same two survivors as
+before (94 and 97, listed in the README). Coverage is 99.58% of lines and
+99.32% of branches. The uncovered branches are the handshake's voided
+request (two) and the drain of a configuration change in ``fill_ctrl``.
+
 5 Not checked
 =============
 
 Neither check has run on a routed top of this RTL, and the crossing entries
 were not run against a netlist that still has the consensus term. The
-gate-level simulation, structure and timing checks were not run in this
-session.
+gate-level simulation, structure and timing checks of the top were not run
+on this RTL.
