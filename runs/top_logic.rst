@@ -104,6 +104,15 @@ functional mode. The scan shift simulation passes on all 20 chains (chain
 19 is now 64 flops long) and the reset simulation on the RTL and netlists
 of both levels.
 
+The entries were also run against a bad input, the floorplan netlist of
+this RTL with the old bypass (``-D
+layout=../bad_bypass/lorgues_l1d/floorplan``, built in a folder of its
+own). The reset entry of ``rst_n`` failed there, as it should::
+
+   fail reset/rst_n: rst_n reaches u_part0.rst_n, which is no flip-flop,
+   rst_n reaches u_part1.rst_n, which is no flip-flop, rst_n reaches
+   u_part2.rst_n, which is no flip-flop and 2599 more
+
 The mutants run of the sign-off (``make mutants``, ``--only
 mutants,coverage``) on this RTL caught 30 of 30 mutants of the whole
 design and 18 of 20 of the control logic, with the same two survivors as
@@ -111,10 +120,12 @@ before (94 and 97, listed in the README). Coverage is 99.58% of lines and
 99.32% of branches. The uncovered branches are the handshake's voided
 request (two) and the drain of a configuration change in ``fill_ctrl``.
 
+The testbench (``make bench``) passes all its runs at both levels, and the
+structure check (``--only structure -D layout=placed``) passes on the
+placed top.
+
 5 Not checked
 =============
 
-Neither check has run on a routed top of this RTL, and the crossing entries
-were not run against a netlist that still has the consensus term. The
-gate-level simulation, structure and timing checks of the top were not run
-on this RTL.
+Neither check has run on a routed top of this RTL. The gate-level
+simulation and the timing checks of the top were not run on this RTL.
