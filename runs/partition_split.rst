@@ -175,14 +175,40 @@ check passes as it stands. The worst setup end at SS is
 well, with +0.7 ps; the lane register follows with +4.5 ps. The worst
 hold end at FF is a scan input too (+2.9 ps).
 
-6 Not run
+6 Whole sign-off
+================
+
+The layout was rebuilt from commit 346c6dd in the same figures (48,849
+cells, final setup at SS +0.2 ps in the flow's report), and the whole
+sign-off ran on it with ``signoff run signoff/l1d_partition.toml --record``
+in 24 minutes. It passed, and its figures are in ``runs/signoff.csv``. The
+run ended with the following lines.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 274 s
+   PASS  slack        36 of 36 items passed, 287 s
+   PASS  routing      6 of 6 items passed, 470 s
+   PASS  drc          3 of 3 items passed, 795 s
+   PASS  mutants      2 of 2 items passed, 853 s
+   PASS  gatesim      24 of 24 items passed, 878 s
+   PASS  power        3 of 3 items passed, 1047 s
+   PASS  ir           2 of 2 items passed, 1166 s
+   PASS  clocks       10 of 10 items passed, 1438 s
+   SIGNOFF PASS l1d_partition: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+The recorded figures include setup +0.7 ps and hold +2.9 ps, 101.5 mW of
+power and a die of 30,104.3 um2. The static IR drop was 0.91% (6.36 mV)
+against the partition's 1.5%. The drc check ran its deck on 65 of the
+die's 325 windows, as the command chooses, and the antenna check does not
+apply to the kit.
+
+7 Not run
 =========
 
 ``signoff run --only electrical,sdc`` passed on the same layout (13 of 13
-and 20 of 20 items), the port budgets above among them. The whole sign-off
-run (``--record``) was not run on this layout, so ``runs/signoff.csv``
-still holds run "part slew", and drc, lvs, antenna, power and IR drop were
-not read on run "part split".
+and 20 of 20 items), the port budgets above among them.
 
 The floorplan and scan target check passed (20 of 20), and the
 equivalence checker proved the placed netlist equal to the RTL (exit 0).
