@@ -24,8 +24,26 @@ read_sdc $::env(FLOW_SDC)
 # ----------------------------------------------------------------------------
 lassign [split $::env(LAYERS) -] bottom top
 set report $build/reports/route
-detailed_route -output_drc ${report}_drc.rpt \
-  -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+# Violations in a router report
+proc route_violations {file} {
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# A call that stops with violations left goes on from its wires in the
+# next
+for {set call 0} {$call < 3} {incr call} {
+  detailed_route -output_drc ${report}_drc.rpt \
+    -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  set violations [route_violations ${report}_drc.rpt]
+  puts "detailed route call [expr {$call + 1}]: $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Hardened blocks' clock pins
