@@ -291,7 +291,11 @@ puts [format "region l2_responses: %d registers, x %.3f to %.3f um, %d rows abov
 # names, stands just south of the spine's centre beside the crossbar, whose
 # grant pops the buffer in the same cycle. Its region is twice as tall as it
 # is wide. In a band twice as wide as tall, the entries' wires to the west
-# lanes left 800 router violations in the 28 um at its west end.
+# lanes left 800 router violations in the 28 um at its west end. Its
+# registers are spread at a fill of 0.35 against the L2 bands' 0.5, at
+# which the crossbar's wires over it left 76 to 109 router violations in
+# its lower half once the partitions grew to 122.256 um.
+set buffer_fill 0.35
 set buffer_registers {}
 foreach inst [$block getInsts] {
   if {[string match {u_l2_link.entry*} [$inst getName]]} {
@@ -304,7 +308,7 @@ foreach inst $buffer_registers {
   set master [$inst getMaster]
   set buffer_area [expr {$buffer_area + [$master getWidth] * double([$master getHeight])}]
 }
-set buffer_side [expr {int(sqrt($buffer_area / $l2_fill))}]
+set buffer_side [expr {int(sqrt($buffer_area / $buffer_fill))}]
 set spine_centre_x [expr {([[[$block findInst u_part0] getBBox] xMax] + [[[$block findInst u_part2] getBBox] xMin]) / 2}]
 set spine_centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set region [odb::dbRegion_create $block l2_response_buffer]
