@@ -1219,3 +1219,12 @@ throughput beside a store stream   1 load per core cycle   ``+test=mixed``      
 B0 ECO size                        at most 400 cells       B0 ECO run record                           to be measured
 routing at macro pins              no violation            sign-off, routed partition                  to be measured
 =================================  ======================  ==========================================  ==============
+
+14 RTL freeze
+=============
+
+The RTL of both levels is frozen at commit b7542bb, the last change to
+``rtl/`` before the first full pass of both levels to GDS and sign-off.
+A later change to ``rtl/`` must give in its commit message the report, the
+review row or the failing test that calls for it. The B0 stepping of
+section 6.2 is such a change, made as an ECO on the routed A0 partition.
