@@ -35,6 +35,7 @@ part split    l1d_partition    final     +0.7       0           +2.9       1    
 flat routed   both, flat       routed    -101.0     -168.67     -6.2       n/a        n/a       n/a           flat_routed_b.rst
 top spread    lorgues_l1d      final     -74.0      -43.84      +7.0       0          0         19,152        top_spread.rst
 top logic     lorgues_l1d      placed    +4.6       0           +16.0      0          n/a       17,603        top_logic.rst
+top split     lorgues_l1d      final     -34.9      -0.79       +1.4       0          0         19,802        top_split.rst
 ============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
 
 DRC is not counted before detailed routing. Run "flat routed" timed the

@@ -1,0 +1,115 @@
+.. ============================================================================
+.. top_split.rst : top on the partition of the budget split
+.. ============================================================================
+
+=========================================
+Run 10: top on the split budgets, routed
+=========================================
+
+1 Run
+=====
+
+The partition of run "part split" (48,849 cells, 122.256 x 246.24 um,
+signed off) was rebuilt, and the top was taken through every stage with
+``make -f flow/Makefile top`` on the RTL frozen at commit b7542bb, which
+writes each store data FIFO entry as a register of its own and sends the
+configuration handshake from flip-flops of their own (run "top logic"). The
+partition now leaves the top 40 ps of the core request and ready budgets and
+30 ps of the response budget, and the route stage delays each partition's
+clock pin to the top's mean arrival (run "top spread").
+
+2 Router violations at the L2 response buffer
+=============================================
+
+The first layout, at commit aae4994, placed the L2 response buffer's
+registers at a fill of 0.5 of their region, as before. The partitions had
+grown from 121.824 to 122.256 um. The first detailed route call stopped at
+109 violations, all within the buffer's region south of the spine's centre,
+38 of them shorts on M6 where the crossbar's lanes cross it:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 109.
+   Short                9     11      0      2     38
+   [WARNING DRT-9910] 109 violations are left after 23 rounds; this call
+   does not close the route.
+   detailed route call 2: 76 violations
+   detailed route call 3: 76 violations
+   [ERROR RCX-0577] 84 faults of the layout; no parasitics are kept.
+
+Further calls went on from the wires but stopped at 76. The region was
+then drawn for a fill of 0.35 (33.1 x 66.2 um against 27.7 x 55.4 um), and
+the first call of the next layout ended with no violation.
+
+3 Results
+=========
+
+The flow's reports gave the following figures for the second layout.
+
+==========================================  ================  ================
+Figure                                      Run "top spread"  This run
+==========================================  ================  ================
+Placed setup at SS, ideal clocks            +2.2 ps           +20.4 ps
+Global route, first routes' overflow        123,616 tracks    125,766 tracks
+Global route, final overflow                0                 0
+Detailed route                              0 violations      0 violations
+Setup at SS after the tree                  n/a               -29.4 ps
+Setup at SS, global route                   -77.1 ps          -35.2 ps
+Setup at SS, final                          -74.0 ps          -34.9 ps
+Total negative slack at SS, final           -43.84 ns         -0.79 ns
+Hold, worst of SS and FF, final             +7.0 ps           +1.4 ps
+Cells, final (taps aside)                   133,135           135,857
+SLVT share, final                           10.6%             13.3%
+Core                                        428.328 x 501.39  429.138 x 501.39
+==========================================  ================  ================
+
+The route stage measured the top's mean arrival at SS at 489.4 ps on
+extracted wires. One buffer went in front of three partitions' clock pins
+and two in front of the fourth. After they were routed, the partitions'
+registers lay between 3.6 ps late and 6.7 ps early against the mean.
+
+The 120 ends that miss setup at SS in the flow's final report are listed in
+the following table.
+
+==============================================  ===========  =====
+Ends                                            Worst (ps)   Count
+==============================================  ===========  =====
+tag update's write word (``u_tag_update``)      -34.9        43
+store data FIFO entry clock gate enables        -30.7        10
+L2 response buffer entries                      -16.6        9
+partition core request inputs                   -13.6        49
+line valid row reads and hit vector             -13.4        5
+core response outputs                           -7.7         4
+==============================================  ===========  =====
+
+The core request inputs, which missed by 74 ps in run "top spread", now
+miss by 13.6 ps at worst. The store data FIFO's clock gates still take their
+enables from the partition's ``sp_req_valid`` and ``sp_req_write`` while
+they are clocked well before their registers. The tag update's write word
+is new among the misses.
+
+4 Flat timing
+=============
+
+``make flat-routed`` timed both levels' final netlists and extracted
+parasitics flat, one corner and mode a session, with the clock arrival at
+the port registers of both levels against the top's mean. The port clocks,
+which missed by up to 76.3 ps in run "flat routed", now pass in every
+session, so their row leaves ``signoff/pending``.
+
+=============  ============  ===========  ===============================
+Session        Setup (ps)    Hold (ps)    Port registers, worst from mean
+=============  ============  ===========  ===============================
+func, SS       -34.7         +20.0        30.0 ps of 37.0, pass
+func, FF       +98.6         +2.7         28.3 ps of 37.0, pass
+shift, SS      +8,061.6      +20.0        30.0 ps of 500, pass
+shift, FF      +8,500.7      +2.7         28.3 ps of 500, pass
+=============  ============  ===========  ===============================
+
+The worst flat setup paths at SS are the partitions' request valid and
+write into the store data FIFO's clock gates (-29.2 ps), the remote-out
+lanes into the L2 response buffer's entries (-13.7 ps) and the core request
+inputs (-13.6 ps). The flat hold at FF, +2.7 ps, is a core request input.
+
+.. image:: ../doc/images/lorgues_l1d_routed.png
+   :width: 320
