@@ -68,9 +68,13 @@ $(1)_CORNER_ENV = TIMING_CORNERS="ss ff" LIB_FILES_SS="$$(call kit_libs,SS)" LIB
                   MACRO_LIB_FILES_SS="$$($(1)_SRAM_LIBS) $$($(1)_BLOCK_LIBS)" \
                   MACRO_LIB_FILES_FF="$$($(1)_SRAM_LIBS) $$(or $$($(1)_BLOCK_LIBS_FF),$$($(1)_BLOCK_LIBS))"
 
-# The list of sources is a prerequisite too, rewritten only when it changes
-$$(shell mkdir -p $$($(1)_DIR) && echo "$$($(1)_RTL) $$($(1)_BLACKBOXES) $$($(1)_BLOCK_LIBS)" > $$($(1)_DIR)/sources.new \
-  && (cmp -s $$($(1)_DIR)/sources.new $$($(1)_DIR)/sources.list || cp $$($(1)_DIR)/sources.new $$($(1)_DIR)/sources.list))
+# The list of sources is a prerequisite too, rewritten only when it changes.
+# Each make writes its own copy and renames it into place, since two makes
+# started together read each other's half-written list as a change and
+# synthesized again.
+$$(shell mkdir -p $$($(1)_DIR) && echo "$$($(1)_RTL) $$($(1)_BLACKBOXES) $$($(1)_BLOCK_LIBS)" \
+  > $$($(1)_DIR)/sources.$$$$$$$$ && (cmp -s $$($(1)_DIR)/sources.$$$$$$$$ $$($(1)_DIR)/sources.list \
+  && rm -f $$($(1)_DIR)/sources.$$$$$$$$ || mv -f $$($(1)_DIR)/sources.$$$$$$$$ $$($(1)_DIR)/sources.list))
 
 $$($(1)_DIR)/synth.v: $$($(1)_RTL) $$($(1)_DIR)/sources.list $$($(1)_SDC) $$($(1)_BLOCK_LIBS) $(SYNTH_SCRIPT)
 	@mkdir -p $$(@D)/logs
