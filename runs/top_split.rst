@@ -111,5 +111,34 @@ write into the store data FIFO's clock gates (-29.2 ps), the remote-out
 lanes into the L2 response buffer's entries (-13.7 ps) and the core request
 inputs (-13.6 ps). The flat hold at FF, +2.7 ps, is a core request input.
 
+5 Whole sign-off, stopped
+=========================
+
+The whole sign-off of this layout (``signoff run signoff/lorgues_l1d.toml
+--record -j 2``) ran twice beside a clean-checkout CI run on the same
+machine. The first time the kernel stopped its process for want of memory
+(22 GB resident) after about 8 minutes. The second time a watchdog stopped
+it at 30 minutes, when less than 4 GB was left free, so that the CI run
+could finish. Before it stopped, the second run gave the following lines.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  design       14 of 14 items passed, 91 s
+   PASS  placement    4 of 4 items passed, 145 s
+   PASS  equiv        6 of 6 items passed, 414 s
+   PASS  crossings    8 of 8 items passed, 511 s
+   PASS  grid         7 of 7 items passed, 1185 s
+   FAIL  lvs          7 of 8 items passed, 1286 s
+           fail pending/shorts: nothing fails under the pending row
+           lorgues_l1d:lvs:shorts: remove the row
+
+The layout passes lvs, so its pending row was removed. The other checks
+(rtl, bench, coverage, mutants, gatesim, drc, routing, parasitics, slack,
+clocks, electrical, power, ir, levels and the rest) were not reached in this
+run. The top's IR drop, and with it the sum of both levels' drops, is
+therefore still not measured. The whole run needs the machine to itself.
+
 .. image:: ../doc/images/lorgues_l1d_routed.png
    :width: 320
