@@ -111,7 +111,30 @@ write into the store data FIFO's clock gates (-29.2 ps), the remote-out
 lanes into the L2 response buffer's entries (-13.7 ps) and the core request
 inputs (-13.6 ps). The flat hold at FF, +2.7 ps, is a core request input.
 
-5 Whole sign-off, stopped
+5 Routed sign-off in CI
+=======================
+
+A clean-checkout CI run of commit 3a6f8ba rebuilt this layout exactly (the
+same final DEF at both levels) and ran ``signoff run --only routing,slack``
+on it. Routing passed (6 of 6 items, 30 minutes). Slack passed 39 of 42
+items and failed the three below, of which only the setup row was listed
+then.
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000827 ns (at least 0), c2_req_wdata[229] to
+   u_part2/c_req_wdata[229]; 1 of 48829 endpoints miss
+   fail hold/shift/FF: -0.000827 ns (at least 0), c2_req_wdata[229] to
+   u_part2/c_req_wdata[229]; 1 of 48829 endpoints miss
+   fail setup/func/SS: -0.042346 ns (at least 0), u_part0/sp_req_write to
+   u_spine.g_core[0].u_store_data.g_entry[4].u_gate.u_icg/ENA; 73 of 48832
+   endpoints miss, by 0.6219 ns in all
+
+The hold miss is a core request input whose port buffer meets the
+partition view's hold at FF 0.8 ps short. Both hold rows now stand in
+``signoff/pending`` beside the setup row.
+
+6 Whole sign-off, stopped
 =========================
 
 The whole sign-off of this layout (``signoff run signoff/lorgues_l1d.toml
