@@ -48,16 +48,18 @@ set edge [at_mean_arrival clk]
 # Core port, outer edge
 # ----------------------------------------------------------------------------
 # The top's budgets plus its share of the path to these pins: port cell,
-# edge strip wire and the clock balance between the levels
+# edge strip wire, the clock balance between the levels and the derates on
+# both clock paths, which no common path offsets from a port. The requests
+# in keep 25 ps of hold at FF for the top as well.
 set core_in    [get_ports c_req_* -filter "direction == input"]
 set core_ready [get_ports c_req_ready]
 set core_rsp   [get_ports c_rsp_*]
 
-set_input_delay  {*}$edge -max 370 $core_in
-set_input_delay  {*}$edge -min 0   $core_in
+set_input_delay  {*}$edge -max 395 $core_in
+set_input_delay  {*}$edge -min -25 $core_in
 set_output_delay {*}$edge -max 370 $core_ready
 set_output_delay {*}$edge -min 0   $core_ready
-set_output_delay {*}$edge -max 330 $core_rsp
+set_output_delay {*}$edge -max 350 $core_rsp
 set_output_delay {*}$edge -min 0   $core_rsp
 
 # ----------------------------------------------------------------------------
@@ -72,6 +74,12 @@ set_input_delay  {*}$edge -max 444.7 $spine_in
 set_input_delay  {*}$edge -min 0     $spine_in
 set_output_delay {*}$edge -max 444.7 $spine_out
 set_output_delay {*}$edge -min 0     $spine_out
+
+# The store request's valid and write enable the spine's store data FIFO
+# clock gates, which are clocked ahead of their registers by their own
+# subtrees: a quarter of the period here, as on the lanes
+set store_out [get_ports {sp_req_valid sp_req_write}]
+set_output_delay {*}$edge -max 555 $store_out
 
 # ----------------------------------------------------------------------------
 # Remote lanes, inner edge

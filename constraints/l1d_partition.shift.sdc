@@ -67,16 +67,17 @@ set spine_out  [get_ports {sp_req_* lc_* rc_* fc_*} -filter "direction == output
 set lanes_out  [get_ports {ro_valid ro_dest ro_slot ro_sectors ro_data}]
 set lanes_in   [get_ports {ri_*}]
 
-set_input_delay  {*}$edge -max 370   $core_in
-set_input_delay  {*}$edge -min 0     $core_in
+set_input_delay  {*}$edge -max 395   $core_in
+set_input_delay  {*}$edge -min -25   $core_in
 set_output_delay {*}$edge -max 370   $core_ready
 set_output_delay {*}$edge -min 0     $core_ready
-set_output_delay {*}$edge -max 330   $core_rsp
+set_output_delay {*}$edge -max 350   $core_rsp
 set_output_delay {*}$edge -min 0     $core_rsp
 set_input_delay  {*}$edge -max 444.7 $spine_in
 set_input_delay  {*}$edge -min 0     $spine_in
 set_output_delay {*}$edge -max 444.7 $spine_out
 set_output_delay {*}$edge -min 0     $spine_out
+set_output_delay {*}$edge -max 555   [get_ports {sp_req_valid sp_req_write}]
 set_output_delay {*}$edge -max 555   $lanes_out
 set_output_delay {*}$edge -min 0     $lanes_out
 set_input_delay  {*}$edge -max 555   $lanes_in

@@ -986,7 +986,11 @@ lane, ``remote_out`` to             25 / 50 / 25   185 ps       370 ps       185
 
 The partition is therefore constrained with an external delay of 444 ps
 (60%) on the inner-edge inputs and outputs, and 556 ps (75%) on the lane
-pins. The lane's spine share covers at least 270 um of wire and a 4:1
+pins. The store request's ``sp_req_valid`` and ``sp_req_write`` take the
+lanes' split as well: they enable the clock gates of the store data FIFO's
+entries, whose subtrees clock the gates about 200 ps ahead of the FIFO's
+registers. With 296 ps in the partition they missed at the gates by
+30.7 ps at SS (run "top split"), so the partition gives them 185 ps. The lane's spine share covers at least 270 um of wire and a 4:1
 multiplexer, whose select comes from the grant register of ``xbar``. The
 22 ps setup uncertainty applies within each share.
 
@@ -1061,21 +1065,42 @@ the top's plus the top's share of the path, derived in the following
 table. The clock balance is the time by which the top's tree may deliver
 the partitions' port registers away from the top's own mean arrival: 20 ps
 early, which costs the requests, and 10 ps late, which costs the ready and
-the responses. The cell figures are estimates at SS, apart from the input
-buffer, which was read at the top's sign-off of the layout "top routed A".
-An output cell is counted less the time that the partition's driver gains
-on the lighter load at its pin.
+the responses. The derates of 5% apply to both clock paths of such a path,
+to the arrival at the top's mean register, from which the port's delay
+counts, and to that at the partition's pin, and no common path offsets
+them. At the top's tree latency of about 500 ps at SS they cost the
+requests 39 ps (run "top split": 25 ps on the mean register's late arrival
+and 14 ps on the pin's early one), which the first split left out, so that
+the requests missed by 13.6 ps and the responses by 7.7 ps. The cell
+figures are estimates at SS, apart from the input buffer, which was read at
+the top's sign-off of the layout "top routed A". An output cell is counted
+less the time that the partition's driver gains on the lighter load at its
+pin.
 
-=======================  ============  ===========  =======  ===========  ==================
-Partition pins           Top's cells   Strip wire   Clock    Top's share  Partition's delay
-=======================  ============  ===========  =======  ===========  ==================
-``c_req_*`` inputs       16 ps         4 ps         20 ps    40 ps        370 ps
-``c_req_ready`` output   26 ps         4 ps         10 ps    40 ps        370 ps
-``c_rsp_*`` outputs      16 ps         4 ps         10 ps    30 ps        330 ps
-=======================  ============  ===========  =======  ===========  ==================
+=======================  ============  ===========  =======  ========  ===========  ==================
+Partition pins           Top's cells   Strip wire   Clock    Derates   Top's share  Partition's delay
+=======================  ============  ===========  =======  ========  ===========  ==================
+``c_req_*`` inputs       16 ps         4 ps         20 ps    25 ps     65 ps        395 ps
+``c_req_ready`` output   26 ps         4 ps         10 ps    none      40 ps        370 ps
+``c_rsp_*`` outputs      16 ps         4 ps         10 ps    20 ps     50 ps        350 ps
+=======================  ============  ===========  =======  ========  ===========  ==================
 
-The ready's cells are the top's reset gate and its output buffer. Minimum
-delays stay at 0 ps on both levels.
+The ready's cells are the top's reset gate and its output buffer. The ready
+met setup at the top on its first split (run "top split"), so it keeps it.
+The requests' derates are counted at 25 ps of their 39 ps, since the
+partition's request paths met by only 8.5 ps at 370 ps. The rest comes out
+of the clock balance's 20 ps, of which the top's tree spent 6.7 ps at most
+(run "top split").
+
+The requests in carry a minimum delay of -25 ps at the partition, so that
+its hold repair leaves the top 25 ps at FF. With 0 ps the top's derated
+clock paths left the requests 0.8 ps short of hold at FF at sign-off (run
+"top split"), and with -10 ps by 10.1 ps in the flow's report, at the
+partition whose registers the top's tree delivered 14.4 ps after its mean
+(run "top budget2", first layout). The derates cost the requests about
+28 ps of hold at FF, on clock latencies of about 330 ps at the top and
+230 ps at the partition's pin. The other minimum delays stay at 0 ps on
+both levels.
 
 11 Power grid and IR drop
 =========================

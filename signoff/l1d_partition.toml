@@ -28,11 +28,12 @@ model = ["tb/models/fakeram7_64x256.v"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Outer edge: the top's core budgets and the top's share of the path to the
-# partition's pins (40 ps on requests and ready, 30 ps on responses). Inner
-# edge: 40% of the period inside each level and 20% for the channel and
-# spine (444.7 ps outside), lanes 25% in the owner and the requester
-# (555 ps outside), with at least 20 ps in the crossbar ahead of the lanes
-# in. Scan passes straight through to the top's scan ports.
+# partition's pins (65 ps on requests, 40 ps on ready, 50 ps on responses),
+# and 25 ps of hold on the requests for the top. Inner edge: 40% of the
+# period inside each level and 20% for the channel and spine (444.7 ps
+# outside), lanes and the store request's valid and write 25% in the
+# partition (555 ps outside), with at least 20 ps in the crossbar ahead of
+# the lanes in. Scan passes straight through to the top's scan ports.
 [[timing.port]]
 name      = "c_req_ready"
 output_ns = [0.0, 0.370]
@@ -41,13 +42,25 @@ load_ff   = 10
 
 [[timing.port]]
 name     = "c_req_*"
-input_ns = [0.0, 0.370]
+input_ns = [-0.025, 0.395]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 10
 
 [[timing.port]]
 name      = "c_rsp_*"
-output_ns = [0.0, 0.330]
+output_ns = [0.0, 0.350]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "sp_req_valid"
+output_ns = [0.0, 0.555]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "sp_req_write"
+output_ns = [0.0, 0.555]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
