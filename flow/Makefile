@@ -56,6 +56,7 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   FLOW_SDC=$$($(1)_FLOW_SDC) SRAMS="$$($(1)_MACROS)" \
                   CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CLOCK_LAYER=$(CLOCK_LAYER) \
                   CLOCK_DELAY_CELL=$(CLOCK_DELAY_CELL) BLOCK_LATENCY="$$($(1)_BLOCK_LATENCY)" \
+                  SRAM_CLOCK_BUFFER=$$($(1)_SRAM_CLOCK_BUFFER) \
                   CTS_ARGS="$(CTS_ARGS)" PNR_STAGE_SETTINGS=$(PNR_STAGE_SETTINGS) PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR) PNR_ROUTE_TRIAL=$(PNR_ROUTE_TRIAL) \
                   CTS_MAX_SKEW=$$(or $$($(1)_MAX_SKEW),$(CTS_MAX_SKEW)) \
                   SETUP_MARGIN=$$(or $$($(1)_SETUP_MARGIN),$(SETUP_MARGIN)) \

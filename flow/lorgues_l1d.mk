@@ -50,3 +50,7 @@ lorgues_l1d_ROUTABILITY  := 1
 # Scan chains the top stitches itself, as index and clock port; the others
 # pass through the partitions
 lorgues_l1d_SCAN_CHAINS  := 16 clk 17 clk 18 clk 19 hclk
+
+# Each tag SRAM's clock pin gets a buffer of its own beside it, fed from the
+# level above the nearest register leaf (flow/scripts/clock_leaves.tcl)
+lorgues_l1d_SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L

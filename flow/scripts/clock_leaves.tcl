@@ -134,3 +134,54 @@ proc attach_sram_clocks {detached {larger ""}} {
     }
   }
 }
+
+# Gives each detached clock pin a buffer of its own, placed at the pin and
+# fed from the net one level above the leaf whose driver is nearest. Where
+# no registers lie near an SRAM, the nearest leaf driver stood up to 92 um
+# away, and the SRAM's clock came 52 ps after the registers' median (run
+# "top split"), which its read paths lost: the buffer takes the leaf
+# driver's place at the same level, beside the pin.
+proc attach_sram_clocks_buffered {detached buffer} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  if {$master eq "NULL"} {
+    error "no master $buffer"
+  }
+  set leaves [register_leaves]
+  set count  0
+  foreach item $detached {
+    lassign $item iterm port
+    if {![dict exists $leaves $port]} {
+      error "no register leaf of clock $port"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach net [dict get $leaves $port] {
+      lassign [[leaf_driver $net] getAvgXY] found dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set input [[[leaf_driver $best] getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "leaf driver of [$best getName] has no input net"
+    }
+    set parent [$input getNet]
+    set name   "clkbuf_sram_$count"
+    set cell   [odb::dbInst_create $block $master $name]
+    [$cell findITerm A] connect $parent
+    set net [odb::dbNet_create $block "clknet_sram_$count"]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    $iterm connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set dbu [$block getDefUnits]
+    puts [format "%s/clk on %s from %s, above leaf %s %.1f um away" [[$iterm getInst] getName] $name \
+      [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr count
+  }
+}

@@ -28,7 +28,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers that they talk to. Their clock pins leave the
-# clock before the tree and join the register tree's leaves after it.
+# clock before the tree and join the register tree's leaves after it, on
+# the leaf nets or, where a level asks for it, on buffers of their own.
 set srams [detach_sram_clocks $::env(SRAMS)]
 
 clock_tree_synthesis \
@@ -37,7 +38,11 @@ clock_tree_synthesis \
   -max_skew $::env(CTS_MAX_SKEW) \
   {*}$::env(CTS_ARGS)
 
-attach_sram_clocks $srams $::env(CTS_ROOT_BUFFER)
+if {$::env(SRAM_CLOCK_BUFFER) ne ""} {
+  attach_sram_clocks_buffered $srams $::env(SRAM_CLOCK_BUFFER)
+} else {
+  attach_sram_clocks $srams $::env(CTS_ROOT_BUFFER)
+}
 
 # The port budgets count from the register nearest the mean arrival, which
 # the constraints find once the tree has parasitics
