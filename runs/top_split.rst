@@ -160,8 +160,35 @@ could finish. Before it stopped, the second run gave the following lines.
 The layout passes lvs, so its pending row was removed. The other checks
 (rtl, bench, coverage, mutants, gatesim, drc, routing, parasitics, slack,
 clocks, electrical, power, ir, levels and the rest) were not reached in this
-run. The top's IR drop, and with it the sum of both levels' drops, is
-therefore still not measured. The whole run needs the machine to itself.
+run.
+
+A third whole run (``-j 2``) had the machine to itself apart from layout
+runs of four threads, and passed every check that it reached:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 899 s
+   PASS  rtl          6 of 6 items passed, 1792 s
+   PASS  crossings    8 of 8 items passed, 1798 s
+   PASS  bench        16 of 16 items passed, 2354 s
+   PASS  macros       11 of 11 items passed, 2355 s
+   PASS  power        4 of 4 items passed, 2372 s
+   PASS  electrical   13 of 13 items passed, 2808 s
+   PASS  parasitics   3 of 3 items passed, 2812 s
+   OPEN  slack        39 of 42 items passed, 2816 s
+   PASS  corners      11 of 11 items passed, 2816 s
+   PASS  coverage     3 of 3 items passed, 3204 s
+   PASS  ir           2 of 2 items passed, 3411 s
+
+Slack is open on the three listed rows, with the figures of section 5. The
+IR analysis read a worst drop of 7.34 mV (1.05%) on VDD and 3.99 mV on VSS,
+with the supplies ideal at the top's M7 pins. The run was stopped after 77
+minutes, at drc, which had checked 28 of its 439 windows in 55 minutes, one
+or two at a time: at that pace the deck alone would have taken about seven
+hours. Mutants, gatesim, routing, clocks, levels and the record were not
+reported, and no report.json was written, so the IR sum
+of both levels still has no input. A whole run of the top needs more cores
+for its deck.
 
 .. image:: ../doc/images/lorgues_l1d_routed.png
    :width: 320
