@@ -33,5 +33,11 @@ l1d_partition_DENSITY    := 0.62
 # for 10 ps there cost them their setup.
 l1d_partition_HOLD_MARGIN := 5
 
+# Setup repair keeps 4 ps in hand. Sign-off finds the register nearest the
+# mean arrival, from which the port budgets count, on its own parasitics;
+# on the layout of run "part budget2" it took another register than the
+# flow, and a request input that the flow read at +1.3 ps missed by 0.7 ps.
+l1d_partition_SETUP_MARGIN := 4
+
 # Scan chains as index and clock port
 l1d_partition_SCAN_CHAINS := 0 clk 1 clk 2 clk 3 clk
