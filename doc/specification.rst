@@ -990,9 +990,10 @@ pins. The store request's ``sp_req_valid`` and ``sp_req_write`` take the
 lanes' split as well: they enable the clock gates of the store data FIFO's
 entries, whose subtrees clock the gates about 200 ps ahead of the FIFO's
 registers. With 296 ps in the partition they missed at the gates by
-30.7 ps at SS (run "top split"), so the partition gives them 185 ps. The lane's spine share covers at least 270 um of wire and a 4:1
-multiplexer, whose select comes from the grant register of ``xbar``. The
-22 ps setup uncertainty applies within each share.
+30.7 ps at SS (run "top split"), so the partition gives them 185 ps. The
+lane's spine share covers at least 270 um of wire and a 4:1 multiplexer,
+whose select comes from the grant register of ``xbar``. The 22 ps setup
+uncertainty applies within each share.
 
 The receiver's 185 ps end at the lane register at the ``ri_`` pins, which
 has no enable. A slot decode of ``ri_valid`` and ``ri_slot`` into the clock

@@ -14,29 +14,39 @@ Overflow counts global-route edges over capacity, and DRC the router's
 violations. Area is standard-cell area at the stage reached. A record of
 each run stands beside this table.
 
-============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
-Run           Level            Stage     WNS (ps)   TNS (ns)    Hold (ps)  Overflow   DRC       Area (um2)    Record
-============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
-first trial   l1d_partition    placed    -67.3      -6.12       +18.0      0          n/a       7,025         first_trial.rst
-first trial   lorgues_l1d      placed    -107.9     -167.0      +30.8      1,644      n/a       24,497        first_trial.rst
-part closure  l1d_partition    placed    +10.1      0           +15.2      0          n/a       7,110         partition_closure.rst
-top rework    lorgues_l1d      placed    -108.7     -61.9       +16.1      0          n/a       19,422        top_placement.rst
-top lanes     l1d_partition    placed    +16.2      0           +9.3       0          n/a       7,132         top_lanes.rst
-top lanes     lorgues_l1d      placed    +14.2      0           +15.6      0          n/a       17,617        top_lanes.rst
-part routed   l1d_partition    final     -137.2     -63.45      +0.2       0          0         7,986         partition_routed.rst
-part lanes    l1d_partition    final     +1.4       0           -3.8       0          0         8,548         partition_lanes.rst
-top routed A  l1d_partition    final     -118.0     -77.94      +0.8       0          0         8,135         top_routed.rst
-top routed A  lorgues_l1d      routed    -106.6     -34.85      +30.8      0          2,135     18,638        top_routed.rst
-top routed B  lorgues_l1d      routed    -133.6     -124.40     +30.5      0          28        19,645        top_routed.rst
-part slew     l1d_partition    final     -6.8       -0.06       -4.5       0          0         8,535         partition_slew.rst
-ci routed     lorgues_l1d      groute    -74.6      -26.81      +30.9      27,181     n/a       18,543        ci_routed_top.rst
-part budget   l1d_partition    final     -17.6      -0.16       -2.5       not kept   not kept  8,573         partition_split.rst
-part split    l1d_partition    final     +0.7       0           +2.9       1          0         8,340         partition_split.rst
-flat routed   both, flat       routed    -101.0     -168.67     -6.2       n/a        n/a       n/a           flat_routed_b.rst
-top spread    lorgues_l1d      final     -74.0      -43.84      +7.0       0          0         19,152        top_spread.rst
-top logic     lorgues_l1d      placed    +4.6       0           +16.0      0          n/a       17,603        top_logic.rst
-top split     lorgues_l1d      final     -34.9      -0.79       +1.4       0          0         19,802        top_split.rst
-============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
+==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
+Run             Level            Stage     WNS (ps)   TNS (ns)    Hold (ps)  Overflow   DRC       Area (um2)    Record
+==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
+first trial     l1d_partition    placed    -67.3      -6.12       +18.0      0          n/a       7,025         first_trial.rst
+first trial     lorgues_l1d      placed    -107.9     -167.0      +30.8      1,644      n/a       24,497        first_trial.rst
+part closure    l1d_partition    placed    +10.1      0           +15.2      0          n/a       7,110         partition_closure.rst
+top rework      lorgues_l1d      placed    -108.7     -61.9       +16.1      0          n/a       19,422        top_placement.rst
+top lanes       l1d_partition    placed    +16.2      0           +9.3       0          n/a       7,132         top_lanes.rst
+top lanes       lorgues_l1d      placed    +14.2      0           +15.6      0          n/a       17,617        top_lanes.rst
+part routed     l1d_partition    final     -137.2     -63.45      +0.2       0          0         7,986         partition_routed.rst
+part lanes      l1d_partition    final     +1.4       0           -3.8       0          0         8,548         partition_lanes.rst
+top routed A    l1d_partition    final     -118.0     -77.94      +0.8       0          0         8,135         top_routed.rst
+top routed A    lorgues_l1d      routed    -106.6     -34.85      +30.8      0          2,135     18,638        top_routed.rst
+top routed B    lorgues_l1d      routed    -133.6     -124.40     +30.5      0          28        19,645        top_routed.rst
+part slew       l1d_partition    final     -6.8       -0.06       -4.5       0          0         8,535         partition_slew.rst
+ci routed       lorgues_l1d      groute    -74.6      -26.81      +30.9      27,181     n/a       18,543        ci_routed_top.rst
+part budget     l1d_partition    final     -17.6      -0.16       -2.5       not kept   not kept  8,573         partition_split.rst
+part split      l1d_partition    final     +0.7       0           +2.9       1          0         8,340         partition_split.rst
+flat routed     both, flat       routed    -101.0     -168.67     -6.2       n/a        n/a       n/a           flat_routed_b.rst
+top spread      lorgues_l1d      final     -74.0      -43.84      +7.0       0          0         19,152        top_spread.rst
+top logic       lorgues_l1d      placed    +4.6       0           +16.0      0          n/a       17,603        top_logic.rst
+top split       lorgues_l1d      final     -34.9      -0.79       +1.4       0          0         19,802        top_split.rst
+top gates       lorgues_l1d      groute    -78.4      -16.63      +2.0       2          n/a       n/a           top_budget2.rst
+top sram        lorgues_l1d      final     -52.1      -2.50       +1.4       2          0         19,777        top_budget2.rst
+part budget2 A  l1d_partition    final     +3.7       0           +5.7       0          0         8,407         top_budget2.rst
+top budget2 A   lorgues_l1d      final     -4.2       -0.15       -10.1      0          0         18,871        top_budget2.rst
+top move        lorgues_l1d      final     -9.0       -0.81       -7.3       0          0         18,877        top_budget2.rst
+part budget2    l1d_partition    final     +1.3       0           +5.2       0          0         8,520         top_budget2.rst
+top budget2     lorgues_l1d      final     -5.4       -0.03       +10.8      1          0         19,047        top_budget2.rst
+part margin     l1d_partition    final     +3.6       0           +5.8       0          0         8,408         top_budget2.rst
+top margin      lorgues_l1d      final     -11.5      -0.02       +10.3      0          0         19,740        top_budget2.rst
+top reach       lorgues_l1d      final     -4.1       -0.01       +10.3      0          0         19,740        top_budget2.rst
+==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
 
 DRC is not counted before detailed routing. Run "flat routed" timed the
 partition of run "top routed A" and the top of run B flat, and built no
@@ -45,3 +55,5 @@ gives the timing at global route, since extraction stopped at its shorts,
 and that of run "ci routed" the timing after the clock tree. The row of
 run "part budget" gives the flow's final reports, and that of run "part
 split" its sign-off slack, whose flow reports read +0.2 ps and +3.4 ps.
+The row of run "top gates" gives the timing at global route, where hold is
+read at SS alone.

@@ -183,12 +183,12 @@ runs of four threads, and passed every check that it reached:
 Slack is open on the three listed rows, with the figures of section 5. The
 IR analysis read a worst drop of 7.34 mV (1.05%) on VDD and 3.99 mV on VSS,
 with the supplies ideal at the top's M7 pins. The run was stopped after 77
-minutes, at drc, which had checked 28 of its 439 windows in 55 minutes, one
-or two at a time: at that pace the deck alone would have taken about seven
-hours. Mutants, gatesim, routing, clocks, levels and the record were not
-reported, and no report.json was written, so the IR sum
-of both levels still has no input. A whole run of the top needs more cores
-for its deck.
+minutes, at drc, which had checked 28 of the 439 windows that it drew in
+55 minutes, one or two at a time: at that pace the deck alone would have
+taken about seven hours. Mutants, gatesim, routing, clocks, levels and the
+record were not reported, and no report.json was written. A whole run of
+the top needs more cores for its deck; with 11 it ran through on the
+layout of run "top margin" (``runs/top_budget2.rst``).
 
 .. image:: ../doc/images/lorgues_l1d_routed.png
    :width: 320
