@@ -291,5 +291,24 @@ added the two levels' drops to 1.40% of the 3% limit, so its row left
 ``signoff/pending`` too. Levels stays open while the partition's own run
 fails. Both runs wrote their figures to ``runs/signoff.csv``.
 
+7 Next steps
+============
+
+Each row of ``signoff/pending`` has its next step:
+
+- ``l1d_partition:electrical:port_buffers``: a buffer between each input
+  port and any other cell on its net, put back after each repair.
+- ``l1d_partition:clocks:slew/func/TT`` and ``slew/shift/TT``: a tighter
+  clock slew aim at the partition's tree, or smaller leaf clusters, and a
+  check of the typical corner's clock slew in the flow's reports.
+- ``lorgues_l1d:slack:setup/func/SS``: the route stage's repair of every
+  miss, which reached -4.1 ps in run "top reach", and sizing of the 19-cell
+  line valid path, or a clock on its capture register nearer its launch.
+- ``lorgues_l1d-flat-routed``: delay buffers of a finer step in front of
+  the partitions' clock pins, so that no partition lies more than about
+  6 ps from the top's mean.
+- ``lorgues_l1d:levels``: follows the partition's own whole run once it
+  passes.
+
 .. image:: ../doc/images/lorgues_l1d_routed.png
    :width: 320
