@@ -2,9 +2,9 @@
 .. top_budget2.rst : second budget round and the tag SRAMs' clocks
 .. ============================================================================
 
-==================================================
+===================================================
 Run 11: second budget round, tag SRAM clock buffers
-==================================================
+===================================================
 
 1 Run
 =====
@@ -73,14 +73,14 @@ the following causes.
 The partition now keeps the following external delays (*Lorgues-L1D
 specification*, section 10).
 
-=================================  ================  ================
-Partition pins                     Run "part split"  This round
-=================================  ================  ================
-``c_req_*`` inputs, setup          370 ps            395 ps
-``c_req_*`` inputs, hold           0 ps              -25 ps
-``c_rsp_*`` outputs                330 ps            350 ps
-``sp_req_valid``, ``sp_req_write`` 444.7 ps          555 ps
-=================================  ================  ================
+====================================  ================  ================
+Partition pins                        Run "part split"  This round
+====================================  ================  ================
+``c_req_*`` inputs, setup             370 ps            395 ps
+``c_req_*`` inputs, hold              0 ps              -25 ps
+``c_rsp_*`` outputs                   330 ps            350 ps
+``sp_req_valid``, ``sp_req_write``    444.7 ps          555 ps
+====================================  ================  ================
 
 The flow's final reports of the partition read as follows, for the first
 split and the three layouts of this round. The sign-off figures of the kept
