@@ -90,16 +90,16 @@ must be split between the levels (the partition's core request budget
 The figures at each stage are listed in the following table (SS, OCV, one
 corner a report).
 
-==========================  ============  ============  ============  ============
-Figure                      Placed        Tree (A)      Groute (A)    Groute (B)
-==========================  ============  ============  ============  ============
-Cells (taps and fill aside) 125,792       124,684       128,599       not reported
-SLVT share                  12.3%         24.8%         24.2%         not reported
-Setup WNS                   +13.1 ps      -105.1 ps     -106.6 ps     -114.0 ps
-Setup TNS                   0             -34.6 ns      -34.9 ns      -70.9 ns
-Hold WNS                    +16.2 ps      +30.8 ps      +30.8 ps      +1.8 ps
-Global route overflow       0             n/a           0             0
-==========================  ============  ============  ============  ============
+============================  ============  ============  ============  ============
+Figure                        Placed        Tree (A)      Groute (A)    Groute (B)
+============================  ============  ============  ============  ============
+Cells (taps and fill aside)   125,792       124,684       128,599       not reported
+SLVT share                    12.3%         24.8%         24.2%         not reported
+Setup WNS                     +13.1 ps      -105.1 ps     -106.6 ps     -114.0 ps
+Setup TNS                     0             -34.6 ns      -34.9 ns      -70.9 ns
+Hold WNS                      +16.2 ps      +30.8 ps      +30.8 ps      +1.8 ps
+Global route overflow         0             n/a           0             0
+============================  ============  ============  ============  ============
 
 Run B repaired the tree at normal effort, which left twice the total
 negative slack of run A at global route (-70.9 ns against -34.9 ns) and the
