@@ -13,6 +13,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tools/sim.mk
+include eco/b0.mk
 
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
