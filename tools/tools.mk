@@ -35,6 +35,7 @@ lorgues_l1d_PNR_POST_PLACE_SETTINGS := tools/lorgues_l1d_post_place.tcl
 # of the routed design
 PNR_STAGE_SETTINGS := tools/stage_settings.tcl
 PNR_ROUTE_REPAIR   := tools/route_repair.tcl
+lorgues_l1d_PNR_ROUTE_REPAIR := tools/lorgues_l1d_route_repair.tcl
 
 # laypnr's own report of crowded places after the trial global route
 PNR_ROUTE_TRIAL    := tools/route_trial_check.tcl
