@@ -174,6 +174,41 @@ flat-routed-bad: flow
 ci: bench mutants early checks equiv layout-sims routed flat-routed flat-routed-bad
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level rebuilt to GDS, then the whole sign-off of each, the partition
+# first so that the top's levels check reads its verdict, then every own
+# script on the routed levels. Each step keeps its log under
+# build/signoff/steps, and its result and last line go to the summary. The
+# target fails at the end if a step failed.
+SIGNOFF_JOBS_l1d_partition := 4
+SIGNOFF_JOBS_lorgues_l1d   := 11
+SIGNOFF_STEPS  := build/signoff/steps
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+ROUTED_NETLISTS = $(foreach l,$(LEVELS),NETLIST_$(l)=build/$(l)/final.v)
+
+# $(call signoff_step,NAME,COMMAND)
+signoff_step   = { $(2); } > $(SIGNOFF_STEPS)/$(1).log 2>&1; status=$$?; \
+                 printf '%-28s %-5s %s\n' $(1) $$([ $$status -eq 0 ] && echo PASS || echo FAIL) \
+                   "$$(grep -v '^make' $(SIGNOFF_STEPS)/$(1).log | tail -n 1)" | tee -a $(SIGNOFF_SUMMARY); \
+                 [ $$status -eq 0 ] || failed="$$failed $(1)"
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_SUMMARY) && mkdir -p $(SIGNOFF_STEPS)
+	@echo "sign-off of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee $(SIGNOFF_SUMMARY); \
+	failed=""; \
+	$(call signoff_step,flow,$(MAKE) flow); \
+	$(foreach l,$(LEVELS),$(call signoff_step,signoff-$(l),$(SIGNOFF) run signoff/$(l).toml --record -j $(SIGNOFF_JOBS_$(l)));) \
+	$(foreach l,$(LEVELS),$(call signoff_step,scan-sim-$(l),$(MAKE) scan-sim-$(l) $(ROUTED_NETLISTS));) \
+	$(foreach l,$(LEVELS),$(call signoff_step,reset-sim-$(l),$(MAKE) reset-sim-$(l)-rtl reset-sim-$(l)-netlist $(ROUTED_NETLISTS));) \
+	$(call signoff_step,flat-routed,$(MAKE) flat-routed); \
+	$(call signoff_step,ir-sum,$(MAKE) ir-sum); \
+	$(foreach l,$(LEVELS),$(call signoff_step,floorplan-$(l),$(GATE) $(l)-checks $(MAKE) -f flow/Makefile $(l)-checks);) \
+	$(foreach l,$(LEVELS),$(call signoff_step,slvt-$(l),$(GATE) $(l)-slvt tclsh scripts/check_vt_share.tcl build/$(l)/final.def);) \
+	echo "ended $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY); \
+	[ -z "$$failed" ] || { echo "failed:$$failed" | tee -a $(SIGNOFF_SUMMARY); exit 1; }
+
+# ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
 model:

@@ -55,9 +55,10 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   PLACE_ROUTABILITY=$$(or $$($(1)_ROUTABILITY),0) \
                   FLOW_SDC=$$($(1)_FLOW_SDC) SRAMS="$$($(1)_MACROS)" \
                   CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CLOCK_LAYER=$(CLOCK_LAYER) \
-                  CLOCK_DELAY_CELL=$(CLOCK_DELAY_CELL) BLOCK_LATENCY="$$($(1)_BLOCK_LATENCY)" \
-                  SRAM_CLOCK_BUFFER=$$($(1)_SRAM_CLOCK_BUFFER) \
-                  CTS_ARGS="$(CTS_ARGS)" PNR_STAGE_SETTINGS=$(PNR_STAGE_SETTINGS) PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR) PNR_ROUTE_TRIAL=$(PNR_ROUTE_TRIAL) \
+                  CLOCK_DELAY_CELLS="$(CLOCK_DELAY_CELLS)" BLOCK_LATENCY="$$($(1)_BLOCK_LATENCY)" \
+                  SRAM_CLOCK_BUFFER=$$($(1)_SRAM_CLOCK_BUFFER) SRAM_CLOCK_CHOICES=$$(or $$($(1)_SRAM_CLOCK_CHOICES),1) ROOM_SCRIPT=$$($(1)_ROOM) \
+                  DELAYED_CLOCKS="$$($(1)_DELAYED_CLOCKS)" \
+                  CTS_ARGS="$(CTS_ARGS)" PNR_STAGE_SETTINGS=$(PNR_STAGE_SETTINGS) PNR_ROUTE_REPAIR=$$(or $$($(1)_PNR_ROUTE_REPAIR),$(PNR_ROUTE_REPAIR)) PNR_ROUTE_TRIAL=$(PNR_ROUTE_TRIAL) \
                   CTS_MAX_SKEW=$$(or $$($(1)_MAX_SKEW),$(CTS_MAX_SKEW)) \
                   SETUP_MARGIN=$$(or $$($(1)_SETUP_MARGIN),$(SETUP_MARGIN)) \
                   HOLD_MARGIN=$$(or $$($(1)_HOLD_MARGIN),$(HOLD_MARGIN))
@@ -100,7 +101,7 @@ $$($(1)_DIR)/grid.odb: $$($(1)_DIR)/scan.odb $$($(1)_GRID) $(SCRIPTS)/grid.tcl $
 	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/grid.tcl,$$(@D)/logs/grid.log) > /dev/null
 
 $$($(1)_DIR)/placed.odb: $$($(1)_DIR)/grid.odb $$($(1)_SDC) $(SCRIPTS)/place.tcl $(SCRIPTS)/stitch.tcl \
-                          $$($(1)_PLACE) $$($(1)_PNR_SETTINGS)
+                          $$($(1)_PLACE) $$($(1)_PNR_SETTINGS) $$($(1)_ROOM) $$(if $$($(1)_ROOM),$(SCRIPTS)/arbiter_room.tcl)
 	@echo "$$@"
 	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/place.tcl,$$(@D)/logs/place.log) > /dev/null
 
@@ -140,7 +141,9 @@ $$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(SCRIPTS)/groute.tcl $(PNR_STAGE_
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/groute.tcl,$$(@D)/logs/groute.log) > /dev/null
 
 $$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/block_clocks.tcl $(PNR_ROUTE_REPAIR) \
-                          $$($(1)_PNR_POST_PLACE_SETTINGS) $$(wordlist 2,2,$$($(1)_BLOCK_LATENCY))
+                          $$($(1)_PNR_ROUTE_REPAIR) \
+                          $$($(1)_PNR_POST_PLACE_SETTINGS) $$(wordlist 2,2,$$($(1)_BLOCK_LATENCY)) \
+                          $$(if $$($(1)_BLOCK_LATENCY),flow/platform.mk)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr_route,$(SCRIPTS)/route.tcl,$$(@D)/logs/route.log) > /dev/null
 
@@ -159,7 +162,19 @@ $$($(1)_DIR)/reports/final_%_summary.txt: $$($(1)_DIR)/final.odb $$($(1)_DIR)/fi
 	  MACRO_LIB_FILES="$$($(1)_SRAM_LIBS) $$(or $$($(1)_BLOCK_LIBS_$$(shell echo $$(word 1,$$(subst _, ,$$*)) | tr a-z A-Z)),$$($(1)_BLOCK_LIBS))" \
 	  $$(call run_pnr,$(SCRIPTS)/report.tcl,$$($(1)_DIR)/logs/report_final_$$*.log) > /dev/null
 
-$(1)_FINAL_REPORTS = $$(foreach r,ss_func ff_func ss_shift ff_shift,$$($(1)_DIR)/reports/final_$$(r)_summary.txt)
+$(1)_FINAL_REPORTS = $$(foreach r,ss_func ff_func tt_func ss_shift ff_shift tt_shift,$$($(1)_DIR)/reports/final_$$(r)_summary.txt)
+
+# The tree at the typical corner, where the clock slew limit applies
+$$($(1)_DIR)/reports/cts_tt_summary.txt: $$($(1)_DIR)/cts.odb $(SCRIPTS)/report.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) STAGE=cts REPORT=cts_tt LIB_FILES="$$(call kit_libs,TT)" \
+	  MACRO_LIB_FILES="$$($(1)_SRAM_LIBS) $$(or $$($(1)_BLOCK_LIBS_TT),$$($(1)_BLOCK_LIBS))" \
+	  $$(call run_pnr,$(SCRIPTS)/report.tcl,$$($(1)_DIR)/logs/report_cts_tt.log) > /dev/null
+
+# Free sites beside the cells that a level keeps room for
+$$($(1)_DIR)/reports/final_arbiter_room.txt: $$($(1)_DIR)/final.odb $(SCRIPTS)/arbiter_report.tcl $(SCRIPTS)/arbiter_room.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) STAGE=final $$(call run_pnr,$(SCRIPTS)/arbiter_report.tcl,$$($(1)_DIR)/logs/arbiter_room.log) > /dev/null
 
 $$($(1)_DIR)/reports/%_summary.txt: $$($(1)_DIR)/%.odb $(SCRIPTS)/report.tcl
 	@echo "$$@"
@@ -184,10 +199,11 @@ $(1)-place:       $$($(1)_DIR)/placed.odb
 $(1)-report:      $$($(1)_DIR)/reports/placed_summary.txt
 $(1)-route-trial: $$($(1)_DIR)/route_trial.odb
 $(1)-images:      $$($(1)_DIR)/images/placed.png $$($(1)_DIR)/images/routed.png
-$(1)-cts:         $$($(1)_DIR)/reports/cts_summary.txt
+$(1)-cts:         $$($(1)_DIR)/reports/cts_summary.txt $$($(1)_DIR)/reports/cts_tt_summary.txt
 $(1)-groute:      $$($(1)_DIR)/reports/groute_summary.txt
 $(1)-route:       $$($(1)_DIR)/reports/routed_summary.txt
-$(1)-final:       $$($(1)_DIR)/final.v $$($(1)_FINAL_REPORTS) $$($(1)_DIR)/final.gds
+$(1)-final:       $$($(1)_DIR)/final.v $$($(1)_FINAL_REPORTS) $$($(1)_DIR)/final.gds \
+                  $$(if $$($(1)_ROOM),$$($(1)_DIR)/reports/final_arbiter_room.txt)
 $(1)-gds:         $$($(1)_DIR)/final.gds
 
 # Floorplan and scan targets on the placed layout, or on CHECK_DEF
@@ -296,7 +312,7 @@ $(FLAT_ROUTED_DIR)/%_summary.txt: $(l1d_partition_DIR)/final.v $(l1d_partition_D
 	  $(call run_flat_timer,$(FLAT_SCRIPT),$(@D)/$*.log); \
 	  status=$$?; grep -h -E '^(worst on|PASS|FAIL) ' $(@D)/$*_port_clocks.txt; exit $$status
 
-lorgues_l1d-flat-routed: $(foreach r,ss_func ff_func ss_shift ff_shift,$(FLAT_ROUTED_DIR)/$(r)_summary.txt)
+lorgues_l1d-flat-routed: $(foreach r,ss_func ff_func tt_func ss_shift ff_shift tt_shift,$(FLAT_ROUTED_DIR)/$(r)_summary.txt)
 
 .PHONY: lorgues_l1d-flat lorgues_l1d-flat-routed
 

@@ -12,6 +12,7 @@ l1d_partition_MACROS     := $(DATA_SRAM)
 l1d_partition_FLOORPLAN  := flow/l1d_partition/floorplan.tcl
 l1d_partition_GRID       := flow/l1d_partition/grid.tcl
 l1d_partition_PLACE      := flow/l1d_partition/place.tcl
+l1d_partition_ROOM       := flow/l1d_partition/room.tcl
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -41,3 +42,8 @@ l1d_partition_SETUP_MARGIN := 4
 
 # Scan chains as index and clock port
 l1d_partition_SCAN_CHAINS := 0 clk 1 clk 2 clk 3 clk
+
+# Each SRAM's clock pin gets a buffer of its own, as at the top. On the
+# leaf nets, two SRAM pins of 25 fF each took a leaf of run "part margin"
+# to 63.2 ps of clock slew at TT, over the limit of 60 ps.
+l1d_partition_SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L

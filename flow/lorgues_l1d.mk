@@ -54,3 +54,13 @@ lorgues_l1d_SCAN_CHAINS  := 16 clk 17 clk 18 clk 19 hclk
 # Each tag SRAM's clock pin gets a buffer of its own beside it, fed from the
 # level above the nearest register leaf (flow/scripts/clock_leaves.tcl)
 lorgues_l1d_SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+
+# The buffer is fed above whichever of the eight leaves nearest the SRAM
+# has its driver's arrival nearest the mean of all leaf drivers
+lorgues_l1d_SRAM_CLOCK_CHOICES := 8
+
+# The line valid look rows are clocked about 37 ps before the top's mean,
+# and the dispatchers' issue pointers, 31 ps after it, reach them through
+# 19 cells: 2 of 48,840 ends missed setup at SS by 5.4 ps at sign-off (run
+# "top margin"). Their own paths out have over 160 ps in hand.
+lorgues_l1d_DELAYED_CLOCKS := u_spine.u_line_valid.look_row*

@@ -55,8 +55,10 @@ RC_SCRIPT      := $(PLATFORM_DIR)/setRC.tcl
 CTS_BUFFERS    := BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 CLOCK_LAYER    := M5
-# Delay in front of a hardened block's clock pin
-CLOCK_DELAY_CELL := BUFx4f_ASAP7_75t_L
+# Delay in front of a hardened block's clock pin, the first the most usual
+CLOCK_DELAY_CELLS := BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                     BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                     BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Layout stream

@@ -135,33 +135,71 @@ proc attach_sram_clocks {detached {larger ""}} {
   }
 }
 
+# Rising arrival at a pin, early and late averaged, at the first corner
+proc rising_arrival {pin} {
+  set corner [lindex $::env(TIMING_CORNERS) 0]
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
 # Gives each detached clock pin a buffer of its own, placed at the pin and
-# fed from the net one level above the leaf whose driver is nearest. Where
-# no registers lie near an SRAM, the nearest leaf driver stood up to 92 um
-# away, and the SRAM's clock came 52 ps after the registers' median (run
-# "top split"), which its read paths lost: the buffer takes the leaf
-# driver's place at the same level, beside the pin.
-proc attach_sram_clocks_buffered {detached buffer} {
+# fed from the net one level above a leaf, so that the buffer takes that
+# leaf driver's place at the same level. Where no registers lie near an
+# SRAM, the nearest leaf driver stood up to 92 um away, and the SRAM's clock
+# came 52 ps after the registers' median (run "top split"), which its read
+# paths lost. The nearest leaf's level can still be late: in run "top
+# sram2" an SRAM so fed was clocked 39 ps after the mean, and 90 tag write
+# words missed setup. Of the few leaves nearest the pin, the one whose
+# driver's arrival lies nearest the register-weighted mean of all leaf
+# drivers is taken; with one choice, the nearest leaf. Arrivals need
+# propagated clocks and parasitics.
+proc attach_sram_clocks_buffered {detached buffer {choices 1}} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   if {$master eq "NULL"} {
     error "no master $buffer"
   }
   set leaves [register_leaves]
-  set count  0
+
+  # Each leaf driver's arrival, and their mean weighted by registers
+  set arrivals {}
+  set weighted 0.0
+  set sinks    0
+  foreach net [expr {$choices > 1 ? [concat {*}[dict values $leaves]] : {}}] {
+    set driver [leaf_driver $net]
+    set time   [rising_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    set count  [expr {[llength [$net getITerms]] - 1}]
+    dict set arrivals [$net getName] $time
+    set weighted [expr {$weighted + $time * $count}]
+    incr sinks $count
+  }
+  set target [expr {$weighted / max(1, $sinks)}]
+  if {$choices > 1} {
+    puts [format "leaf drivers: mean arrival %.1f ps over %d registers" $target $sinks]
+  }
+
+  set count 0
   foreach item $detached {
     lassign $item iterm port
     if {![dict exists $leaves $port]} {
       error "no register leaf of clock $port"
     }
     lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 0
+    set near {}
     foreach net [dict get $leaves $port] {
       lassign [[leaf_driver $net] getAvgXY] found dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
+      lappend near [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
+    }
+    set best ""
+    foreach entry [lrange [lsort -real -index 0 $near] 0 [expr {$choices - 1}]] {
+      lassign $entry distance net
+      set offset [expr {$choices > 1 ? abs([dict get $arrivals [$net getName]] - $target) : 0.0}]
+      if {$best eq "" || $offset < $best_offset} {
+        set best          $net
+        set best_offset   $offset
         set best_distance $distance
       }
     }
@@ -180,8 +218,9 @@ proc attach_sram_clocks_buffered {detached buffer} {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     set dbu [$block getDefUnits]
-    puts [format "%s/clk on %s from %s, above leaf %s %.1f um away" [[$iterm getInst] getName] $name \
-      [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "%s/clk on %s from %s, above leaf %s %.1f um away, %.1f ps off the mean" \
+      [[$iterm getInst] getName] $name [$parent getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}] $best_offset]
     incr count
   }
 }

@@ -39,9 +39,41 @@ clock_tree_synthesis \
   {*}$::env(CTS_ARGS)
 
 if {$::env(SRAM_CLOCK_BUFFER) ne ""} {
-  attach_sram_clocks_buffered $srams $::env(SRAM_CLOCK_BUFFER)
+  if {$::env(SRAM_CLOCK_CHOICES) > 1} {
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+  }
+  attach_sram_clocks_buffered $srams $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_CHOICES)
 } else {
   attach_sram_clocks $srams $::env(CTS_ROOT_BUFFER)
+}
+
+# Registers that a level clocks one buffer later than their leaf, where the
+# tree clocks them early against the registers that launch into them
+if {$::env(DELAYED_CLOCKS) ne ""} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach pattern $::env(DELAYED_CLOCKS) {
+        if {[string match $pattern [$inst getName]]} {
+          lappend pins [get_pins [$inst getName]/CLK]
+          break
+        }
+      }
+    }
+    if {[llength $pins] > 0} {
+      insert_buffer -buffer_cell [lindex $::env(CLOCK_DELAY_CELLS) 0] -load_pins $pins \
+        -buffer_name delayed_clock -net_name delayed_clock
+      puts "[llength $pins] clock pins of [$net getName] one buffer later"
+    }
+  }
 }
 
 # The port budgets count from the register nearest the mean arrival, which

@@ -27,6 +27,11 @@ if {$::env(PLACE_ROUTABILITY)} {
 }
 global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 
+# Room that a level keeps free for later changes, where it asks for any
+if {$::env(ROOM_SCRIPT) ne ""} {
+  source $::env(ROOM_SCRIPT)
+}
+
 stitch_scan_chains $::env(SCAN_CHAINS)
 
 # ----------------------------------------------------------------------------
@@ -39,6 +44,27 @@ foreach port {scan_en test_mode} {
   insert_buffer -net [get_name [get_nets -of_objects [get_ports $port]]] \
     -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+
+# Setup repair moved a port buffer's critical load onto the port's own net
+# (c_req_wdata[172] in run "part margin"), so the nets between the ports and
+# their buffers are kept as they are from here on. The clock ports are left
+# to the tree, and the supplies to the grid and later cells.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend port_nets $net
+}
+puts "[llength $port_nets] port nets kept"
 
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L

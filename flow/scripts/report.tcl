@@ -92,6 +92,19 @@ foreach inst [$block getInsts] {
 }
 set cells [value_of $counts cell 0]
 
+# Clock pins of registers, clock gates, SRAMs and blocks, behind the tree
+set clock_slew 0.0
+set clock_slew_pin "no tree"
+if {$stage ne "placed"} {
+  foreach pin [get_pins -quiet -hierarchical -filter "direction == input" {*/CLK */clk}] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew} {
+      set clock_slew     $slew
+      set clock_slew_pin [get_full_name $pin]
+    }
+  }
+}
+
 set summary [open ${report}_summary.txt w]
 puts $summary [format "%-28s %s" stage $stage]
 puts $summary [format "%-28s %.3f x %.3f um" core [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
@@ -111,6 +124,7 @@ puts $summary [format "%-28s %.1f%%" "density outside macros" \
 puts $summary [format "%-28s %.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "%-28s %.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "%-28s %.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary [format "%-28s %.1f ps at %s" "worst clock pin slew" $clock_slew $clock_slew_pin]
 close $summary
 
 puts [exec cat ${report}_summary.txt]

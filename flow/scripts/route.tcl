@@ -61,7 +61,7 @@ if {$::env(BLOCK_LATENCY) ne ""} {
     write_spef $build/route_blocks.spef
     read_spef $build/route_blocks.spef
     global_route -start_incremental
-    set nets [balance_block_clocks $latencies clk clk $corner $::env(CLOCK_DELAY_CELL)]
+    set nets [balance_block_clocks $latencies clk clk $corner $::env(CLOCK_DELAY_CELLS)]
     if {$nets eq ""} {
       global_route -end_incremental
       break
