@@ -18,7 +18,7 @@ include eco/b0.mk
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
         scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims routed \
-        ir-sum ir-sum-bad flat-routed flat-routed-bad
+        ir-sum ir-sum-bad flat-routed flat-routed-bad views
 
 all: ci
 
@@ -169,6 +169,16 @@ flat-routed-bad: flow
 	      FLAT_ROUTED_DIR=build/checks/flat_routed FLAT_TOP_NETLIST=$$netlist
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each level's views from its routed database under build/views, or those of
+# the B0 stepping under build/b0/views with STEPPING=b0
+STEPPING       ?= a0
+
+views: flow
+	$(MAKE) -f flow/Makefile views STEPPING=$(STEPPING)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci: bench mutants early checks equiv layout-sims routed flat-routed flat-routed-bad
@@ -180,4 +190,4 @@ model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf build/l1d_partition build/lorgues_l1d build/signoff build/sim build/model
+	rm -rf build/l1d_partition build/lorgues_l1d build/views build/signoff build/sim build/model

@@ -309,3 +309,8 @@ top:       lorgues_l1d-report lorgues_l1d-route-trial lorgues_l1d-cts lorgues_l1
            lorgues_l1d-route lorgues_l1d-final lorgues_l1d-images
 
 .PHONY: partition top l1d_partition-views
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+include flow/views.mk
