@@ -158,25 +158,73 @@ be measured from the activity of the sustained workload run.
 8 Hand-off views
 ================
 
-``make views`` builds the views listed in the following table into
-``build/lorgues_l1d/views/``, for each stepping, the B0 set from the ECO
-database. Views are built files and are not kept in the repository.
+``make views`` builds the hand-off views of both levels from their routed
+databases, the top's into ``build/views/lorgues_l1d/`` and the
+partition's into ``build/views/l1d_partition/``. The chip takes the top's
+set, and the partition's set serves the top and the ECO. ``make views
+STEPPING=b0`` builds the B0 set into ``build/b0/views/``, from the B0
+partition's database and from the A0 top with the B0 partition's views and
+stream. Views are built files and are not kept in the repository.
 
-==============  ====================================  ==================================
-View            File                                  Made from
-==============  ====================================  ==================================
-GDS             ``lorgues_l1d.gds``                   routed top merged with the
-                                                      partitions and macros
-LEF             ``lorgues_l1d.lef``                   routed top
-Liberty         ``lorgues_l1d_ss.lib``,               routed top with extracted
-                ``lorgues_l1d_ff.lib``,               parasitics, per corner
-                ``lorgues_l1d_tt.lib``
-netlist         ``lorgues_l1d.v``                     routed top, with the partitions
-                                                      as cells
-SPEF            ``lorgues_l1d.spef``                  extraction of the routed top
-SDC             ``lorgues_l1d.func.sdc``,             the block's constraints by mode
-                ``lorgues_l1d.shift.sdc``
-==============  ====================================  ==================================
+Each level's folder holds the files listed in the following table, where
+``LEVEL`` stands for the level's name.
 
-The timing of the SRAM paths in these views rests on the macros'
-typical-only model with a 10% derate, so it is an estimate.
+=======  ===============================  ==========  ==========  ===========================================
+View     File                             Corner      Mode        Made from
+=======  ===============================  ==========  ==========  ===========================================
+GDS      ``LEVEL.gds``                    any         any         the level's final stream, with the
+                                                                  partitions' streams merged at the top
+LEF      ``LEVEL.lef``                    any         any         abstract of the final database, with every
+                                                                  layer in use blocked over the block
+Liberty  ``LEVEL_ss.lib``,                SS, TT, FF  func        timing model of the final database and its
+         ``LEVEL_tt.lib``,                                        extraction, one corner a session
+         ``LEVEL_ff.lib``
+netlist  ``LEVEL.v``                      any         any         final netlist without tap, filler and
+                                                                  decap cells, for timing and simulation
+netlist  ``LEVEL.pg.v``                   any         any         final netlist with every cell and its
+                                                                  supply pins, for LVS
+SPEF     ``LEVEL_ss.spef``,               SS, TT, FF  any         the level's extraction, the same
+         ``LEVEL_tt.spef``,                                       parasitics at every corner
+         ``LEVEL_ff.spef``
+SDC      ``LEVEL.func.sdc``,              any         func,       the constraints that the level is signed
+         ``LEVEL.shift.sdc``                          shift       off with at SS and FF
+=======  ===============================  ==========  ==========  ===========================================
+
+The corners are those of the kit's libraries listed in the following
+table.
+
+======  =========  ===========
+Corner  Supply     Temperature
+======  =========  ===========
+SS      0.63 V     100 C
+TT      0.70 V     25 C
+FF      0.77 V     0 C
+======  =========  ===========
+
+The views have the following limits.
+
+- The kit's SRAMs (``fakeram_256x128`` and ``fakeram7_64x256``) have no
+  GDS, so the stream holds them as empty cells, and the chip's DRC and LVS
+  see nothing of them.
+- The SRAMs have a typical-only timing view, which the constraints derate
+  by 10% at every corner. The Liberty figures of paths through them are
+  therefore estimates.
+- The kit has one set of extraction rules, which sign-off also uses at
+  every corner. The three SPEF files of a level hold the same parasitics,
+  as the flow's final timing reads them at every corner, and only the cell
+  libraries change between corners.
+- The Liberty views are written in functional mode, from the functional
+  constraints without their ``set_driving_cell``, so that the arcs do not
+  count the ``BUFx4_ASAP7_75t_R`` of section 2. Shift timing is given by the
+  shift SDC alone.
+- The timing model leaves out the exceptions with ``-to`` or
+  ``-through``. The top's reset inputs ``rst_n`` and ``hresetn`` therefore
+  carry a setup check against their clock in its Liberty, which is tighter
+  than the SDC's bound of one period to the synchronizers.
+- The SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``,
+  whose ``at_mean_arrival`` counts the port budgets from the register
+  nearest the mean clock arrival, and cannot be read without it.
+
+The B0 rules have run only with the A0 partition in place of the B0 one.
+They then gave the A0 views again, the stream equal as a layout and every
+other file byte for byte.
