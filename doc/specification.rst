@@ -1145,14 +1145,84 @@ The sizing parameter takes the values in the following table.
 2          4          two cycles       accepted, must elaborate and pass the bench
 =========  =========  ===============  ==========================================
 
-The cell counts planned before synthesis are given in the following table.
+The first estimate gave each partition 62,000 placed cells and the top
+36,000, about 284,000 for the whole design. The design is built with
+``BANKS`` at 4, its largest value. Its cell counts are compared with the
+estimate in the following table, from the runs "part margin" and "top
+margin". Placed counts are those of the final layout, without taps and
+fill, and the whole design counts four partitions and the top.
 
-====================================  ===============  ===============
-Source                                Partition        Top
-====================================  ===============  ===============
-first estimate of the requirements    62,000           36,000
-planned in the sign-off limits        124,000          72,000
-====================================  ===============  ===============
+==============================  ===========  ===========  ============
+Figure                          Partition    Top          Whole design
+==============================  ===========  ===========  ============
+first estimate, placed          62,000       36,000       284,000
+synthesized                     32,094       83,460       211,836
+placed, final layout            49,377       136,083      333,591
+==============================  ===========  ===========  ============
+
+The partition is 20% below its estimate and the top 3.8 times its
+estimate, so the whole design is about 17% above it. The sign-off size check
+counts the synthesized cells of one level and allows 1.5 times the cells
+set in its limits, which is 186,000 for the partition (124,000 set) and
+108,000 for the top (72,000 set). Both levels pass it.
+
+The top's cells are divided among its units in the following table, for
+the synthesized and the final netlist of run "top margin". Each cell is
+counted with the register, SRAM, partition pin or output port that it
+reaches through the fewest cells, so a multiplexer counts with the register
+or pin that it loads, and a repair buffer with the path that it drives.
+
+=================================================  ===========  ===========
+Unit                                               Synthesized  Final
+=================================================  ===========  ===========
+``store_data``, four, with the read to L2          16,176       29,063
+``xbar``, with its lanes into the partitions       10,171       27,846
+``fill_ctrl``                                      15,436       16,879
+``dispatch``, four, with its command registers     13,365       16,913
+``line_valid``                                     9,638        11,197
+``l2_link``, apart from the store data read        5,875        8,694
+``miss_queue``, four                               6,280        7,057
+``tag_replica``, four, with the SRAM inputs        3,764        6,734
+``tag_update``                                     2,389        4,266
+``ahb_cfg``                                        332          483
+core port buffers, clock tree, resets and scan     34           6,951
+total                                              83,460       136,083
+=================================================  ===========  ===========
+
+The store data FIFOs hold 9,216 of the top's 20,466 flip-flops, and their
+read multiplexer with the 288-bit data and strobe register of the L2
+request takes 6,757 cells more. Hold repair puts 7,051 of the top's 9,038
+hold buffers in front of the FIFOs' entries. The lanes cross at least
+270 um of the spine, and the crossbar's 27,846 cells in the final layout
+include 15,474 buffers, against 44 at synthesis. The 1,024 line valid bits
+take 6,737 cells with their set and clear logic, and the row read at issue
+2,951 more. In ``fill_ctrl`` the pseudo-LRU bits and their update take
+5,148 cells. The final layout adds 52,623 cells to the top, of which 48,974
+are buffers. Of these, 9,038 come from hold repair, 6,199 stand at the
+ports (4,144 of them on the core responses that pass through the top) and
+about 1,200 are in the clock tree.
+
+The partition's cells are divided among its units in the following table,
+counted in the same way for run "part margin".
+
+=================================================  ===========  ===========
+Unit                                               Synthesized  Final
+=================================================  ===========  ===========
+``fill_stage``, lane register and four fill slots  6,304        10,017
+``remote_out``                                     6,104        8,919
+``return_mux`` and the return register             5,256        7,240
+``bank``, four, with the SRAM inputs               4,572        7,366
+``store_buffer``                                   4,414        6,566
+``req_stage``                                      3,495        6,218
+command queue, pipe and remote command queues      1,925        2,348
+clock tree, resets and scan                        24           703
+total                                              32,094       49,377
+=================================================  ===========  ===========
+
+The final layout adds 17,283 cells to the partition. Of these, 7,031 are
+hold buffers, most of them in front of the store buffer's entries, the
+SRAM inputs, the lane register and the input FIFO, 3,792 are port buffers
+and 672 are clock buffers.
 
 The first full synthesis, in the run "first trial" on the RTL of commit
 525f882, gave the figures in the following table.
@@ -1166,19 +1236,18 @@ standard-cell area                    5,432 um²        18,480 um²
 SRAMs                                 8                8
 ====================================  ===============  ===============
 
-The top exceeds the planned 72,000 cells, and also the about 110,000
-synthesized cells that the sign-off runs fit at one level on ASAP7. The
-partition lies well below both. A partition that synthesizes above that
-limit is a case for a smaller ``BANKS``, below its accepted range if need
-be, after a new design review.
+The top exceeded the 108,000 synthesized cells that the sign-off size check
+allows, and also the about 110,000 that the sign-off runs fit at one level
+on ASAP7. The partition lies well below both. A partition that synthesizes
+above that limit is a case for a smaller ``BANKS``, below its accepted
+range if need be, after a new design review.
 
 The top's netlist of that run held each store's data twice, in the spine
 input FIFO and in the miss queue. The change made for it is the store data
 FIFO of section 5.2, which keeps the data once per core. Synthesis of the
 top at commit cc41c9b, with that change, gave 100,887 cells (about 100,600
-without buffers and ties) and 20,032 flip-flops. That lies within the 1.5
-times the planned 72,000 that the sign-off size check allows, but 40% above
-the plan. A generic-gate count of each spine module puts the remaining
+without buffers and ties) and 20,032 flip-flops, within the 108,000 of the
+size check. A generic-gate count of each spine module put the remaining
 excess in the crossbar's lane multiplexers, the 1,024 line valid bits with
 their read multiplexers and the fill control. With a clock gate on each
 entry of the store data FIFOs in place of their load multiplexers, the top
