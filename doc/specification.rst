@@ -1282,38 +1282,26 @@ data held twice.
 13 Targets
 ==========
 
-The targets are listed in the following table with the run that measures
-each. Each measured figure is to be filled from that run. None has been
-made yet.
+The targets are given with their measured figures, each with the run that
+gave it, in the table of targets of the *Lorgues-L1D* README (section
+Status). The targets that it leaves out are listed in the following table.
 
-=================================  ======================  ==========================================  ==============
-Target                             Value                   Measured by                                 Measured
-=================================  ======================  ==========================================  ==============
-clock, ``func``                    0.7407 ns at SS,        sign-off timing, partition and top,         to be measured
-                                   0.63 V, 100 C, OCV      A0 and B0
-hold                               SS and FF               sign-off timing                             to be measured
-uncertainty                        setup 22 ps, hold 8 ps  constraints                                 set
-port delays                        section 10              sign-off port budgets                       to be measured
-clock at port registers            37.0 ps of the top's    flat timing of the routed levels            to be measured
-                                   mean (section 9)
-SLVT share                         at most 25%             sign-off                                    to be measured
-partition utilization              66%                     project's utilization script                to be measured
-channels between partitions        at most 10 um           project's floorplan check                   to be measured
-routing layers                     M1 to M6 partition,     project's floorplan check, router           to be measured
-                                   M1 to M7 top
-static IR drop                     1.5% a level, 3% sum    sign-off ir, the sum by ``make ir-sum``     to be measured
-local hit latency                  at most 9 cycles        ``+test=latency``,                          to be measured
-                                                           ``local_hit_cycles``
-remote hit latency                 at most 12 cycles       ``+test=latency``,                          to be measured
-                                                           ``remote_hit_cycles``
-remote hit behind an L2 beat       section 5.7             ``+test=latency``,                          to be measured
-                                                           ``remote_hit_beside_fill_beats_cycles``
-local-hit throughput               1 load per core cycle   ``+test=workload``,                         to be measured
-                                                           ``hit_loads_per_core_cycle``
-throughput beside a store stream   1 load per core cycle   ``+test=mixed``                             to be measured
-B0 ECO size                        at most 400 cells       B0 ECO run record                           to be measured
-routing at macro pins              no violation            sign-off, routed partition                  to be measured
-=================================  ======================  ==========================================  ==============
+================================  ======================  ========================================  ===============
+Target                            Value                   Measured                                  Run
+================================  ======================  ========================================  ===============
+uncertainty                       setup 22 ps, hold 8 ps  set in the constraints of both modes,     part margin,
+                                                          and the sign-off ``sdc`` check passes     top margin
+                                                          at both levels
+port delays                       section 10              no port path misses setup or hold at      part margin,
+                                                          sign-off, at either level                 top margin
+routing layers                    M1 to M6 partition,     wires on M2 to M6 in the partition and    part margin,
+                                  M1 to M7 top            on M2 to M7 at the top, none above        top margin
+routing at macro pins             no violation            no router violation at either level       part margin,
+                                                                                                    top margin
+throughput beside a store stream  1 load per core cycle   1.000 load per core cycle, beside 0.335   bench, mixed
+                                                          stores per cycle
+B0 ECO size                       at most 400 cells       not yet run                               none
+================================  ======================  ========================================  ===============
 
 14 RTL freeze
 =============
