@@ -180,3 +180,10 @@ SDC             ``lorgues_l1d.func.sdc``,             the block's constraints by
 
 The timing of the SRAM paths in these views rests on the macros'
 typical-only model with a 10% derate, so it is an estimate.
+
+The kit's SRAMs (``fakeram_256x128`` and ``fakeram7_64x256``) come with a
+LEF view and a typical timing view, and with no GDS. The stream therefore
+holds each of them as an empty cell of the macro's name, placed as the
+DEF places it, 8 in each partition and 8 in the top. The chip's stream
+must put a layout of each memory into those cells by name. The block's
+DRC and LVS at sign-off took the SRAMs as black boxes at their LEF pins.
