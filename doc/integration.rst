@@ -30,6 +30,29 @@ There is no divided clock at any port. Each reset must be held low for at
 least four cycles of its running clock, so that all registers see it at
 a clock edge and the synchronizer can release it.
 
+Each partition takes the synchronized ``rst_n`` through a register at its
+pin, so its units enter reset only at the second ``clk`` edge after
+``rst_n`` falls. Until then its return register still presents responses,
+at the first and the second edge, and the cores must ignore
+``cK_rsp_valid`` while ``rst_n`` is low. A ``rst_n`` pulse released before
+the second edge lets these responses out after the release, as responses
+to requests taken before the reset. The minimum of four cycles keeps two
+edges in hand. A simulation of local-hit streams on all four cores, with the
+testbench's resets shortened (a run outside its twelve), gave the results
+in the following table.
+
+==========================  ==================================================
+``rst_n`` low across        Responses after the release to requests taken
+                            before the reset
+==========================  ==================================================
+no ``clk`` edge             two per core
+one ``clk`` edge            one per core
+two or four ``clk`` edges   none
+==========================  ==================================================
+
+The testbench's own reset run holds ``rst_n`` low for two, three, four and
+eight cycles, and passes.
+
 2 Port timing
 =============
 
