@@ -13,7 +13,6 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tools/sim.mk
-include eco/b0.mk
 
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
@@ -181,3 +180,8 @@ model:
 
 clean:
 	rm -rf build/l1d_partition build/lorgues_l1d build/signoff build/sim build/model
+
+# ----------------------------------------------------------------------------
+# B0 stepping, after the A0 rules so that those keep the default goal
+# ----------------------------------------------------------------------------
+include eco/b0.mk
