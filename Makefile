@@ -4,7 +4,7 @@
 
 SIGNOFF        := signoff
 LEVELS         := l1d_partition lorgues_l1d
-TESTS          := workload latency remote miss store mixed sector config reset races
+TESTS          := workload latency remote miss store mixed sector config reset races starvation
 SEEDS          := 1 2
 
 # The layout platform's kit files and cell models

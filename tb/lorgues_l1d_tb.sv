@@ -2244,6 +2244,139 @@ module lorgues_l1d_tb;
   endtask
 
   // ===========================================================================
+  // Test: a remote read under its owner's continuous local-hit stream
+  // ===========================================================================
+  // The owner's local READs take all four banks in every cycle, and in A0 the
+  // local command always wins, so a remote read of a line that only the owner
+  // holds waits for as long as the stream lasts. The stream is cut after a
+  // set number of loads, and the remote hit must then complete.
+  //
+  // The wait is read at the ports. A remote line that leaves its owner late
+  // misses its RSLOT and is answered by its FILL, a fixed time after its
+  // grant, so its latency grows one cycle for each cycle of wait. The latency
+  // of a wait of exactly one cycle is measured first: an owner load accepted
+  // in the same cycle as the remote load meets the remote read at the banks,
+  // since both are granted at edge 6. The owner load is swept over five
+  // offsets, and only that one may delay the remote hit.
+  localparam int GRANT_EDGE      = 6;
+  localparam int LOCAL_HIT_EDGES = 9;
+  localparam int STREAM_LINES    = 16;
+  localparam int CALIBRATION     = 5;
+
+  task automatic test_starvation();
+    bit [39:0] stream_lines[$];
+    bit [39:0] targets[$];
+    bit [39:0] target;
+    bit [3:0]  sectors[3] = '{4'hF, 4'b0100, 4'b1001};
+    int        stream;
+    int        requester;
+    int        first_serial;
+    int        remote_serial;
+    int        prior;
+    longint    one_cycle_latency;
+    longint    last_done;
+    longint    waited;
+    longint    expected;
+    longint    worst;
+    longint    start;
+
+    stream = 300;
+    void'($value$plusargs("stream=%d", stream));
+    u_l2.set_latency(10);
+    u_l2.order = L2_ORDER_ARRIVAL;
+    worst      = 0;
+
+    for (int owner = 0; owner < 4; owner++) begin
+      stream_lines.delete();
+      targets.delete();
+      for (int i = 0; i < STREAM_LINES; i++)
+        stream_lines.push_back(private_line(owner, 0, i));
+      for (int i = 0; i < 3 * (CALIBRATION + 1); i++)
+        targets.push_back(private_line(owner, 1, STREAM_LINES + i));
+      warm(owner, stream_lines);
+      warm(owner, targets);
+      wait_quiet();
+
+      for (int distance = 1; distance < 4; distance++) begin
+        requester = (owner + distance) % 4;
+        one_cycle_wait(requester, owner, stream_lines, targets, (CALIBRATION + 1) * (distance - 1),
+                       sectors[distance - 1], one_cycle_latency);
+
+        // the stream, with the remote load accepted inside it
+        target       = targets[(CALIBRATION + 1) * distance - 1];
+        start        = cycle + 2;
+        first_serial = serial_count;
+        for (int i = 0; i < stream; i++)
+          void'(load(owner, stream_lines[i % STREAM_LINES], 4'hF, start + i));
+        prior         = u_l2.read_count(requester, target);
+        remote_serial = load(requester, target, sectors[distance - 1], start + STREAM_LINES);
+        wait_quiet();
+        wait_cycles(20);
+        expect_reads(requester, target, prior, 0, "remote hit under its owner's local-hit stream");
+
+        // Answers in consecutive cycles mean READs granted in consecutive
+        // cycles, the last one three edges before its answer
+        last_done = done_cycle_of[first_serial];
+        for (int i = 1; i < stream; i++) begin
+          if (done_cycle_of[first_serial + i] != last_done + 1)
+            fail($sformatf("core %0d local-hit stream: load %0d answered at %0d, the one before at %0d", owner, i,
+                           done_cycle_of[first_serial + i], last_done));
+          last_done = done_cycle_of[first_serial + i];
+        end
+
+        waited   = latency(remote_serial) - one_cycle_latency + 1;
+        expected = last_done - (LOCAL_HIT_EDGES - GRANT_EDGE) + 1 - (accept_cycle_of[remote_serial] + GRANT_EDGE);
+        $display("core %0d remote read from core %0d under a stream of %0d loads: %0d cycles, waited %0d at the banks, stream left %0d",
+                 requester, owner, stream, latency(remote_serial), waited, expected);
+        if (waited != expected)
+          fail($sformatf("core %0d remote read from core %0d waited %0d cycles at the banks, expected %0d (until its owner's stream ended)",
+                         requester, owner, waited, expected));
+        if (waited > worst)
+          worst = waited;
+      end
+    end
+
+    $display("FIGURE remote_wait_cycles %0d", worst);
+  endtask
+
+  // Latency of a remote hit whose read waits one cycle at its owner's banks
+  task automatic one_cycle_wait(input int requester, input int owner, input bit [39:0] stream_lines[$],
+                                input bit [39:0] lines[$], input int first, input bit [3:0] sectors,
+                                output longint result);
+    int     remote_serial;
+    int     local_serial;
+    int     prior;
+    int     offset;
+    int     late;
+    longint start;
+
+    late   = 0;
+    result = -1;
+    for (int i = 0; i < CALIBRATION; i++) begin
+      start         = cycle + 2;
+      prior         = u_l2.read_count(requester, lines[first + i]);
+      remote_serial = load(requester, lines[first + i], sectors, start + 2);
+      local_serial  = load(owner, stream_lines[i], 4'hF, start + i);
+      wait_quiet();
+      wait_cycles(20);
+      expect_reads(requester, lines[first + i], prior, 0, "remote hit beside one owner load");
+      offset = int'(accept_cycle_of[local_serial] - accept_cycle_of[remote_serial]);
+      $display("core %0d remote hit from core %0d, owner load %0d cycles after it: %0d cycles", requester, owner, offset,
+               latency(remote_serial));
+      if (latency(remote_serial) > remote_hit_bound) begin
+        late++;
+        result = latency(remote_serial);
+        if (offset != 0)
+          fail($sformatf("core %0d remote hit from core %0d was delayed by an owner load %0d cycles after it", requester,
+                         owner, offset));
+      end
+    end
+    if (late != 1)
+      fail($sformatf("core %0d remote hit from core %0d was delayed at %0d of %0d owner load offsets, expected 1",
+                     requester, owner, late, CALIBRATION));
+  endtask
+
+  // ===========================================================================
   // Test: constrained random over a small pool of lines
   // ===========================================================================
   task automatic test_random();
@@ -2354,18 +2487,19 @@ module lorgues_l1d_tb;
       @(posedge hclk);
     wait_config_applied();
     case (test_name)
-      "workload": test_workload();
-      "latency":  test_latency();
-      "remote":   test_remote();
-      "miss":     test_miss();
-      "store":    test_store();
-      "mixed":    test_mixed();
-      "sector":   test_sector();
-      "config":   test_config();
-      "reset":    test_reset();
-      "races":    test_races();
-      "random":   test_random();
-      default:    fail($sformatf("unknown test '%s'", test_name));
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "remote":     test_remote();
+      "miss":       test_miss();
+      "store":      test_store();
+      "mixed":      test_mixed();
+      "sector":     test_sector();
+      "config":     test_config();
+      "reset":      test_reset();
+      "races":      test_races();
+      "starvation": test_starvation();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test '%s'", test_name));
     endcase
 
     wait_quiet();
