@@ -2244,12 +2244,13 @@ module lorgues_l1d_tb;
   endtask
 
   // ===========================================================================
-  // Test: a remote read under its owner's continuous local-hit stream
+  // Test: remote reads under their owner's continuous local-hit stream
   // ===========================================================================
   // The owner's local READs take all four banks in every cycle, and in A0 the
   // local command always wins, so a remote read of a line that only the owner
   // holds waits for as long as the stream lasts. The stream is cut after a
-  // set number of loads, and the remote hit must then complete.
+  // set number of loads, and the remote hit must then complete. Every owner
+  // against each of its three remote groups.
   //
   // The wait is read at the ports. A remote line that leaves its owner late
   // misses its RSLOT and is answered by its FILL, a fixed time after its
@@ -2257,28 +2258,37 @@ module lorgues_l1d_tb;
   // of a wait of exactly one cycle is measured first: an owner load accepted
   // in the same cycle as the remote load meets the remote read at the banks,
   // since both are granted at edge 6. The owner load is swept over five
-  // offsets, and only that one may delay the remote hit.
+  // offsets, and only that one may delay the remote hit. A stream load
+  // answered at edge e was granted at edge e - 3.
   localparam int GRANT_EDGE      = 6;
   localparam int LOCAL_HIT_EDGES = 9;
   localparam int STREAM_LINES    = 16;
   localparam int CALIBRATION     = 5;
+  localparam int TARGETS         = CALIBRATION + 1;
+
+  typedef struct {
+    int          core;
+    bit [39:0]   line;
+    bit [3:0]    sectors;
+    int          offset;
+    int          serial;
+    int          prior;
+    longint      granted;
+    longint      waited;
+  } starved_read_t;
+
+  longint one_cycle_latency [4];
+  bit     stream_answered   [longint];
+  longint stream_last_answer;
 
   task automatic test_starvation();
-    bit [39:0] stream_lines[$];
-    bit [39:0] targets[$];
-    bit [39:0] target;
-    bit [3:0]  sectors[3] = '{4'hF, 4'b0100, 4'b1001};
-    int        stream;
-    int        requester;
-    int        first_serial;
-    int        remote_serial;
-    int        prior;
-    longint    one_cycle_latency;
-    longint    last_done;
-    longint    waited;
-    longint    expected;
-    longint    worst;
-    longint    start;
+    bit [39:0]     stream_lines[$];
+    bit [39:0]     targets[$];
+    bit [3:0]      sectors[3] = '{4'hF, 4'b0100, 4'b1001};
+    starved_read_t reads[$];
+    int            stream;
+    int            requester;
+    longint        worst;
 
     stream = 300;
     void'($value$plusargs("stream=%d", stream));
@@ -2291,7 +2301,7 @@ module lorgues_l1d_tb;
       targets.delete();
       for (int i = 0; i < STREAM_LINES; i++)
         stream_lines.push_back(private_line(owner, 0, i));
-      for (int i = 0; i < 3 * (CALIBRATION + 1); i++)
+      for (int i = 0; i < 3 * TARGETS; i++)
         targets.push_back(private_line(owner, 1, STREAM_LINES + i));
       warm(owner, stream_lines);
       warm(owner, targets);
@@ -2299,50 +2309,77 @@ module lorgues_l1d_tb;
 
       for (int distance = 1; distance < 4; distance++) begin
         requester = (owner + distance) % 4;
-        one_cycle_wait(requester, owner, stream_lines, targets, (CALIBRATION + 1) * (distance - 1),
-                       sectors[distance - 1], one_cycle_latency);
+        one_cycle_wait(requester, owner, stream_lines, targets, TARGETS * (distance - 1), sectors[distance - 1]);
 
-        // the stream, with the remote load accepted inside it
-        target       = targets[(CALIBRATION + 1) * distance - 1];
-        start        = cycle + 2;
-        first_serial = serial_count;
-        for (int i = 0; i < stream; i++)
-          void'(load(owner, stream_lines[i % STREAM_LINES], 4'hF, start + i));
-        prior         = u_l2.read_count(requester, target);
-        remote_serial = load(requester, target, sectors[distance - 1], start + STREAM_LINES);
-        wait_quiet();
-        wait_cycles(20);
-        expect_reads(requester, target, prior, 0, "remote hit under its owner's local-hit stream");
-
-        // Answers in consecutive cycles mean READs granted in consecutive
-        // cycles, the last one three edges before its answer
-        last_done = done_cycle_of[first_serial];
-        for (int i = 1; i < stream; i++) begin
-          if (done_cycle_of[first_serial + i] != last_done + 1)
-            fail($sformatf("core %0d local-hit stream: load %0d answered at %0d, the one before at %0d", owner, i,
-                           done_cycle_of[first_serial + i], last_done));
-          last_done = done_cycle_of[first_serial + i];
-        end
-
-        waited   = latency(remote_serial) - one_cycle_latency + 1;
-        expected = last_done - (LOCAL_HIT_EDGES - GRANT_EDGE) + 1 - (accept_cycle_of[remote_serial] + GRANT_EDGE);
-        $display("core %0d remote read from core %0d under a stream of %0d loads: %0d cycles, waited %0d at the banks, stream left %0d",
-                 requester, owner, stream, latency(remote_serial), waited, expected);
-        if (waited != expected)
-          fail($sformatf("core %0d remote read from core %0d waited %0d cycles at the banks, expected %0d (until its owner's stream ended)",
-                         requester, owner, waited, expected));
-        if (waited > worst)
-          worst = waited;
+        // one read inside the stream, granted in the cycle after its last READ
+        reads.delete();
+        reads.push_back(starved_read(requester, targets[TARGETS * distance - 1], sectors[distance - 1], STREAM_LINES));
+        starved_reads(owner, stream_lines, stream, reads);
+        if (stream_last_answer != reads[0].granted + LOCAL_HIT_EDGES - GRANT_EDGE - 1)
+          fail($sformatf("core %0d remote read from core %0d was granted at edge %0d, the last stream READ at %0d",
+                         requester, owner, reads[0].granted, stream_last_answer - (LOCAL_HIT_EDGES - GRANT_EDGE)));
+        if (reads[0].waited > worst)
+          worst = reads[0].waited;
       end
     end
 
-    $display("FIGURE remote_wait_cycles %0d", worst);
+    $display("FIGURE remote_wait_cycles_a0 %0d", worst);
+  endtask
+
+  function automatic starved_read_t starved_read(int core, bit [39:0] line, bit [3:0] sectors, int offset);
+    starved_read_t read;
+    read.core    = core;
+    read.line    = line;
+    read.sectors = sectors;
+    read.offset  = offset;
+    return read;
+  endfunction
+
+  // The owner streams local hits, and each read is accepted its offset after
+  // the stream's first load. Its wait at the banks comes from its latency,
+  // and it must have waited behind a local READ in every cycle until its
+  // grant.
+  task automatic starved_reads(input int owner, input bit [39:0] stream_lines[$], input int stream,
+                               ref starved_read_t reads[$]);
+    int     first_serial;
+    longint start;
+    longint arrived;
+
+    start        = cycle + 2;
+    first_serial = serial_count;
+    for (int i = 0; i < stream; i++)
+      void'(load(owner, stream_lines[i % STREAM_LINES], 4'hF, start + i));
+    foreach (reads[k]) begin
+      reads[k].prior  = u_l2.read_count(reads[k].core, reads[k].line);
+      reads[k].serial = load(reads[k].core, reads[k].line, reads[k].sectors, start + reads[k].offset);
+    end
+    wait_quiet();
+    wait_cycles(20);
+
+    stream_answered.delete();
+    for (int i = 0; i < stream; i++)
+      stream_answered[done_cycle_of[first_serial + i]] = 1;
+    stream_last_answer = done_cycle_of[first_serial + stream - 1];
+
+    foreach (reads[k]) begin
+      expect_reads(reads[k].core, reads[k].line, reads[k].prior, 0, "remote hit under its owner's local-hit stream");
+      arrived          = accept_cycle_of[reads[k].serial] + GRANT_EDGE;
+      reads[k].waited  = latency(reads[k].serial) - one_cycle_latency[reads[k].core] + 1;
+      reads[k].granted = arrived + reads[k].waited;
+      $display("core %0d remote read from core %0d under a stream of %0d loads: %0d cycles, waited %0d at the banks",
+               reads[k].core, owner, stream, latency(reads[k].serial), reads[k].waited);
+      for (longint lost = arrived; lost < reads[k].granted; lost++)
+        if (!stream_answered.exists(lost + LOCAL_HIT_EDGES - GRANT_EDGE)) begin
+          fail($sformatf("core %0d remote read from core %0d: no local READ of core %0d at edge %0d of its wait",
+                         reads[k].core, owner, owner, lost));
+          break;
+        end
+    end
   endtask
 
   // Latency of a remote hit whose read waits one cycle at its owner's banks
   task automatic one_cycle_wait(input int requester, input int owner, input bit [39:0] stream_lines[$],
-                                input bit [39:0] lines[$], input int first, input bit [3:0] sectors,
-                                output longint result);
+                                input bit [39:0] lines[$], input int first, input bit [3:0] sectors);
     int     remote_serial;
     int     local_serial;
     int     prior;
@@ -2350,8 +2387,8 @@ module lorgues_l1d_tb;
     int     late;
     longint start;
 
-    late   = 0;
-    result = -1;
+    late = 0;
+    one_cycle_latency[requester] = -1;
     for (int i = 0; i < CALIBRATION; i++) begin
       start         = cycle + 2;
       prior         = u_l2.read_count(requester, lines[first + i]);
@@ -2365,7 +2402,7 @@ module lorgues_l1d_tb;
                latency(remote_serial));
       if (latency(remote_serial) > remote_hit_bound) begin
         late++;
-        result = latency(remote_serial);
+        one_cycle_latency[requester] = latency(remote_serial);
         if (offset != 0)
           fail($sformatf("core %0d remote hit from core %0d was delayed by an owner load %0d cycles after it", requester,
                          owner, offset));
