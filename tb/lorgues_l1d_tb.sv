@@ -2315,6 +2315,7 @@ module lorgues_l1d_tb;
         reads.delete();
         reads.push_back(starved_read(requester, targets[TARGETS * distance - 1], sectors[distance - 1], STREAM_LINES));
         starved_reads(owner, stream_lines, stream, reads);
+        waited_behind_stream(owner, reads[0]);
         if (stream_last_answer != reads[0].granted + LOCAL_HIT_EDGES - GRANT_EDGE - 1)
           fail($sformatf("core %0d remote read from core %0d was granted at edge %0d, the last stream READ at %0d",
                          requester, owner, reads[0].granted, stream_last_answer - (LOCAL_HIT_EDGES - GRANT_EDGE)));
@@ -2336,9 +2337,7 @@ module lorgues_l1d_tb;
   endfunction
 
   // The owner streams local hits, and each read is accepted its offset after
-  // the stream's first load. Its wait at the banks comes from its latency,
-  // and it must have waited behind a local READ in every cycle until its
-  // grant.
+  // the stream's first load. Its wait at the banks comes from its latency.
   task automatic starved_reads(input int owner, input bit [39:0] stream_lines[$], input int stream,
                                ref starved_read_t reads[$]);
     int     first_serial;
@@ -2368,14 +2367,18 @@ module lorgues_l1d_tb;
       reads[k].granted = arrived + reads[k].waited;
       $display("core %0d remote read from core %0d under a stream of %0d loads: %0d cycles, waited %0d at the banks",
                reads[k].core, owner, stream, latency(reads[k].serial), reads[k].waited);
-      for (longint lost = arrived; lost < reads[k].granted; lost++)
-        if (!stream_answered.exists(lost + LOCAL_HIT_EDGES - GRANT_EDGE)) begin
-          fail($sformatf("core %0d remote read from core %0d: no local READ of core %0d at edge %0d of its wait",
-                         reads[k].core, owner, owner, lost));
-          break;
-        end
     end
   endtask
+
+  // A read alone at its head loses each cycle of its wait to a local READ
+  function automatic void waited_behind_stream(int owner, starved_read_t read);
+    for (longint lost = read.granted - read.waited; lost < read.granted; lost++)
+      if (!stream_answered.exists(lost + LOCAL_HIT_EDGES - GRANT_EDGE)) begin
+        fail($sformatf("core %0d remote read from core %0d: no local READ of core %0d at edge %0d of its wait",
+                       read.core, owner, owner, lost));
+        return;
+      end
+  endfunction
 
   // Latency of a remote hit whose read waits one cycle at its owner's banks
   task automatic one_cycle_wait(input int requester, input int owner, input bit [39:0] stream_lines[$],
