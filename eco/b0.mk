@@ -22,3 +22,23 @@ $(B0_DIR)/sim.f: $(B0_SRC)/.patched
 b0-sources: $(B0_DIR)/sim.f
 
 .PHONY: b0-sources
+
+# ----------------------------------------------------------------------------
+# The bench on the B0 sources: the runs of make sim, logs under build/b0/sim
+# ----------------------------------------------------------------------------
+B0_SIM_LOGS    := $(addprefix $(B0_DIR)/sim/,$(addsuffix .log,$(SIM_RUNS)))
+
+sim-b0: $(B0_SIM_LOGS)
+	@grep -h -E "^FIGURE|^BENCH" $^
+	@! grep -L "^BENCH PASS" $^ | grep .
+
+# Without the RTL patch the copy would hold the A0 arbiter
+b0-rtl-patch:
+	@test -f eco/b0_rtl.patch || { echo "FAIL eco/b0_rtl.patch is missing, so there is no B0 RTL to run"; exit 1; }
+
+$(B0_DIR)/sim/%.log: SIM_FILES := $(B0_DIR)/sim.f
+$(B0_DIR)/sim/%.log: $(B0_DIR)/sim.f FORCE | b0-rtl-patch
+	@mkdir -p $(@D)
+	-@$(call run_sim,$(subst +, +,+$*),$@)
+
+.PHONY: sim-b0 b0-rtl-patch
