@@ -41,4 +41,26 @@ $(B0_DIR)/sim/%.log: $(B0_DIR)/sim.f FORCE | b0-rtl-patch
 	@mkdir -p $(@D)
 	-@$(call run_sim,$(subst +, +,+$*),$@)
 
-.PHONY: sim-b0 b0-rtl-patch
+# ----------------------------------------------------------------------------
+# The B0 testbench on the A0 RTL
+# ----------------------------------------------------------------------------
+# The starvation test passes with +stepping=a0 and must fail on the B0 wait
+# bound without it. The arbiter assertions stay out of this list, because
+# they bind to the B0 age count.
+B0_ON_A0       := $(B0_DIR)/on_a0
+
+$(B0_ON_A0)/sim.f: eco/b0_tb.patch $(shell find rtl tb -type f)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/src
+	@cp -r rtl tb $(@D)/src/
+	@patch -s -p1 -d $(@D)/src < eco/b0_tb.patch
+	sed -E -e '/bank_arbiter_checks/d' -e 's#^(rtl|tb)/#$(@D)/src/\1/#' $(@D)/src/tb/sim.f > $@
+
+sim-b0-bad: SIM_FILES := $(B0_ON_A0)/sim.f
+sim-b0-bad: $(B0_ON_A0)/sim.f
+	@$(call run_sim,+test=starvation +stepping=a0,$(B0_ON_A0)/a0.log) || { echo "FAIL see $(B0_ON_A0)/a0.log"; exit 1; }
+	@grep -h "^FIGURE" $(B0_ON_A0)/a0.log
+	@scripts/expect_fail.sh 'waited [0-9]+ cycles at the banks, bound' $(B0_ON_A0)/b0.log \
+	  sh -c '$(call run_sim,+test=starvation,/dev/stdout)'
+
+.PHONY: sim-b0 b0-rtl-patch sim-b0-bad
