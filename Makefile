@@ -4,7 +4,7 @@
 
 SIGNOFF        := signoff
 LEVELS         := l1d_partition lorgues_l1d
-TESTS          := workload latency remote miss store mixed sector config reset races
+TESTS          := workload latency remote miss store mixed sector config reset races starvation
 SEEDS          := 1 2
 
 # The layout platform's kit files and cell models
@@ -13,7 +13,6 @@ export FLOW_HOME
 
 include tools/tools.mk
 include tools/sim.mk
-include eco/b0.mk
 
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
@@ -226,3 +225,8 @@ model:
 
 clean:
 	rm -rf build/l1d_partition build/lorgues_l1d build/views build/signoff build/sim build/model
+
+# ----------------------------------------------------------------------------
+# B0 stepping, after the A0 rules so that those keep the default goal
+# ----------------------------------------------------------------------------
+include eco/b0.mk

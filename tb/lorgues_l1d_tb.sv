@@ -2244,6 +2244,179 @@ module lorgues_l1d_tb;
   endtask
 
   // ===========================================================================
+  // Test: remote reads under their owner's continuous local-hit stream
+  // ===========================================================================
+  // The owner's local READs take all four banks in every cycle, and in A0 the
+  // local command always wins, so a remote read of a line that only the owner
+  // holds waits for as long as the stream lasts. The stream is cut after a
+  // set number of loads, and the remote hit must then complete. Every owner
+  // against each of its three remote groups.
+  //
+  // The wait is read at the ports. A remote line that leaves its owner late
+  // misses its RSLOT and is answered by its FILL, a fixed time after its
+  // grant, so its latency grows one cycle for each cycle of wait. The latency
+  // of a wait of exactly one cycle is measured first: an owner load accepted
+  // in the same cycle as the remote load meets the remote read at the banks,
+  // since both are granted at edge 6. The owner load is swept over five
+  // offsets, and only that one may delay the remote hit. A stream load
+  // answered at edge e was granted at edge e - 3.
+  localparam int GRANT_EDGE      = 6;
+  localparam int LOCAL_HIT_EDGES = 9;
+  localparam int STREAM_LINES    = 16;
+  localparam int CALIBRATION     = 5;
+  localparam int TARGETS         = CALIBRATION + 1;
+
+  typedef struct {
+    int          core;
+    bit [39:0]   line;
+    bit [3:0]    sectors;
+    int          offset;
+    int          serial;
+    int          prior;
+    longint      granted;
+    longint      waited;
+  } starved_read_t;
+
+  longint one_cycle_latency [4];
+  bit     stream_answered   [longint];
+  longint stream_last_answer;
+
+  task automatic test_starvation();
+    bit [39:0]     stream_lines[$];
+    bit [39:0]     targets[$];
+    bit [3:0]      sectors[3] = '{4'hF, 4'b0100, 4'b1001};
+    starved_read_t reads[$];
+    int            stream;
+    int            requester;
+    longint        worst;
+
+    stream = 300;
+    void'($value$plusargs("stream=%d", stream));
+    u_l2.set_latency(10);
+    u_l2.order = L2_ORDER_ARRIVAL;
+    worst      = 0;
+
+    for (int owner = 0; owner < 4; owner++) begin
+      stream_lines.delete();
+      targets.delete();
+      for (int i = 0; i < STREAM_LINES; i++)
+        stream_lines.push_back(private_line(owner, 0, i));
+      for (int i = 0; i < 3 * TARGETS; i++)
+        targets.push_back(private_line(owner, 1, STREAM_LINES + i));
+      warm(owner, stream_lines);
+      warm(owner, targets);
+      wait_quiet();
+
+      for (int distance = 1; distance < 4; distance++) begin
+        requester = (owner + distance) % 4;
+        one_cycle_wait(requester, owner, stream_lines, targets, TARGETS * (distance - 1), sectors[distance - 1]);
+
+        // one read inside the stream, granted in the cycle after its last READ
+        reads.delete();
+        reads.push_back(starved_read(requester, targets[TARGETS * distance - 1], sectors[distance - 1], STREAM_LINES));
+        starved_reads(owner, stream_lines, stream, reads);
+        waited_behind_stream(owner, reads[0]);
+        if (stream_last_answer != reads[0].granted + LOCAL_HIT_EDGES - GRANT_EDGE - 1)
+          fail($sformatf("core %0d remote read from core %0d was granted at edge %0d, the last stream READ at %0d",
+                         requester, owner, reads[0].granted, stream_last_answer - (LOCAL_HIT_EDGES - GRANT_EDGE)));
+        if (reads[0].waited > worst)
+          worst = reads[0].waited;
+      end
+    end
+
+    $display("FIGURE remote_wait_cycles_a0 %0d", worst);
+  endtask
+
+  function automatic starved_read_t starved_read(int core, bit [39:0] line, bit [3:0] sectors, int offset);
+    starved_read_t read;
+    read.core    = core;
+    read.line    = line;
+    read.sectors = sectors;
+    read.offset  = offset;
+    return read;
+  endfunction
+
+  // The owner streams local hits, and each read is accepted its offset after
+  // the stream's first load. Its wait at the banks comes from its latency.
+  task automatic starved_reads(input int owner, input bit [39:0] stream_lines[$], input int stream,
+                               ref starved_read_t reads[$]);
+    int     first_serial;
+    longint start;
+    longint arrived;
+
+    start        = cycle + 2;
+    first_serial = serial_count;
+    for (int i = 0; i < stream; i++)
+      void'(load(owner, stream_lines[i % STREAM_LINES], 4'hF, start + i));
+    foreach (reads[k]) begin
+      reads[k].prior  = u_l2.read_count(reads[k].core, reads[k].line);
+      reads[k].serial = load(reads[k].core, reads[k].line, reads[k].sectors, start + reads[k].offset);
+    end
+    wait_quiet();
+    wait_cycles(20);
+
+    stream_answered.delete();
+    for (int i = 0; i < stream; i++)
+      stream_answered[done_cycle_of[first_serial + i]] = 1;
+    stream_last_answer = done_cycle_of[first_serial + stream - 1];
+
+    foreach (reads[k]) begin
+      expect_reads(reads[k].core, reads[k].line, reads[k].prior, 0, "remote hit under its owner's local-hit stream");
+      arrived          = accept_cycle_of[reads[k].serial] + GRANT_EDGE;
+      reads[k].waited  = latency(reads[k].serial) - one_cycle_latency[reads[k].core] + 1;
+      reads[k].granted = arrived + reads[k].waited;
+      $display("core %0d remote read from core %0d under a stream of %0d loads: %0d cycles, waited %0d at the banks",
+               reads[k].core, owner, stream, latency(reads[k].serial), reads[k].waited);
+    end
+  endtask
+
+  // A read alone at its head loses each cycle of its wait to a local READ
+  function automatic void waited_behind_stream(int owner, starved_read_t read);
+    for (longint lost = read.granted - read.waited; lost < read.granted; lost++)
+      if (!stream_answered.exists(lost + LOCAL_HIT_EDGES - GRANT_EDGE)) begin
+        fail($sformatf("core %0d remote read from core %0d: no local READ of core %0d at edge %0d of its wait",
+                       read.core, owner, owner, lost));
+        return;
+      end
+  endfunction
+
+  // Latency of a remote hit whose read waits one cycle at its owner's banks
+  task automatic one_cycle_wait(input int requester, input int owner, input bit [39:0] stream_lines[$],
+                                input bit [39:0] lines[$], input int first, input bit [3:0] sectors);
+    int     remote_serial;
+    int     local_serial;
+    int     prior;
+    int     offset;
+    int     late;
+    longint start;
+
+    late = 0;
+    one_cycle_latency[requester] = -1;
+    for (int i = 0; i < CALIBRATION; i++) begin
+      start         = cycle + 2;
+      prior         = u_l2.read_count(requester, lines[first + i]);
+      remote_serial = load(requester, lines[first + i], sectors, start + 2);
+      local_serial  = load(owner, stream_lines[i], 4'hF, start + i);
+      wait_quiet();
+      wait_cycles(20);
+      expect_reads(requester, lines[first + i], prior, 0, "remote hit beside one owner load");
+      offset = int'(accept_cycle_of[local_serial] - accept_cycle_of[remote_serial]);
+      $display("core %0d remote hit from core %0d, owner load %0d cycles after it: %0d cycles", requester, owner, offset,
+               latency(remote_serial));
+      if (latency(remote_serial) > remote_hit_bound) begin
+        late++;
+        one_cycle_latency[requester] = latency(remote_serial);
+        if (offset != 0)
+          fail($sformatf("core %0d remote hit from core %0d was delayed by an owner load %0d cycles after it", requester,
+                         owner, offset));
+      end
+    end
+    if (late != 1)
+      fail($sformatf("core %0d remote hit from core %0d was delayed at %0d of %0d owner load offsets, expected 1",
+                     requester, owner, late, CALIBRATION));
+  endtask
+
+  // ===========================================================================
   // Test: constrained random over a small pool of lines
   // ===========================================================================
   task automatic test_random();
@@ -2354,18 +2527,19 @@ module lorgues_l1d_tb;
       @(posedge hclk);
     wait_config_applied();
     case (test_name)
-      "workload": test_workload();
-      "latency":  test_latency();
-      "remote":   test_remote();
-      "miss":     test_miss();
-      "store":    test_store();
-      "mixed":    test_mixed();
-      "sector":   test_sector();
-      "config":   test_config();
-      "reset":    test_reset();
-      "races":    test_races();
-      "random":   test_random();
-      default:    fail($sformatf("unknown test '%s'", test_name));
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "remote":     test_remote();
+      "miss":       test_miss();
+      "store":      test_store();
+      "mixed":      test_mixed();
+      "sector":     test_sector();
+      "config":     test_config();
+      "reset":      test_reset();
+      "races":      test_races();
+      "starvation": test_starvation();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test '%s'", test_name));
     endcase
 
     wait_quiet();
