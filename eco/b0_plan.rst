@@ -1,0 +1,454 @@
+.. ============================================================================
+.. b0_plan.rst : plan of the B0 arbiter change
+.. ============================================================================
+
+=============================
+Lorgues-L1D B0 stepping plan
+=============================
+
+1 Design
+========
+
+In A0 each bank arbiter of a partition grants the local command first, and
+the three remote groups share the cycles that it leaves by round robin
+(*Lorgues-L1D specification*, section 6.1). A remote read at the owner
+therefore waits as long as the owner's core keeps a command on its banks.
+B0 adds to each arbiter a 3-bit age count. The count grows in every cycle
+in which a remote read is ready and none is granted. When it stands at 4
+and a remote read is ready, the round-robin candidate is granted and the
+local command waits whole for that cycle. A remote read alone at the head
+of its group then waits at most 4 cycles under a continuous local stream,
+and at most 14 when all three groups wait.
+
+The change lies inside ``bank_arbiter``. No port of any module changes, and
+the partition's pins, the top and the A0 round-robin logic stay as they
+are. The grant stays within the cycle in which the request is presented.
+
+2 State added
+=============
+
+Each of the four arbiters holds its own copy of the count, beside the
+round-robin pointer that it already keeps, as listed in the following
+table.
+
+==============  =====  =====  ==================================================
+Register        Width  Reset  Content
+==============  =====  =====  ==================================================
+``remote_age``  3      0      cycles since the partition's last remote grant in
+                              which a remote read was ready, saturated at 4
+==============  =====  =====  ==================================================
+
+A remote read is ready when its group's bit of ``remote_request`` is set,
+that is, the group's head is valid, not held under R15, and ``remote_out``
+has room. ``remote_ready`` is the OR of the three bits. ``remote_start`` is
+the arbiter's existing signal that a remote read starts in this cycle (at
+``BANKS`` = 2, in the first of its two cycles). The count is loaded at each
+rising edge of ``clk`` by the first row of the following table that holds.
+
+========  ==================================================  =================
+Priority  Condition in the cycle                              Next value
+========  ==================================================  =================
+1         ``rst_n`` of the bank low                           0
+2         ``remote_start``                                    0
+3         ``remote_ready`` and ``remote_age`` below 4         ``remote_age`` + 1
+4         otherwise                                           ``remote_age``
+========  ==================================================  =================
+
+The count belongs to the arbiter, not to one request, because 3 bits cannot
+also name the group that they time. The effect of the usual events follows
+from it and is given in the following table.
+
+==========  ==================================================================
+Count       Event
+==========  ==================================================================
+cleared     a remote grant, of the candidate or of another group, aged or not
+counts on   the candidate loses to the local command
+counts on   the candidate's banks are in a STORE's write slot, in which the
+            local command does not request
+counts on   the candidate changes without a grant, because a group nearer the
+            pointer becomes ready or the candidate becomes held while another
+            read is ready, so the new candidate takes over the age
+counts on   a read is ready in the second cycle of a read at ``BANKS`` = 2
+holds       every valid head is held under R15, or ``remote_out`` has no room
+holds       no remote read is valid
+==========  ==================================================================
+
+Values 5 to 7 cannot be reached. The count stands at 4 exactly when its bit
+2 is set, so ``remote_age[2]`` enters the grant straight from its flip-flop.
+
+The four copies stay equal because their next state is a function of the
+same partition-wide nets (``local_request``, ``head_banks``,
+``remote_request``, ``remote_banks``, ``blocked_banks``) and of their own
+state, and because the four bank resets are registered from ``rst_n`` at
+the same edge. This is the argument that already keeps the four pointers
+equal. A single shared count would send its decision across the middle band
+to all four banks and put that wire on every local grant. The copies keep
+each bank's grant in the logic beside its SRAM pins, as in A0, for 9 more
+flip-flops.
+
+3 Grant rule
+============
+
+3.1 Rule
+--------
+
+Each arbiter decides in every cycle by the following steps, of which only
+steps 2 and 3 are new.
+
+1. The candidate is chosen as in A0. It is the first group at or after the
+   pointer whose read is ready and whose banks are free of the STORE write
+   slot (and at ``BANKS`` = 2 of a read in its second cycle).
+2. ``remote_first`` is ``remote_age[2]`` and ``remote_ready``.
+3. The local command starts as in A0 unless ``remote_first`` is set
+   (``local_start`` gains the term).
+4. The candidate starts unless the local command starts and shares one of
+   its banks, as in A0, with the gated ``local_start``.
+5. At most one remote read starts. The pointer moves to the group after it,
+   and the count is cleared.
+
+The outcomes are given in the following table. "Local command" means a
+head that would start in A0.
+
+=======  ==========  =======  ============  =================  ====================
+Age 4    Read ready  Local    Shared bank   Local command      Candidate
+=======  ==========  =======  ============  =================  ====================
+no       no          yes      n/a           granted            none, count holds
+no       yes         no       n/a           none               granted, or waits in
+                                                               a write slot
+no       yes         yes      no            granted            granted
+no       yes         yes      yes           granted            waits, count + 1
+yes      no          any      n/a           granted if any     none, count holds 4
+yes      yes         no       n/a           none               granted, or waits in
+                                                               a write slot
+yes      yes         yes      either        waits whole        granted
+=======  ==========  =======  ============  =================  ====================
+
+"Waited four cycles" in *Lorgues-L1D specification*, section 6.2, is read
+as this count. A read that reaches the head of its group at an idle arbiter
+is ready in its first cycle there, since its hold flag is registered on
+arrival. It loses in its first four cycles and is granted in its fifth.
+
+3.2 Local command
+-----------------
+
+When ``remote_first`` is set, the local command gets none of its banks in
+that cycle, also where it shares no bank with the candidate. A READ, FILL or
+STORE is granted in all its banks in one cycle or not at all, so the wait is
+one bit for the whole command. The condition leaves out the bank overlap on
+purpose. The overlap needs the candidate, and with it the round-robin chain
+would lie on the local grant and the SRAM address select, whose remote path
+has 40.9 ps of slack (section 5.4). ``remote_first`` is three gates from
+flip-flops, about the depth of ``local_request`` itself.
+
+At ``BANKS`` = 4 every ready read is open while the local command
+requests, since ``local_request`` is low while a STORE is in its access or
+write stage, and the write slot is the only other block. Every cycle in
+which ``remote_first`` holds back a local command therefore starts a
+remote read. The same holds at ``BANKS`` = 2, where the count is 0 in the
+second cycle of a remote read and a local read in its second cycle is never
+stopped. After a forced grant the count needs four more waiting cycles, so
+the partition loses at most one local cycle in five to forced grants.
+
+The lost cycle delays the credit of the core's ``lc_`` link, which carries
+one command a cycle with no credit to spare (*Lorgues-L1D specification*,
+section 5.2). At a full local stream one verdict of the owner's core is
+then expected to replay for want of a credit, which costs that core three
+verdict cycles per forced grant. The test of section 6 measures this.
+
+3.3 Holds, write slots and room
+-------------------------------
+
+An aged read that is blocked never wins and never stops the partition.
+
+- A read held under R15 is not ready. It is neither the candidate nor
+  counted, so ``remote_first`` cannot grant it ahead of the STORE or FILL to
+  its {set, way} (SR-3). The local stream goes on, the STORE writes, and the
+  hold ends in the cycle after the write. If the count then stands at 4,
+  the read wins at once over the next local command, after the write.
+- A read whose banks are in the write slot is not the candidate. The local
+  command does not request in that cycle, and the slot lasts one cycle (two
+  at ``BANKS`` = 2), so it delays an aged read by that much at most.
+- Without room in ``remote_out`` no read is ready and the count holds. Room
+  returns on ``ro_taken``, which does not depend on this partition's
+  arbitration.
+
+The count only decides between a ready remote read and the local command,
+and that order is free wherever R15 does not apply (*Lorgues-L1D
+interface*, section 9.8). No ordering rule changes.
+
+3.4 Round-robin pointer
+-----------------------
+
+The pointer is unchanged from A0. It moves in the grant cycle to the group
+after the granted one, for an aged grant as for any other, and a candidate
+that loses to the local command keeps it. An aged grant goes to the
+round-robin candidate, not to the oldest read.
+
+4 Bound
+=======
+
+Under a continuous local stream that uses the read's banks, with no hold,
+room in ``remote_out`` and no STORE, at most four cycles without a remote
+grant follow each grant while a read is ready, and the next cycle grants
+one. The pointer moves past each granted group and the waiting read stays
+ready, so at most two other groups are granted before it. A read that loses
+the candidacy to a group nearer the pointer waits for that group's grant,
+which the second figure covers. The resulting bounds are given in the
+following table, as cycles that the read spends at the head of its group
+before the cycle of its grant.
+
+==============================  ====================================  =========  =========
+Figure                          Case                                  BANKS = 4  BANKS = 2
+==============================  ====================================  =========  =========
+``remote_wait_cycles_b0``       one read, from its first cycle at     4          5
+                                the head (it is the candidate
+                                throughout)
+``remote_wait_head_cycles_b0``  reads of all three groups at the      14         17
+                                head together, the last in turn
+``remote_hit_starved_cycles``   load latency of the one read,         27         not bound
+                                23 + its wait (section 5.7 of the
+                                specification)
+``remote_wait_cycles_a0``       one read in A0                        the rest   the rest
+                                                                      of the     of the
+                                                                      stream     stream
+==============================  ====================================  =========  =========
+
+At ``BANKS`` = 2 back-to-back local reads take two cycles each, and a read
+that becomes ready in the second cycle of one waits one cycle more. Between
+two remote grants there are then up to six cycles. A STORE write slot
+can add one cycle between two grants, so with STOREs in the local stream
+the bounds at ``BANKS`` = 4 are 5 and 17. A hold under R15 has no bound in
+either stepping (section 8).
+
+The testbench measures the wait at the owner's pins. With the cycle numbers
+of the testbench's counter, the wait is the cycle in which ``rc_credit[g]``
+is high, less the cycle in which ``rc_valid[g]`` was high, less 2, for a
+read that finds its group's FIFO empty. It is 0 for an uncontended read. A load whose line is late misses its RSLOT and is
+answered by its FILL, so a wait of w cycles at the owner gives a latency of
+23 + w for w of at least 1. A scratch copy of the testbench, not kept, ran
+this measurement on the A0 RTL. A stream of 60 local loads gave a wait of 40
+and a latency of 63, 120 loads a wait of 100 and a latency of 123, and no
+stream a wait of 0 and a latency of 12.
+
+5 Changes
+=========
+
+5.1 Files
+---------
+
+The RTL and testbench changes are patches in ``eco/``, which
+``eco/b0.mk`` applies to a copy of ``rtl/`` and ``tb/``. The files are
+listed in the following table.
+
+====================================  =========================================================
+File                                  Change
+====================================  =========================================================
+``rtl/partition/bank_arbiter.sv``     ``remote_age``, ``remote_ready``, ``remote_first``, the
+                                      term in ``local_start`` of both phase branches, and the
+                                      assertions of section 6.2 under ``ifndef SYNTHESIS``
+``rtl/partition/l1d_partition.sv``    the copy assertion of section 6.2 under
+                                      ``ifndef SYNTHESIS``, no logic and no port
+``tb/lorgues_l1d_tb.sv``              ``+test=starve`` (section 6.1)
+``model/l1d_pipeline.m``              the remote-first choice (section 7)
+specification and interface           sections 6.2 and 13 of the specification and 6.1 and 9.8
+                                      of the interface take the rule and figures of this plan
+====================================  =========================================================
+
+``bank.sv``, ``command_pipe.sv``, ``command_queue.sv``, ``remote_queue.sv``,
+``remote_out.sv`` and all top RTL stay as they are. The arbiter needs no new
+input, since ``remote_request`` and ``local_request`` already reach it.
+
+5.2 Registers
+-------------
+
+The new flip-flops are listed in the following table by the names that the
+synthesis gives them, for b = 0 to 3 and i = 0 to 2, followed by its cell
+suffix (the A0 pointers read
+``g_bank[0].u_bank.u_arbiter.pointer[0]$_SDFFE_PP1P_``).
+
+=============================================  =====  =========================================
+Registers                                      Count  Placed with
+=============================================  =====  =========================================
+``g_bank[b].u_bank.u_arbiter.remote_age[i]``   12     the clock leaf and scan chain of
+                                                      ``g_bank[b].u_bank.u_arbiter.pointer``
+=============================================  =====  =========================================
+
+The fan-in cones of the following endpoints change and are taken into the
+layout database by their register or pin names.
+
+==========================================  ===========================================================
+Changed input                               Endpoints
+==========================================  ===========================================================
+new                                         ``g_bank[b].u_bank.u_arbiter.remote_age``
+the winner                                  ``g_bank[b].u_bank.u_arbiter.pointer``
+``bank_local``, ``bank_remote``             SRAM ``ce_in``, ``we_in`` and ``addr_in`` of bank b,
+                                            ``g_bank[b].u_bank.g_pair[p].read_pending``
+``local_last`` of bank 0                    ``u_command_queue`` FIFO and ``lc_credit``,
+                                            ``u_command_pipe`` access stage
+``remote_last`` of bank 0                   ``g_remote[g].u_remote_queue`` FIFO, ``rc_credit`` and
+                                            ``hold_match``, ``u_command_pipe.remote_access_*``
+``remote_start`` of bank 0                  ``u_remote_out.credits``
+==========================================  ===========================================================
+
+The remote address (``remote_select``, the candidate) does not change.
+
+5.3 Size
+--------
+
+Each arbiter takes an OR3 for ``remote_ready``, two gates for
+``remote_first`` and the local grant, about ten for the count with its
+clear, saturation and synchronous reset, and three for the winner terms,
+about 20 cells with buffers. The four arbiters take about 80 cells and the
+12 flip-flops, against the 400 cells that the ECO may add or move. The
+rest of the budget is for timing repair on the cones above.
+
+5.4 Timing
+----------
+
+No register is added to any grant path. ``remote_first`` comes from the
+remote request's gates, an OR3 and an AND2, all fed by flip-flops, and the
+count's next state is computed after ``remote_start`` like the pointer's.
+The A0 slack of the affected paths was read in a timing query at SS on the
+routed partition of run "part margin" (its netlist and extracted
+parasitics, the flow's constraints, propagated clocks). These figures and
+the B0 estimates rest on the typical-only SRAM model and are estimates. They
+are given in the following table.
+
+==========================================  =========  ================================  ===========
+Path                                        A0 slack   B0 change                         B0 estimate
+==========================================  =========  ================================  ===========
+remote head, candidate, SRAM ``addr_in``    40.9 ps    none                              40.9 ps
+remote head, candidate, SRAM ``ce_in``      44.5 ps    ``remote_first`` joins the local  about 35 ps
+                                                       conflict, ahead of the candidate
+local head, SRAM ``addr_in`` select         102.5 ps   one gate on the local grant       about 75 ps
+local head, SRAM ``ce_in``                  118.2 ps   one gate on the local grant       about 90 ps
+``pointer`` D input                         150.5 ps   the winner term                   about 140 ps
+``remote_age`` D input                      none       two gates after ``remote_start``  over 100 ps
+==========================================  =========  ================================  ===========
+
+The ECO run reads these paths again on the B0 database.
+
+6 Tests
+=======
+
+6.1 Starvation test
+-------------------
+
+``+test=starve`` uses partition 0 as the owner, the instance that the
+partition's sign-off runs as its netlist. Core 0 warms its lines and
+streams full-line local hits, one a cycle, for about 200 cycles. Group g of
+partition 0 carries the reads of core g + 1. Each wait is measured at the
+``rc_valid`` and ``rc_credit`` pins of ``dut.u_part0`` as in section 4, and
+every load is checked by the reference model. The test has the following
+steps.
+
+1. Core 1 loads a full line that only core 0 holds, inside the stream. The
+   wait must be at least 4 and at most ``+remote_wait_bound`` (4, or 5 at
+   ``BANKS`` = 2). The load latency must be at most
+   ``+remote_starved_bound`` (27 at ``BANKS`` = 4).
+2. Step 1 is repeated later in the same stream, so that a count that is
+   never cleared fails.
+3. Cores 1, 2 and 3 load three such lines in the same cycle. The largest
+   wait must be at most ``+remote_wait_head_bound`` (14, or 17 at
+   ``BANKS`` = 2). The owner's forced grants are expected to leave gaps in
+   its stream (section 3.2), so the wait measured is likely below the bound.
+4. The owner's local loads per cycle over the stream are printed.
+
+The test prints ``FIGURE remote_wait_cycles_b0``, ``FIGURE
+remote_wait_head_cycles_b0``, ``FIGURE remote_hit_starved_cycles`` and
+``FIGURE starve_owner_loads_per_cycle``. With ``+stepping=a0`` it runs step
+1 alone, requires a wait of at least the number of the owner's loads
+accepted after core 1's load, and prints ``FIGURE remote_wait_cycles_a0``.
+A make target of ``eco/b0.mk`` runs the B0 testbench on the A0 RTL twice,
+once with ``+stepping=a0``, which must pass, and once with the B0 bounds
+under ``scripts/expect_fail.sh``, which must fail on the wait bound.
+
+6.2 Assertions
+--------------
+
+The RTL checks listed in the following table are immediate assertions
+clocked by ``clk``, off while the bank's reset is low, and end the
+simulation with ``$fatal``. They run in every RTL test and in the RTL
+partitions of a netlist run.
+
+=======  =================  ==========================================================
+Check    Place              Property
+=======  =================  ==========================================================
+AGE-1    ``bank_arbiter``   ``remote_age`` is at most 4
+AGE-2    ``bank_arbiter``   ``remote_age`` follows the table of section 2 from the
+                            previous cycle's ``remote_start``, ``remote_ready`` and value
+GRANT-1  ``bank_arbiter``   in a cycle with ``remote_first`` the local command does not
+                            start, and if it would have started in A0, a remote read
+                            starts in the same cycle
+GRANT-2  ``bank_arbiter``   at most one remote read starts a cycle, and only a ready one
+                            whose banks are free of ``blocked_banks``
+GRANT-3  ``bank_arbiter``   this bank is not used by the local command and a remote read
+                            in the same cycle
+COPY-1   ``l1d_partition``  the four copies hold the same ``remote_age`` and ``pointer``
+                            and give the same ``local_last``, ``remote_last`` and
+                            ``remote_start`` in every cycle out of reset
+=======  =================  ==========================================================
+
+6.3 Existing runs
+-----------------
+
+The twelve testbench runs of the partition's sign-off configuration
+(``workload``, ``latency``, ``remote``, ``miss``, ``store``, ``mixed``,
+``sector``, ``config``, ``reset``, ``races`` and ``random`` with seeds 1
+and 2) must pass on the B0 RTL and the B0 netlist, with ``+test=starve``
+added to the B0 configuration. The latency figures cannot change, since an
+uncontended read finds the count at 0, and the reads of
+``remote_beside_owner_traffic`` never share a bank with the owner's
+stream. The scan shift and reset simulations, the equivalence check of the
+ECO netlist against the patched RTL, the mutant run and ``make model`` must
+pass as well. No make target runs the testbench at ``BANKS`` = 2, so the
+two-phase branch of the change is not tested by these runs.
+
+7 Pipeline model
+================
+
+``model/l1d_pipeline.m`` models arbitration only in part. Each partition
+has one bank (``bank_busy``), the local command goes first, and remote
+reads take the cycles that it leaves, the lowest source first, behind the
+owner hold (``WriteAhead``) and the two-entry ``remote_out``. Round robin,
+per-bank grants and the count are not modelled, and with two requests a run
+no stream is long enough to starve a read. The model therefore checks the
+order that arbitration gives, not its fairness.
+
+For B0 the clock rule becomes a ruleset with one boolean per partition.
+Where it is true, a partition whose local head needs the bank and which has
+a ready, unheld remote read with a free ``remote_out`` entry grants the
+read, and its local command waits for the next cycle. The checker then
+explores both orders in every contended cycle, which covers the orders that
+a count of any limit gives, and A0's. The data, order, freshness and
+deadlock checks stay as they are, and the fairness bound stays with the
+testbench and the assertions. If the run passes five minutes, one boolean
+serves all partitions of a cycle, and the model's README records that a
+cycle in which only one of two contending partitions lets its read go first
+is then left out. The model is run, and its result recorded in
+*Lorgues-L1D specification*, section 7.3, before the B0 RTL is written.
+
+8 Open points
+=============
+
+The following points of the specification remain open for B0.
+
+- A read held under R15 behind a stream of STOREs to its own {set, way}
+  waits without bound in both steppings. Core 0 storing to line X once
+  every three cycles, the rate at which its partition issues STOREs, keeps
+  a STORE to X in its command FIFO before the previous one writes, and core
+  1's remote hit on X waits as long as the stores go on. A hold behind the
+  writes present when the read arrived would be enough, since a store whose
+  verdict follows the read's poisons its fill and need not be seen by it
+  (*Lorgues-L1D interface*, section 9.4). This is left to a later stepping.
+- The count is the arbiter's, so a read can win after fewer than four
+  cycles of its own. Group 0's read waits three cycles and is then held by
+  a STORE to its way. Group 1's read arrives, takes the age of 3, and wins
+  over the local command after one cycle. The specification's wording
+  ("a remote request that has waited four cycles") is to be replaced by the
+  rule of section 2.
+- At ``BANKS`` = 2 the bounds are 5 and 17 cycles, not 4 and 14.
+- A forced grant is expected to cost the owner's core one replay, more than
+  the one bank cycle that the partition loses (section 3.2).
+- A wait of four cycles at the owner raises the load's latency from 12 to
+  27 cycles, because the line misses its RSLOT.
