@@ -787,9 +787,11 @@ cores, one set of two ways, two lines and two sectors. The pipeline model
 follows the tag pipeline cycle by cycle, with the credits, replays,
 reserved slots and write slots above. Both check ownership, data, order and
 deadlock, and a message that a state does not expect is an error. Their
-results, whatever they leave out and each counterexample's test are to be
-recorded here once the models have run. They had not run when this version
-was written.
+results, what they leave out and their counterexamples are given in
+*Protocol models*, sections 2 to 5. For B0 the pipeline model lets a
+partition whose local head needs the bank grant its ready remote read
+first, as a choice of the checker, so that it covers the B0 arbiter's
+orders as well as A0's, and finds no error.
 
 8 Floorplan
 ===========

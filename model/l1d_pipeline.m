@@ -23,6 +23,9 @@ const
   R2_WINDOW     : true;
   HOLD_ON_FILL  : true;
 
+  -- sets of partitions whose remote read may go first, 2^CORES, one bit a core
+  FIRST_SETS    : 8;
+
 type
   Core    : 0..CORES-1;
   Way     : 0..WAYS-1;
@@ -31,6 +34,7 @@ type
   Slot    : 0..SLOTS-1;
   Version : 0..STORES;
   Index   : 0..SPINE_DEPTH-1;
+  FirstSet: 0..FIRST_SETS-1;
 
   Datum : record
     line    : Line;
@@ -607,7 +611,41 @@ end;
 -- Partition of one core
 -- ============================================================================
 
-procedure Partition(c: Core);
+-- a remote read that is not held and has a free remote_out entry
+function RemoteReady(c: Core): boolean;
+begin
+  for src: Core do
+    if rc_fifo[c][src].valid then
+      if !WriteAhead(c, rc_fifo[c][src].way) then
+        for i := 0 to 1 do
+          if !remote_out[c][i].valid then return true; end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- B0: a local head that would take the bank meets a ready remote read
+function Contended(c: Core): boolean;
+begin
+  if fifo_count[c] = 0 | store_write[c].valid then return false; end;
+  if fifo[c][0].op = OP_RETURN | fifo[c][0].op = OP_RSLOT then return false; end;
+  return RemoteReady(c);
+end;
+
+function FirstIn(first: FirstSet; c: Core): boolean;
+var rest: FirstSet;
+begin
+  rest := first;
+  for k: Core do
+    if k = c then return rest % 2 = 1; end;
+    rest := rest / 2;
+  end;
+  return false;
+end;
+
+procedure Partition(c: Core; remote_first: boolean);
 var cmd: Command;
     bank_busy: boolean;
     q: Remote;
@@ -629,8 +667,9 @@ begin
     end;
   end;
 
-  -- local command head, waiting whole behind a STORE's write
-  if fifo_count[c] > 0 & !store_write[c].valid & !bank_busy then
+  -- local command head, waiting whole behind a STORE's write, and in B0
+  -- for one cycle behind an aged remote read
+  if fifo_count[c] > 0 & !store_write[c].valid & !bank_busy & !remote_first then
     cmd := fifo[c][0];
     switch cmd.op
     case OP_READ:
@@ -731,7 +770,7 @@ end;
 -- Clock
 -- ============================================================================
 
-procedure Clock(choice: Way; l2_action: 0..2);
+procedure Clock(choice: Way; l2_action: 0..2; first: FirstSet);
 var stream_used: Flags;
     write_now: boolean;
     read_core_valid: boolean;
@@ -763,7 +802,7 @@ begin
 
   -- partitions take last cycle's registers
   for c: Core do
-    Partition(c);
+    Partition(c, FirstIn(first, c));
   end;
 
   -- fill_ctrl ahead of lookups
@@ -930,12 +969,16 @@ end;
 -- Rules
 -- ============================================================================
 
-ruleset choice: Way; l2_action: 0..2 do
+-- A partition lets its remote read go first only where it is contended, so
+-- that no two choices give the same cycle. This covers the orders of the B0
+-- age count at any limit, and A0's.
+ruleset choice: Way; l2_action: 0..2; first: FirstSet do
   rule "clock"
     !finished
+    & forall c: Core do FirstIn(first, c) -> Contended(c) end
   ==>
   begin
-    Clock(choice, l2_action);
+    Clock(choice, l2_action, first);
     ForgetIdle();
   end;
 end;
