@@ -296,8 +296,9 @@ starts with four credits per group. The owner grants at most one remote
 read a cycle, in all its banks in the same cycle. It grants a remote read
 when the following hold.
 
-- Its banks are free of the local stream (in B0 also once it has waited
-  four cycles) and of a STORE's write.
+- Its banks are free of the local stream and of a STORE's write. In B0
+  the local stream gives way, whole, in a cycle in which the arbiters'
+  age count stands at 4 (*Lorgues-L1D specification*, section 6.2).
 - ``remote_out`` has room. The room is a count of two, taken at the grant
   and returned on ``ro_taken``.
 - It is not held. A remote read is held while a STORE or a FILL to the
@@ -598,9 +599,10 @@ install keeps its core from issuing.
 A bank grants one request a cycle. In A0 the local stream always wins and
 the three remote groups share the cycles that it leaves, by round robin. A
 group whose read is blocked by the local command keeps its turn, and no
-other group is granted in that cycle. In B0 a remote request that has
-waited four cycles wins over the local command. Reads in
-either order return the same data. A write meets a read of the same
+other group is granted in that cycle. In B0 the candidate wins over the
+local command once the arbiters' age count stands at 4, and a held read
+never does (*Lorgues-L1D specification*, section 6.2). Reads in either
+order return the same data. A write meets a read of the same
 {set, way} only as a STORE or FILL against a remote read, which R15
 orders, or within one stream, which is in order. The order between local
 and remote reads of one bank is otherwise free.

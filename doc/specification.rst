@@ -638,10 +638,55 @@ bound. This is the remote starvation that B0 fixes.
 6.2 B0 stepping
 ---------------
 
-In B0 each bank arbiter gains a 3-bit age count for the remote request that
-it would grant next. A remote request that has waited four cycles wins over
-the local command, which then waits whole. The grant stays within one
-cycle. The four arbiters together take about 80 gates and 12 flip-flops.
+In B0 each bank arbiter keeps a 3-bit count, ``remote_age``, of the cycles
+since the partition's last remote grant in which a remote read was ready.
+A read is ready when its group's head is valid, not held under R15, and has
+room in ``remote_out``. Every remote grant clears the count, and it stops
+at 4. While it stands at 4 and a read is ready, the round-robin candidate
+is granted and the local command waits whole for that cycle, also where it
+shares no bank with the candidate. Only a command that uses a bank (READ,
+STORE, FILL) can wait so, and commands without a bank issue as in A0. The
+grant stays within one cycle, and the pointer moves as in A0. The four
+arbiters together take about 80 gates and 12 flip-flops.
+
+The count belongs to the arbiter and not to one read, so a read that takes
+over the candidacy from a held one can win after fewer than four cycles of
+its own. Under a continuous local stream on its banks, with room in
+``remote_out``, a read that is not held waits the cycles listed in the
+following table before its grant. A STORE's write slot does not raise them
+at ``BANKS`` = 4, because no local command requests in the cycle before a
+write slot, so a read ready then is granted in it.
+
+==========================================  =========  =========
+Case                                        ``BANKS``  ``BANKS``
+                                            = 4        = 2
+==========================================  =========  =========
+one read at the head of its group           4          5
+the last of three reads that reach their    14         17
+heads in the same cycle
+==========================================  =========  =========
+
+A read that waits w cycles, at least one, misses its RSLOT and is answered
+by its FILL 23 + w cycles after the load, so 27 cycles at a wait of four.
+That holds while its fill slot is the only complete one (section 5.7) and
+the FILL meets no RSLOT or forced grant in the requester's own partition,
+each of which adds a cycle.
+
+The bound covers reads that are not held. A read held under R15 must see
+the STORE or FILL to its {set, way} that holds it (SR-3), and a core that
+keeps a STORE to that line in its command FIFO, one every three cycles,
+holds the read for as long as its stores go on, in both steppings. A hold
+that covers only the writes present when the read arrives would bound it,
+but it needs a snapshot of the hold in each remote queue, about 9 to 12
+flip-flops outside the arbiters beyond the 12 of the ECO, and changes the
+outcome of a store arriving after the read (*Lorgues-L1D interface*,
+section 9.4). It is left to a later stepping.
+
+A cycle that a forced grant takes from the local stream counts as
+contention for the local-hit latency and throughput targets of section 13.
+A local READ stopped by it is answered at edge 10, and at a full stream
+the late ``lc_`` credit costs the owner's core one replay, three verdict
+cycles.
 
 B0 is made as an ECO on the routed A0 partition, within the limits listed
 in the following table. The A0 floorplan keeps placement space beside each
@@ -1244,9 +1289,15 @@ remote hit behind an L2 beat       section 5.7             ``+test=latency``,   
 local-hit throughput               1 load per core cycle   ``+test=workload``,                         to be measured
                                                            ``hit_loads_per_core_cycle``
 throughput beside a store stream   1 load per core cycle   ``+test=mixed``                             to be measured
+B0 remote wait, local stream       section 6.2             ``+test=starvation``,                       to be measured
+                                                           ``remote_wait_cycles_b0``,
+                                                           ``remote_wait_head_cycles_b0``
 B0 ECO size                        at most 400 cells       B0 ECO run record                           to be measured
 routing at macro pins              no violation            sign-off, routed partition                  to be measured
 =================================  ======================  ==========================================  ==============
+
+The latency and throughput targets hold without contention. In B0 a cycle
+that a forced grant takes from the local stream is contention (section 6.2).
 
 14 RTL freeze
 =============
