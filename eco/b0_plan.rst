@@ -100,14 +100,17 @@ steps 2 and 3 are new.
    slot (and at ``BANKS`` = 2 of a read in its second cycle).
 2. ``remote_first`` is ``remote_age[2]`` and ``remote_ready``.
 3. The local command starts as in A0 unless ``remote_first`` is set
-   (``local_start`` gains the term).
+   (``local_start`` gains the term). Only a head that uses a bank (READ,
+   STORE, FILL) requests, since ``local_request`` carries the head's
+   banks. A head without banks (SPOP, RETURN, RSLOT, STACK) issues beside
+   the arbiter as in A0, so it is never stopped.
 4. The candidate starts unless the local command starts and shares one of
    its banks, as in A0, with the gated ``local_start``.
 5. At most one remote read starts. The pointer moves to the group after it,
    and the count is cleared.
 
 The outcomes are given in the following table. "Local command" means a
-head that would start in A0.
+head that uses a bank and would start in A0.
 
 =======  ==========  =======  ============  =================  ====================
 Age 4    Read ready  Local    Shared bank   Local command      Candidate
@@ -123,10 +126,10 @@ yes      yes         no       n/a           none               granted, or waits
 yes      yes         yes      either        waits whole        granted
 =======  ==========  =======  ============  =================  ====================
 
-"Waited four cycles" in *Lorgues-L1D specification*, section 6.2, is read
-as this count. A read that reaches the head of its group at an idle arbiter
-is ready in its first cycle there, since its hold flag is registered on
-arrival. It loses in its first four cycles and is granted in its fifth.
+*Lorgues-L1D specification*, section 6.2, states this rule. A read that
+reaches the head of its group at an idle arbiter is ready in its first cycle
+there, since its hold flag is registered on arrival. It loses in its first
+four cycles and is granted in its fifth.
 
 3.2 Local command
 -----------------
@@ -137,8 +140,9 @@ STORE is granted in all its banks in one cycle or not at all, so the wait is
 one bit for the whole command. The condition leaves out the bank overlap on
 purpose. The overlap needs the candidate, and with it the round-robin chain
 would lie on the local grant and the SRAM address select, whose remote path
-has 40.9 ps of slack (section 5.4). ``remote_first`` is three gates from
-flip-flops, about the depth of ``local_request`` itself.
+has 40.9 ps of slack (section 5.4). Synthesis puts ``remote_first`` five
+gates after the remote queues' valid flip-flops, and through the pop of the
+command FIFO that is the partition's worst path before repair (section 5.4).
 
 At ``BANKS`` = 4 every ready read is open while the local command
 requests, since ``local_request`` is low while a STORE is in its access or
@@ -146,8 +150,10 @@ write stage, and the write slot is the only other block. Every cycle in
 which ``remote_first`` holds back a local command therefore starts a
 remote read. The same holds at ``BANKS`` = 2, where the count is 0 in the
 second cycle of a remote read and a local read in its second cycle is never
-stopped. After a forced grant the count needs four more waiting cycles, so
-the partition loses at most one local cycle in five to forced grants.
+stopped. In that second cycle ``local_request`` stays high although
+nothing starts for it, and an aged candidate on its banks waits for the
+next cycle. After a forced grant the count needs four more waiting cycles,
+so the partition loses at most one local cycle in five to forced grants.
 
 The lost cycle delays the credit of the core's ``lc_`` link, which carries
 one command a cycle with no credit to spare (*Lorgues-L1D specification*,
@@ -206,8 +212,11 @@ Figure                          Case                                  BANKS = 4 
 ``remote_wait_head_cycles_b0``  reads of all three groups at the      14         17
                                 head together, the last in turn
 ``remote_hit_starved_cycles``   load latency of the one read,         27         not bound
-                                23 + its wait (section 5.7 of the
-                                specification)
+                                23 + its wait, while its fill slot
+                                is the only complete one and its
+                                FILL meets no RSLOT or forced grant
+                                in its own partition (section 5.7 of
+                                the specification)
 ``remote_wait_cycles_a0``       one read in A0                        the rest   the rest
                                                                       of the     of the
                                                                       stream     stream
@@ -215,20 +224,23 @@ Figure                          Case                                  BANKS = 4 
 
 At ``BANKS`` = 2 back-to-back local reads take two cycles each, and a read
 that becomes ready in the second cycle of one waits one cycle more. Between
-two remote grants there are then up to six cycles. A STORE write slot
-can add one cycle between two grants, so with STOREs in the local stream
-the bounds at ``BANKS`` = 4 are 5 and 17. A hold under R15 has no bound in
-either stepping (section 8).
+two remote grants there are then up to six cycles. STOREs in the local
+stream leave the bounds at ``BANKS`` = 4 as they are. A write slot in cycle
+w follows its STORE's issue in w - 2, and in w - 1 no local command
+requests and no write slot blocks, because STOREs issue at least three
+cycles apart. A read ready in w - 1 is therefore granted there, and a write
+slot is one of a read's four counted cycles only for a read first ready in
+w. A hold under R15 has no bound in either stepping (section 8).
 
-The testbench measures the wait at the owner's pins. With the cycle numbers
-of the testbench's counter, the wait is the cycle in which ``rc_credit[g]``
-is high, less the cycle in which ``rc_valid[g]`` was high, less 2, for a
-read that finds its group's FIFO empty. It is 0 for an uncontended read. A load whose line is late misses its RSLOT and is
-answered by its FILL, so a wait of w cycles at the owner gives a latency of
-23 + w for w of at least 1. A scratch copy of the testbench, not kept, ran
-this measurement on the A0 RTL. A stream of 60 local loads gave a wait of 40
-and a latency of 63, 120 loads a wait of 100 and a latency of 123, and no
-stream a wait of 0 and a latency of 12.
+At the owner's pins the wait is the cycle in which ``rc_credit[g]`` is high,
+less the cycle in which ``rc_valid[g]`` was high, less 2, for a read that
+finds its group's FIFO empty. It is 0 for an uncontended read. A load whose
+line is late misses its RSLOT and is answered by its FILL, so a wait of w
+cycles at the owner gives a latency of 23 + w for w of at least 1. The
+testbench reads the wait from that latency (section 6.1). A scratch copy of
+the testbench, not kept, ran this measurement on the A0 RTL. A stream of 60
+local loads gave a wait of 40 and a latency of 63, 120 loads a wait of 100
+and a latency of 123, and no stream a wait of 0 and a latency of 12.
 
 5 Changes
 =========
@@ -243,13 +255,17 @@ listed in the following table.
 ====================================  =========================================================
 File                                  Change
 ====================================  =========================================================
-``rtl/partition/bank_arbiter.sv``     ``remote_age``, ``remote_ready``, ``remote_first``, the
-                                      term in ``local_start`` of both phase branches, and the
-                                      assertions of section 6.2 under ``ifndef SYNTHESIS``
-``rtl/partition/l1d_partition.sv``    the copy assertion of section 6.2 under
-                                      ``ifndef SYNTHESIS``, no logic and no port
-``tb/lorgues_l1d_tb.sv``              ``+test=starve`` (section 6.1)
-``model/l1d_pipeline.m``              the remote-first choice (section 7)
+``rtl/partition/bank_arbiter.sv``     ``remote_age``, ``remote_ready``, ``remote_first`` and the
+                                      term in ``local_start`` of both phase branches
+                                      (``eco/b0_rtl.patch``)
+``rtl/partition/l1d_partition.sv``    COPY-1 of section 6.2 under ``ifndef SYNTHESIS``, no logic
+                                      and no port (``eco/b0_rtl.patch``)
+``tb/lorgues_l1d_tb.sv``              the B0 bounds of ``+test=starvation`` (section 6.1,
+                                      ``eco/b0_tb.patch``)
+``tb/bank_arbiter_checks.sv``         the arbiter assertions of section 6.2, bound into every
+                                      ``bank_arbiter`` (``eco/b0_tb.patch``)
+``model/l1d_pipeline.m``              the remote-first choice (section 7), in place, since the
+                                      model serves both steppings
 specification and interface           sections 6.2 and 13 of the specification and 6.1 and 9.8
                                       of the interface take the rule and figures of this plan
 ====================================  =========================================================
@@ -300,33 +316,58 @@ Each arbiter takes an OR3 for ``remote_ready``, two gates for
 clear, saturation and synchronous reset, and three for the winner terms,
 about 20 cells with buffers. The four arbiters take about 80 cells and the
 12 flip-flops, against the 400 cells that the ECO may add or move. The
-rest of the budget is for timing repair on the cones above.
+rest of the budget is for timing repair on the cones above. Synthesis of
+the patched partition gives 55 cells and 12 flip-flops more than the A0
+RTL by the same rule, before any repair (run "b0 synth").
 
 5.4 Timing
 ----------
 
 No register is added to any grant path. ``remote_first`` comes from the
-remote request's gates, an OR3 and an AND2, all fed by flip-flops, and the
-count's next state is computed after ``remote_start`` like the pointer's.
-The A0 slack of the affected paths was read in a timing query at SS on the
+remote request's gates, fed by flip-flops, and the count's next state is
+computed after ``remote_start`` like the pointer's. The A0 slack of the
+paths listed in the following table was read in a timing query at SS on the
 routed partition of run "part margin" (its netlist and extracted
-parasitics, the flow's constraints, propagated clocks). These figures and
-the B0 estimates rest on the typical-only SRAM model and are estimates. They
-are given in the following table.
+parasitics, the flow's constraints, propagated clocks). These figures rest
+on the typical-only SRAM model and are estimates.
 
-==========================================  =========  ================================  ===========
-Path                                        A0 slack   B0 change                         B0 estimate
-==========================================  =========  ================================  ===========
-remote head, candidate, SRAM ``addr_in``    40.9 ps    none                              40.9 ps
-remote head, candidate, SRAM ``ce_in``      44.5 ps    ``remote_first`` joins the local  about 35 ps
-                                                       conflict, ahead of the candidate
-local head, SRAM ``addr_in`` select         102.5 ps   one gate on the local grant       about 75 ps
-local head, SRAM ``ce_in``                  118.2 ps   one gate on the local grant       about 90 ps
-``pointer`` D input                         150.5 ps   the winner term                   about 140 ps
-``remote_age`` D input                      none       two gates after ``remote_start``  over 100 ps
-==========================================  =========  ================================  ===========
+==========================================  =========
+Path                                        A0 slack
+==========================================  =========
+remote head, candidate, SRAM ``addr_in``    40.9 ps
+remote head, candidate, SRAM ``ce_in``      44.5 ps
+local head, SRAM ``addr_in`` select         102.5 ps
+local head, SRAM ``ce_in``                  118.2 ps
+``pointer`` D input                         150.5 ps
+==========================================  =========
 
-The ECO run reads these paths again on the B0 database.
+In B0 the remote heads (the remote queues' valid and hold flip-flops and
+the credit count of ``remote_out``) also start the paths through
+``remote_first`` into the local grant, and from there into every endpoint
+of section 5.2. Synthesis of the A0 and the B0 RTL (run "b0 synth", ideal
+clocks, before repair) gives the worst slack of each group as follows.
+
+=====================================  ============  ==========  ==========
+Endpoints                              From          A0          B0
+=====================================  ============  ==========  ==========
+command FIFO entries (pop)             remote heads  no path     -44.5 ps
+command FIFO entries (pop)             any           -17.7 ps    -44.5 ps
+SRAM ``ce_in``                         any           +38.3 ps    +34.5 ps
+SRAM ``addr_in``                       any           +93.2 ps    +90.8 ps
+``u_command_pipe`` access stage        remote heads  no path     +236.5 ps
+``lc_credit``                          any           +115.0 ps   +115.0 ps
+``pointer`` D input                    any           +104.7 ps   +120.6 ps
+``remote_age`` D input                 any           none        +32.0 ps
+=====================================  ============  ==========  ==========
+
+The pop of the command FIFO, with a fan-out of 112 entries, becomes the
+partition's worst path before repair. By the synthesis layout estimate the
+B0 partition still meets the clock, by 5.4 ps against 1.0 ps in A0. Before
+the change is taken, the ECO run reads setup at SS on the A0 database from
+the remote heads to the local grant cones and to every endpoint of section
+5.2, and hold at FF from ``remote_age``. It reads them again on the B0
+database. If the pop cannot be repaired within the cell budget,
+``remote_first`` can be taken from a flip-flop (section 8).
 
 6 Tests
 =======
@@ -334,75 +375,114 @@ The ECO run reads these paths again on the B0 database.
 6.1 Starvation test
 -------------------
 
-``+test=starve`` uses partition 0 as the owner, the instance that the
-partition's sign-off runs as its netlist. Core 0 warms its lines and
-streams full-line local hits, one a cycle, for about 200 cycles. Group g of
-partition 0 carries the reads of core g + 1. Each wait is measured at the
-``rc_valid`` and ``rc_credit`` pins of ``dut.u_part0`` as in section 4, and
-every load is checked by the reference model. The test has the following
-steps.
+``+test=starvation`` takes each partition in turn as the owner. The owner's
+core warms its lines and streams 300 full-line local hits, one a cycle, and
+every load is checked by the reference model. The wait of a remote read at
+the owner's banks is read from its latency. The latency of a read that
+waits exactly one cycle is measured first, with one owner load accepted in
+the same cycle as the remote load, found by a sweep of five offsets, and
+each further cycle of wait adds one. For each of the three other cores the
+test has the following steps.
 
-1. Core 1 loads a full line that only core 0 holds, inside the stream. The
-   wait must be at least 4 and at most ``+remote_wait_bound`` (4, or 5 at
-   ``BANKS`` = 2). The load latency must be at most
-   ``+remote_starved_bound`` (27 at ``BANKS`` = 4).
-2. Step 1 is repeated later in the same stream, so that a count that is
-   never cleared fails.
-3. Cores 1, 2 and 3 load three such lines in the same cycle. The largest
-   wait must be at most ``+remote_wait_head_bound`` (14, or 17 at
-   ``BANKS`` = 2). The owner's forced grants are expected to leave gaps in
-   its stream (section 3.2), so the wait measured is likely below the bound.
-4. The owner's local loads per cycle over the stream are printed.
+1. The core loads a line that only the owner holds, 16 loads into the
+   stream. The wait must be at least 4 and at most ``+remote_wait_bound``
+   (4 by default), no local READ may be granted in the grant cycle, and
+   the load latency must be at most ``+remote_starved_bound`` (27).
+2. Step 1 is repeated in the middle of the same stream, so that a count
+   that is never cleared fails.
 
-The test prints ``FIGURE remote_wait_cycles_b0``, ``FIGURE
-remote_wait_head_cycles_b0``, ``FIGURE remote_hit_starved_cycles`` and
-``FIGURE starve_owner_loads_per_cycle``. With ``+stepping=a0`` it runs step
-1 alone, requires a wait of at least the number of the owner's loads
-accepted after core 1's load, and prints ``FIGURE remote_wait_cycles_a0``.
-A make target of ``eco/b0.mk`` runs the B0 testbench on the A0 RTL twice,
-once with ``+stepping=a0``, which must pass, and once with the B0 bounds
-under ``scripts/expect_fail.sh``, which must fail on the wait bound.
+The three other cores then load three such lines in the same cycle, and the
+largest wait must be at most ``+remote_wait_head_bound`` (14). The owner's
+forced grants leave gaps in its stream (section 3.2), so the wait measured
+stays below the bound. The test prints ``FIGURE remote_wait_cycles_b0``,
+``FIGURE remote_wait_head_cycles_b0``, ``FIGURE remote_hit_starved_cycles``
+and ``FIGURE starve_owner_loads_per_cycle``, the owner's lowest rate of
+local loads. With ``+stepping=a0`` it runs one read per pair, requires its
+grant in the cycle after the last stream READ, and prints ``FIGURE
+remote_wait_cycles_a0``. ``make sim-b0-bad`` runs the B0 testbench on the
+A0 RTL twice, once with ``+stepping=a0``, which must pass, and once with
+the B0 bounds under ``scripts/expect_fail.sh``, which must fail on the wait
+bound.
+
+The following steps are still to be added to the test.
+
+3. The three other cores load two or three lines each in the same cycle. The
+   ``rc_credit`` order must follow the round robin from the pointer, and
+   the first wait must be exactly 4.
+4. A read is aged to 4, and the owner's core then stores to its line. The
+   read must be granted in the cycle after the write and return the stored
+   bytes.
+5. A second group's read arrives while the aged read of step 4 is held.
+   It must win at once.
+6. ``rst_n`` is asserted while the count stands at 3 or 4, and step 1 is
+   repeated. The wait must be exactly 4, and a core request in the first
+   cycle after the reset must be taken.
 
 6.2 Assertions
 --------------
 
-The RTL checks listed in the following table are immediate assertions
-clocked by ``clk``, off while the bank's reset is low, and end the
-simulation with ``$fatal``. They run in every RTL test and in the RTL
-partitions of a netlist run.
+The assertions listed in the following table run in every RTL test and in
+the RTL partitions of a netlist run, off while the bank's reset is low.
+The arbiter checks are concurrent assertions of ``bank_arbiter_checks``,
+bound into every ``bank_arbiter``, and count as errors of the testbench.
+COPY-1 is an immediate assertion in ``l1d_partition`` under ``ifndef
+SYNTHESIS`` and ends the run with ``$fatal``.
 
-=======  =================  ==========================================================
-Check    Place              Property
-=======  =================  ==========================================================
-AGE-1    ``bank_arbiter``   ``remote_age`` is at most 4
-AGE-2    ``bank_arbiter``   ``remote_age`` follows the table of section 2 from the
-                            previous cycle's ``remote_start``, ``remote_ready`` and value
-GRANT-1  ``bank_arbiter``   in a cycle with ``remote_first`` the local command does not
-                            start, and if it would have started in A0, a remote read
-                            starts in the same cycle
-GRANT-2  ``bank_arbiter``   at most one remote read starts a cycle, and only a ready one
-                            whose banks are free of ``blocked_banks``
-GRANT-3  ``bank_arbiter``   this bank is not used by the local command and a remote read
-                            in the same cycle
-COPY-1   ``l1d_partition``  the four copies hold the same ``remote_age`` and ``pointer``
-                            and give the same ``local_last``, ``remote_last`` and
-                            ``remote_start`` in every cycle out of reset
-=======  =================  ==========================================================
+=======  ===========================  ===================================================
+Check    Assertions                   Property
+=======  ===========================  ===================================================
+AGE-1    ``age_range``                ``remote_age`` is at most 4
+AGE-2    ``age_clear``,               ``remote_age`` follows the table of section 2, and
+         ``age_count``,               ``remote_first`` is ``remote_age`` at 4 with a
+         ``age_hold``, ``age_first``  ready read
+GRANT-1  ``aged_local_waits``,        with ``remote_first`` the local command does not
+         ``aged_candidate_wins``,     start and the candidate is granted, a ready read is
+         ``aged_stream_grant``,       not left ungranted for a fifth cycle, and a
+         ``aged_after_four``          requesting local command means a remote start
+GRANT-2  ``one_remote``,              at most one remote read starts a cycle, only the
+         ``candidate_ready``,         candidate, and only clear of ``blocked_banks``
+         ``remote_clear_of_write``
+GRANT-3  ``bank_alone``,              this bank is not given to the local command and a
+         ``remote_clear_of_local``    remote read in one cycle
+GRANT-4  ``candidate_granted``,       a candidate clear of the local command is granted,
+         ``local_granted``            and at ``BANKS`` = 4 a local command without
+                                      ``remote_first`` starts in its cycle
+COPY-1   ``copies_equal``             the four copies hold the same ``remote_age`` and
+                                      ``pointer`` and give the same ``local_last``,
+                                      ``remote_last`` and ``remote_start``
+=======  ===========================  ===================================================
+
+``aged_stream_grant`` holds at ``BANKS`` = 4 only. At ``BANKS`` = 2 a local
+read in its second cycle keeps ``local_request`` high while nothing starts
+for it (section 3.2).
 
 6.3 Existing runs
 -----------------
 
-The twelve testbench runs of the partition's sign-off configuration
+The testbench runs of the partition's sign-off configuration
 (``workload``, ``latency``, ``remote``, ``miss``, ``store``, ``mixed``,
 ``sector``, ``config``, ``reset``, ``races`` and ``random`` with seeds 1
-and 2) must pass on the B0 RTL and the B0 netlist, with ``+test=starve``
-added to the B0 configuration. The latency figures cannot change, since an
-uncontended read finds the count at 0, and the reads of
-``remote_beside_owner_traffic`` never share a bank with the owner's
-stream. The scan shift and reset simulations, the equivalence check of the
-ECO netlist against the patched RTL, the mutant run and ``make model`` must
-pass as well. No make target runs the testbench at ``BANKS`` = 2, so the
-two-phase branch of the change is not tested by these runs.
+and 2) must pass on the B0 RTL and the B0 netlist, with
+``+test=starvation`` added (``make sim-b0`` on the RTL). The latency
+figures cannot change, since an uncontended read finds the count at 0, and
+the reads of ``remote_beside_owner_traffic`` never share a bank with the
+owner's stream. The scan shift and reset simulations, the equivalence check
+of the ECO netlist against the patched RTL, the mutant run and ``make
+model`` must pass as well.
+
+No make target runs the testbench at ``BANKS`` = 2. ``BANKS`` is a
+parameter of ``l1d_partition`` alone, the top instantiates its four
+partitions at the default of 4, the testbench sets no parameter of the
+design, and its latency bounds are those of ``BANKS`` = 4. A run at 2 needs
+a testbench with the parameter and bounds of its own. The two-phase branch
+of the change is therefore not tested by these runs. A scratch copy with
+the partition's default set to 2, not kept, ran the bench once on the A0
+and once on the B0 RTL. Both passed ``workload``, ``remote``, ``miss``,
+``store``, ``sector``, ``config``, ``reset``, ``races`` and both random
+seeds, and both failed ``latency`` and ``mixed`` on their ``BANKS`` = 4
+bounds (a local hit of 10 cycles, a remote hit of 25). In B0 the
+starvation test's one-cycle calibration failed and its reads waited 5
+cycles, and with the arbiter assertions bound ``aged_stream_grant`` fired.
 
 7 Pipeline model
 ================
@@ -415,23 +495,23 @@ per-bank grants and the count are not modelled, and with two requests a run
 no stream is long enough to starve a read. The model therefore checks the
 order that arbitration gives, not its fairness.
 
-For B0 the clock rule becomes a ruleset with one boolean per partition.
-Where it is true, a partition whose local head needs the bank and which has
-a ready, unheld remote read with a free ``remote_out`` entry grants the
-read, and its local command waits for the next cycle. The checker then
+For B0 the clock rule takes a set of partitions, one bit a core. A
+partition in the set grants its ready, unheld remote read with a free
+``remote_out`` entry, and its local command waits for the next cycle. Only
+a partition whose local head needs the bank while such a read is ready may
+be in the set, so no two choices give the same cycle. The checker then
 explores both orders in every contended cycle, which covers the orders that
 a count of any limit gives, and A0's. The data, order, freshness and
 deadlock checks stay as they are, and the fairness bound stays with the
-testbench and the assertions. If the run passes five minutes, one boolean
-serves all partitions of a cycle, and the model's README records that a
-cycle in which only one of two contending partitions lets its read go first
-is then left out. The model is run, and its result recorded in
-*Lorgues-L1D specification*, section 7.3, before the B0 RTL is written.
+testbench and the assertions. ``make model`` explores 3,471,999 states in
+177 s on four threads and finds no error, so one choice per partition
+stays. The states are those of the A0 model, since with two requests every
+state reached with a remote read first is also reached without it.
 
 8 Open points
 =============
 
-The following points of the specification remain open for B0.
+The following points remain open for B0.
 
 - A read held under R15 behind a stream of STOREs to its own {set, way}
   waits without bound in both steppings. Core 0 storing to line X once
@@ -440,15 +520,25 @@ The following points of the specification remain open for B0.
   1's remote hit on X waits as long as the stores go on. A hold behind the
   writes present when the read arrived would be enough, since a store whose
   verdict follows the read's poisons its fill and need not be seen by it
-  (*Lorgues-L1D interface*, section 9.4). This is left to a later stepping.
+  (*Lorgues-L1D interface*, section 9.4). *Lorgues-L1D specification*,
+  section 6.2, now states that the bound covers reads that are not held,
+  and the hold is left to a later stepping.
 - The count is the arbiter's, so a read can win after fewer than four
   cycles of its own. Group 0's read waits three cycles and is then held by
   a STORE to its way. Group 1's read arrives, takes the age of 3, and wins
-  over the local command after one cycle. The specification's wording
-  ("a remote request that has waited four cycles") is to be replaced by the
+  over the local command after one cycle. The specification states the
   rule of section 2.
-- At ``BANKS`` = 2 the bounds are 5 and 17 cycles, not 4 and 14.
+- At ``BANKS`` = 2 the bounds are 5 and 17 cycles, not 4 and 14, and no
+  make target runs them (section 6.3).
 - A forced grant is expected to cost the owner's core one replay, more than
-  the one bank cycle that the partition loses (section 3.2).
+  the one bank cycle that the partition loses (section 3.2). The
+  specification counts that cycle as contention.
 - A wait of four cycles at the owner raises the load's latency from 12 to
   27 cycles, because the line misses its RSLOT.
+- The pop of the command FIFO through ``remote_first`` is the worst path of
+  the synthesized B0 partition before repair (section 5.4). If the ECO
+  cannot repair it, ``remote_first`` can be registered: a flip-flop set
+  when the count reaches 4 with a read ready and not granted. A read that
+  is ready and not granted stays ready in the next cycle unless a hold sets
+  in, so such a cycle loses one local cycle with no remote grant. That
+  changes GRANT-1 and needs the same review.
