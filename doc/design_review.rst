@@ -334,3 +334,238 @@ each change had to survive and the test that covers it.
        late line is a candidate for a later stepping.
      - ``+test=latency`` (``remote_beside_fill_beats``, bound 24 cycles,
        ``FIGURE remote_hit_beside_fill_beats_cycles``).
+
+4 B0 review
+===========
+
+The arbiter change of the B0 stepping had the same review, on the
+requirements, the specification and the B0 plan. Its findings are listed in
+the following table, with the fix now in the plan or the specification.
+Assertions are named by their labels, those of the arbiter checks bound
+into every ``bank_arbiter`` and ``copies_equal`` of ``l1d_partition``.
+Figures are those of ``make sim-b0`` with the B0 RTL and testbench patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 30 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+   * - BR-1
+     - medium
+     - With the count at 4 and the only ready read in a STORE's write slot,
+       a head without banks (SPOP, RETURN, RSLOT, STACK) would be stopped in
+       a cycle in which no remote read can start. An RSLOT stopped so at the
+       requester would make its remote hit 13 cycles.
+     - None in the logic. Only a head that uses a bank requests the
+       arbiter, since ``local_request`` carries the head's banks, and a
+       head without banks issues beside it. ``remote_first`` therefore
+       stops only a head that uses a bank, as proposed, at no extra gate.
+       A requesting head also means that no write slot blocks at
+       ``BANKS`` = 4, so a ready read is then always the candidate.
+     - ``aged_local_waits``, ``aged_stream_grant``. ``+test=starvation``,
+       ``+test=latency`` (``remote_hit_cycles`` 12), ``+test=store``,
+       ``+test=random``.
+   * - BR-2
+     - medium
+     - The claims for ``BANKS`` = 2 (a local read in its second cycle is
+       never stopped, bounds of 5 and 17 cycles) are never run.
+     - No make target can run them. ``BANKS`` is a parameter of
+       ``l1d_partition`` alone, the top instantiates its partitions at the
+       default of 4, and the testbench sets no parameter of the design and
+       bounds the latencies of ``BANKS`` = 4. A run at 2 needs a testbench
+       with the parameter and bounds of its own. A scratch copy at 2
+       failed ``latency`` and ``mixed`` on those bounds in A0 and B0 alike,
+       waited 5 cycles in ``+test=starvation``, and fired
+       ``aged_stream_grant`` in a local read's second cycle.
+     - None. Open.
+   * - BR-3
+     - medium
+     - The timing table leaves out the remote heads as start points of
+       the local grant, the endpoints of the changed cones and the hold
+       from ``remote_age``, so the one-cycle grant is not shown.
+     - Confirmed by synthesis: the command FIFO pop from the remote heads
+       is the worst path of the B0 partition before repair, -44.5 ps
+       against -17.7 ps for the pop in A0, while the layout estimate
+       meets the clock by 5.4 ps. The plan lists the paths that the ECO
+       run reads at SS and FF on the A0 and B0 databases, and a
+       registered ``remote_first`` as the fallback.
+     - Run "b0 synth". The ECO run's timing, still to be made.
+   * - BR-4
+     - medium
+     - A read held under R15 behind STOREs to its line, one every three
+       cycles, waits without bound, and the B0 rule stated no exception.
+     - The specification now states that the bound covers reads that are
+       not held. A read must see the write that holds it (SR-3). A hold on
+       the writes present at its arrival needs a snapshot in each remote
+       queue, beyond the ECO's 12 flip-flops, and changes the outcome of a
+       store after the read. It is left to a later stepping.
+     - ``+test=races``, holds under R15 with every load checked. The
+       unbounded wait itself is not tested.
+   * - BR-5
+     - low
+     - The plan gave 5 and 17 cycles at ``BANKS`` = 4 with STOREs, though
+       a write slot cannot add a cycle between grants.
+     - The bounds are 4 and 14 with STOREs, with the reason in the plan
+       and the specification.
+     - ``aged_after_four`` in every RTL test, with STOREs in
+       ``+test=mixed``, ``+test=store`` and ``+test=random``.
+   * - BR-6
+     - low
+     - The three-group step cannot reach 14 cycles, since the late ``lc_``
+       credit leaves gaps in the owner's stream, and with one read per
+       group it passes even if the pointer stays on an aged grant.
+     - The step stays as a bound. A step with two or three reads per
+       group, checking the ``rc_credit`` order from the pointer and a
+       first wait of exactly 4, is added to the plan.
+     - ``+test=starvation`` (``remote_wait_head_cycles_b0`` 11, bound
+       14). The added step is still to be written.
+   * - BR-7
+     - low
+     - The count's hold and reset rows have no test step.
+     - Steps added to the plan: a hold at a count of 4, a second group's
+       read during that hold, and a reset during an aged wait followed by
+       a wait of exactly 4 and an access in the first cycle after it.
+     - ``age_hold``, ``age_clear`` and ``copies_equal`` in every RTL
+       test, ``+test=reset``. The added steps are still to be written.
+   * - BR-8
+     - low
+     - A local READ on banks that an aged candidate does not use waits a
+       cycle and is answered at edge 10, against the 9-cycle target.
+     - None in the logic, to keep the round-robin chain off the local
+       grant. The specification counts a cycle lost to a forced grant as
+       contention for the local targets.
+     - ``+test=latency`` (``local_hit_cycles`` 9),
+       ``+test=starvation`` (``starve_owner_loads_per_cycle`` 0.974).
+   * - BR-9
+     - low
+     - The 27-cycle latency of a starved read omits the conditions of
+       23 + w.
+     - The plan and the specification give them: the fill slot the only
+       complete one, and no RSLOT or forced grant ahead of the FILL in the
+       requester's partition.
+     - ``+test=starvation`` (``remote_hit_starved_cycles`` 27, bound 27).
+
+The cases that the review worked without finding a fault are listed in the
+following table, with the checks that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 34 24
+
+   * - ID
+     - Case
+     - Result
+     - Covered by
+   * - BP-1
+     - The four copies from reset
+     - Equal, since all bank resets are registered from ``rst_n`` at one
+       edge and the copies' inputs are partition-wide.
+     - ``copies_equal``
+   * - BP-2
+     - A remote read that needs one bank
+     - ``remote_start`` is partition-wide, so every count clears and
+       every pointer moves, and only that bank's SRAMs are enabled.
+     - ``copies_equal``. ``+test=starvation``, reads of sectors 2 and of
+       0 and 3.
+   * - BP-3
+     - The copies through holds
+     - The hold flags are registered and shared, so all copies hold
+       together.
+     - ``copies_equal``. ``+test=races``.
+   * - BP-4
+     - An aged read in all its banks in one cycle
+     - The local command stops in every bank and the candidate is clear
+       of write slots, so all its banks are free.
+     - ``one_remote``, ``bank_alone``, ``remote_clear_of_local``,
+       ``remote_clear_of_write``
+   * - BP-5
+     - A STORE to the aged read's line arriving as the count reaches 4
+     - The read is held, the count holds at 4, and the read is granted
+       after the write with the new bytes.
+     - ``age_hold``. The plan's step with a hold at a count of 4, still
+       to be written.
+   * - BP-6
+     - A STORE arriving after the forced grant
+     - Old data, fill poisoned, as in A0 (*Lorgues-L1D interface*,
+       section 9.4).
+     - ``+test=races``
+   * - BP-7
+     - A FILL to the aged read's {set, way}
+     - The read is held until after the FILL writes.
+     - ``+test=races``. Pipeline model.
+   * - BP-8
+     - ``remote_out`` room while a read is aged
+     - Room falls only at a grant, which clears the count.
+     - ``age_clear``, ``candidate_ready``
+   * - BP-9
+     - Starvation or deadlock of the local stream
+     - At most one local cycle in five is lost to forced grants.
+     - ``+test=starvation`` (``starve_owner_loads_per_cycle`` 0.974).
+       Pipeline model deadlock check.
+   * - BP-10
+     - Local ordering
+     - The head waits whole, and the stream's order and gaps stay.
+     - ``+test=starvation``, every load checked. ``+test=store``,
+       ``+test=mixed``.
+   * - BP-11
+     - A local command on or off the aged read's banks
+     - Stopped for one cycle either way.
+     - ``aged_local_waits``
+   * - BP-12
+     - One group at ``BANKS`` = 4
+     - Wait 4.
+     - ``+test=starvation`` (``remote_wait_cycles_b0`` 4, exactly 4)
+   * - BP-13
+     - Two groups at ``BANKS`` = 4
+     - Waits 4 and 9.
+     - ``+test=starvation``, three-group step (waits 4, 9 and 11)
+   * - BP-14
+     - Three groups at ``BANKS`` = 4
+     - Waits 4, 9 and 14.
+     - ``+test=starvation`` (``remote_wait_head_cycles_b0`` 11, bound
+       14)
+   * - BP-15
+     - The bounds at ``BANKS`` = 2
+     - 5, 11 and 17 cycles, by arithmetic alone.
+     - None (BR-2).
+   * - BP-16
+     - Room in the 14-cycle case
+     - At least one free entry of ``remote_out`` at each grant.
+     - ``candidate_ready``. ``+test=starvation``, three-group step.
+   * - BP-17
+     - A reset during an aged wait
+     - The bank reset clears the count and lasts at least 2 cycles.
+     - ``age_clear``. ``+test=reset``. The plan's reset step, still to be
+       written.
+   * - BP-18
+     - The first cycle after a reset
+     - The count is 0 and ``remote_first`` low.
+     - ``+test=reset``. The four-state reset simulation of both levels
+       on the B0 RTL, 200 cycles checked.
+   * - BP-19
+     - The age passed to a new candidate
+     - It wins at once, at a cost of one forced grant per hold. The
+       specification states the rule.
+     - The plan's step with a second group's read, still to be written.
+   * - BP-20
+     - ``remote_ready`` in ``remote_first``
+     - Without it, a count of 4 with a held read would stop the STORE that
+       the read waits for.
+     - ``age_first``. ``+test=races``. Pipeline model deadlock check with
+       the B0 choice.
+   * - BP-21
+     - Gates and flip-flops
+     - About 92 cells for the four arbiters, within 400.
+     - Run "b0 synth" (55 cells and 12 flip-flops added)
+   * - BP-22
+     - Grant in one cycle
+     - No register is added on a grant path. Its gaps are BR-3.
+     - Run "b0 synth". The ECO run's timing, still to be made.
+   * - BP-23
+     - Measurement and latency arithmetic
+     - Wait 0 uncontended, latency 23 + w.
+     - ``+test=starvation``, one-cycle calibration. ``+test=latency``.
