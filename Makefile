@@ -160,12 +160,17 @@ flat-routed: flow
 	@$(GATE) lorgues_l1d-flat-routed $(MAKE) -k -f flow/Makefile lorgues_l1d-flat-routed
 
 # The port clock report fails on a top whose first partition takes its
-# clock from the port, ahead of the top's tree
+# clock from the port, ahead of the top's tree, and the timing report on
+# a clock period cut to 600 ps
 flat-routed-bad: flow
 	@netlist=$$(tests/cases/bad_port_clocks.sh) && \
 	  scripts/expect_fail.sh '^worst on clk +-[0-9]{3}\.[0-9] ps .* at u_part0/' build/checks/port_clocks.log \
 	    $(MAKE) -f flow/Makefile build/checks/flat_routed/ss_func_summary.txt \
 	      FLAT_ROUTED_DIR=build/checks/flat_routed FLAT_TOP_NETLIST=$$netlist
+	@sdc=$$(tests/cases/bad_flat_period.sh) && \
+	  scripts/expect_fail.sh '^FAIL flat_timing setup -[0-9]+\.[0-9] ps' build/checks/flat_period.log \
+	    $(MAKE) -f flow/Makefile build/checks/flat_period/ss_func_summary.txt \
+	      FLAT_ROUTED_DIR=build/checks/flat_period FLAT_SDC_FILE=$$sdc
 
 # ----------------------------------------------------------------------------
 # Hand-off views

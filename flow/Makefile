@@ -290,9 +290,10 @@ lorgues_l1d-flat: $(FLAT_DIR)/flat_summary.txt
 # ----------------------------------------------------------------------------
 # Both levels' final netlists and extracted parasitics, one corner and one
 # mode a session, clocks propagated, with the clock arrival at the port
-# registers of both levels. A session fails when a port register lies
-# outside its limit. FLAT_TOP_NETLIST takes another top netlist on the
-# same parasitics, for the bad case of that report.
+# registers of both levels. A session fails on negative setup or hold
+# slack, or where a port register lies outside its limit. FLAT_TOP_NETLIST
+# takes another top netlist on the same parasitics, and FLAT_SDC_FILE other
+# constraints, for the bad cases of those reports.
 FLAT_ROUTED_DIR = $(lorgues_l1d_DIR)/flat_routed
 FLAT_TOP_NETLIST = $(lorgues_l1d_DIR)/final.v
 FLAT_ROUTED_ENV = PARTITION_NETLIST=$(l1d_partition_DIR)/final.v PARTITION_SPEF=$(l1d_partition_DIR)/final.spef \
@@ -308,9 +309,9 @@ $(FLAT_ROUTED_DIR)/%_summary.txt: $(l1d_partition_DIR)/final.v $(l1d_partition_D
 	@$(lorgues_l1d_ENV) $(FLAT_ENV) $(FLAT_ROUTED_ENV) FLAT_STEP=flat FLAT_DIR=$(FLAT_ROUTED_DIR) FLAT_REPORT=$* \
 	  LIB_FILES="$(call kit_libs,$(call flat_corner,$*))" \
 	  MACRO_LIB_FILES="$(call SRAM_LIB,$(TAG_SRAM)) $(call SRAM_LIB,$(DATA_SRAM))" \
-	  FLAT_SDC=constraints/lorgues_l1d.$(call flat_mode,$*).sdc \
+	  FLAT_SDC=$(or $(FLAT_SDC_FILE),constraints/lorgues_l1d.$(call flat_mode,$*).sdc) \
 	  $(call run_flat_timer,$(FLAT_SCRIPT),$(@D)/$*.log); \
-	  status=$$?; grep -h -E '^(worst on|PASS|FAIL) ' $(@D)/$*_port_clocks.txt; exit $$status
+	  status=$$?; grep -h -E '^(worst on|PASS|FAIL) ' $(@D)/$*_timing_check.txt $(@D)/$*_port_clocks.txt; exit $$status
 
 lorgues_l1d-flat-routed: $(foreach r,ss_func ff_func tt_func ss_shift ff_shift tt_shift,$(FLAT_ROUTED_DIR)/$(r)_summary.txt)
 

@@ -148,8 +148,30 @@ report_checks -through $all_pins -path_delay max -group_path_count 200 -format e
 
 puts [exec cat ${report}_summary.txt]
 
+# Setup and hold across both levels must be met on the routed levels
+set timing_failed 0
+if {[info exists ::env(ROUTED)]} {
+  set channel [open ${report}_timing_check.txt w]
+  foreach {check kind} {setup max hold min} {
+    set slack [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
+    set path  [lindex [find_timing_paths -path_delay $kind -group_path_count 1] 0]
+    set end   [expr {$path eq "" ? "no path" : [get_full_name [get_property $path endpoint]]}]
+    if {$slack < 0} {
+      puts $channel [format "FAIL flat_timing %s %.1f ps at %s" $check $slack $end]
+      set timing_failed 1
+    } else {
+      puts $channel [format "PASS flat_timing %s %.1f ps at %s" $check $slack $end]
+    }
+  }
+  close $channel
+  puts [exec cat ${report}_timing_check.txt]
+}
+
 # Clock arrival at the registers on both sides of every boundary, once the
 # clocks are propagated
 if {[info exists ::env(ROUTED)]} {
   source [file join [file dirname [info script]] port_clocks.tcl]
+}
+if {$timing_failed} {
+  exit 1
 }

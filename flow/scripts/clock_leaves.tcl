@@ -151,7 +151,7 @@ proc rising_arrival {pin} {
 # SRAM, the nearest leaf driver stood up to 92 um away, and the SRAM's clock
 # came 52 ps after the registers' median (run "top split"), which its read
 # paths lost. The nearest leaf's level can still be late: in run "top
-# sram2" an SRAM so fed was clocked 39 ps after the mean, and 90 tag write
+# delay" an SRAM so fed was clocked 39 ps after the mean, and 90 tag write
 # words missed setup. Of the few leaves nearest the pin, the one whose
 # driver's arrival lies nearest the register-weighted mean of all leaf
 # drivers is taken; with one choice, the nearest leaf. Arrivals need
