@@ -1,0 +1,186 @@
+.. ============================================================================
+.. closure_a0.rst : A0 closure, port buffers, clock slew and SRAM clocks
+.. ============================================================================
+
+======================================================
+Run 12: A0 closure of both levels and ``make signoff``
+======================================================
+
+1 Run
+=====
+
+Run "top margin" on run "part margin" left five rows in
+``signoff/pending``. This round read the cause of each on the kept layout
+and built the following layouts with ``make -f flow/Makefile`` at 4 threads
+(8 for detailed routing). The partition's flow took 4 minutes from the
+floorplan, and the top's 21 minutes from synthesis.
+
+===========  ===============  ===================================================
+Run          Level            Change over runs "part margin" and "top margin"
+===========  ===============  ===================================================
+part keep    l1d_partition    port nets kept once buffered, a clock buffer of
+                              its own at each SRAM, a half-density screen over
+                              the bank arbiters through a second global
+                              placement, and the typical corner in the reports
+top delay    lorgues_l1d      the line valid look rows clocked one buffer
+                              later, every miss taken on by the route stage's
+                              repair, and delay buffers of eleven masters in
+                              front of the partitions' clock pins
+top sram2    lorgues_l1d      as "top delay", with each tag SRAM's clock buffer
+                              fed above the leaf nearest the mean arrival
+                              among the eight nearest (stopped at the route
+                              stage)
+top keep     lorgues_l1d      as "top sram2", with the supply nets no longer
+                              kept as port nets: the kept layout
+===========  ===============  ===================================================
+
+2 Partition
+===========
+
+**Port buffers.** In run "part margin" the placement stage's setup repair
+rebuffered ``c_req_wdata[172]``: its port net reached a new buffer and,
+beside it, the AO21 of the critical load, which had been moved off the
+input buffer to save its delay. The placement script now keeps every port
+net as it stands once ``buffer_ports`` has run, so that later repairs work
+only behind the port buffer. The clock ports are left to the tree, and the
+supply nets to the grid. Keeping the supplies too, in the first build of
+this round, stopped the new cells from joining them, and sign-off could
+not count the current of the SRAM clock buffers.
+
+**Clock slew at TT.** The leaf that failed at sign-off drove 17 pins, two
+of them SRAM clock pins of 25 fF each, so 50 of its 66 fF. Each SRAM clock
+pin now has a BUFx12f of its own at the pin, fed from the net above its
+nearest leaf, as the top has had since run "top margin". The flow now
+reports the typical corner after the tree and at the end, with the worst
+clock pin slew in each summary.
+
+**Room for B0.** The four bank arbiters' registers and grant logic sit
+together near the inner edge. After global placement, a blockage at 50%
+density over a box 5 um around their registers is held through an
+incremental global placement, and taken off again before detailed
+placement, which would treat it as a hard one and empty the box. The
+timing-driven placer then moved banks 1 to 3 west of the box. The final
+report gives the free site area within 5 um of each arbiter's registers
+(fill and decap count as free).
+
+======  =====================  ==============  ============  ============
+Bank    Box (um)               Area            Free, this    Free, run
+                                               run           "part margin"
+======  =====================  ==============  ============  ============
+0       112.0 to 122.0,        98.4 um2        53.6 um2      20.2 um2
+        146.1 to 156.1
+1       98.3 to 108.3,         100.0 um2       29.4 um2      19.1 um2
+        147.3 to 157.3
+2       97.2 to 107.2,         100.0 um2       26.0 um2      13.2 um2
+        149.4 to 159.4
+3       100.8 to 110.8,        100.0 um2       24.4 um2      16.3 um2
+        148.5 to 158.5
+======  =====================  ==============  ============  ============
+
+Synthesis of the patched RTL adds 55 cells and 12 flip-flops, 7.5 um2 in
+all (run "b0 synth"), against 24 to 54 um2 free beside each arbiter.
+
+The flow's final reports read as follows.
+
+=================================  =============  =============
+Figure                             part margin    part keep
+=================================  =============  =============
+Setup at SS                        +3.6 ps        -0.2 ps
+Hold at FF                         +5.8 ps        +5.1 ps
+Worst clock pin slew at TT         not reported   32.2 ps
+Cells, final                       49,377         52,360
+Cell area                          8,408 um2      8,634 um2
+Utilization                        66.1%          66.8%
+Router violations                  0              0
+=================================  =============  =============
+
+The worst setup end at SS is ``ri_data[171]`` into the fill stage's lane
+register, through the input buffer and two hold buffers that its minimum
+delay asks for. The lane register is clocked 33 ps before the partition's
+mean, and the window between hold at FF and setup at SS is left to the
+hold buffers.
+
+3 Top
+=====
+
+**Line valid look rows.** The two ends that missed in run "top margin",
+``u_line_valid.look_row[1][11]`` and ``[1][8]``, were captured at 405 ps
+at SS, 37 ps before the top's mean, from ``issue_ptr`` registers of core
+1's dispatcher clocked at 473 ps. Both lie 13 buffers down the tree, on
+branches that part after its third buffer. The look rows' own paths out have
+over 160 ps in hand. Each leaf net that reaches look row registers now
+drives them through one BUFx4f of their own, placed by the tree step
+(64 registers on 10 leaves).
+
+**Tag SRAM clocks** (run "top delay"). With the look rows later, the flow
+ended at -9.8 ps and -380 ps in all, on 90 tag update write words. They
+were launched by ``g_core[3].u_sram_b``, clocked at 479.5 ps, 39 ps after
+the mean, and captured at 403.7 ps. The SRAM's buffer was fed above the
+nearest leaf, whose level lay late. Each tag SRAM's buffer is now fed
+above whichever of the eight leaves nearest the SRAM has its driver's
+arrival nearest the register-weighted mean of all leaf drivers, on the
+tree step's estimates. The eight SRAMs then lay 0.1 to 5.5 ps from that
+mean (runs "top sram2" and "top keep").
+
+**Partition clock pins.** The route stage sizes each delay buffer in front
+of a partition's clock pin from eleven buffer masters, BUFx2 to BUFx16f,
+and takes a buffer out where that brings the registers nearer the top's
+mean. In run "top keep" no buffer was needed. The partitions' registers
+lay within 2.7 ps of the top's mean before any, against 14.5 ps after the
+23 ps steps of run "top margin".
+
+Run "top sram2" stopped at the route stage, where taking out a trial
+delay buffer had to disconnect its supply pins from a net that the
+placement stage had kept as a port net. Run "top keep" differs from it
+only by the supply nets left free.
+
+=================================  =============  =============  =============
+Figure                             top margin     top delay      top keep
+=================================  =============  =============  =============
+Setup at SS, after the tree        -16.8 ps       -40.4 ps       -12.2 ps
+Setup at SS, global route          -28.6 ps       -88.3 ps       -40.6 ps
+Setup at SS, before route repair   -12.7 ps       -50.5 ps       -53.5 ps
+Setup at SS, final                 -11.5 ps       -9.8 ps        -1.4 ps
+Total negative slack, final        -0.02 ns       -0.38 ns       -0.002 ns
+Hold at FF, final                  +10.3 ps       +10.4 ps       +10.1 ps
+SLVT share                         11.0%          9.5%           9.8%
+Router violations                  0              0              0
+=================================  =============  =============  =============
+
+The route stage's repair of run "top keep" took the worst setup from
+-53.5 ps to -0.5 ps in two rounds, and the final extraction read -1.4 ps
+on ``u_part1/c_req_wdata[19]``, a core request that passes through the top
+to the partition's pin. The next ends are two more requests into
+``u_part1`` (-0.6 and -0.1 ps).
+
+4 Flat timing
+=============
+
+``make flat-routed`` timed both levels' final netlists and extracted
+parasitics flat, one corner and mode a session, now at TT as well, and
+now fails a session on negative setup or hold as well as on the port
+register clocks. Its bad case cuts the clock period to 600 ps.
+
+=============  ============  ===========  =================================
+Session        Setup (ps)    Hold (ps)    Port registers, worst from mean
+=============  ============  ===========  =================================
+func, SS       -4.7          +20.4        19.6 ps of 37.0, pass
+=============  ============  ===========  =================================
+
+The setup miss is ``c1_req_wdata[19]`` through the top and ``u_part1`` to
+``u_store_buffer.g_entry[2].entry[19]``, with 21.6 ps in all on core
+requests into ``u_part1``. Each level meets its own budgets on these
+paths at sign-off.
+
+5 Sign-off
+==========
+
+The partition's whole sign-off of run "part keep" (``-j 4``, 28 minutes)
+passed every check but three. Electrical and clocks failed only because
+their pending rows no longer had anything to list, and record because the
+cell area had moved by more than 2% from ``runs/signoff.csv``. The clock
+pin slew at TT was 31.6 ps against 60 ps, setup +0.1 ps at SS, hold +4.5 ps
+at FF, and the IR drop 0.79%. Those rows left ``signoff/pending``. The
+top's slack check of run "top keep" (``--only slack,electrical``) gave
+setup +1.4 ps and hold +8.1 ps, so its setup row left too, and levels
+with it.
