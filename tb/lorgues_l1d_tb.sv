@@ -811,7 +811,64 @@ module lorgues_l1d_tb;
       fail($sformatf("remote hit took %0d cycles, bound %0d", remote_worst, remote_hit_bound));
 
     remote_beside_owner_traffic();
+    remote_beside_owner_store();
     remote_beside_fill_beats();
+  endtask
+
+  // The owner stores to another line of its own, in a bank that the remote
+  // read does not use, with the store taken 3 cycles before to 1 cycle after
+  // the remote load. As the remote command arrives, the STORE is then in its
+  // write, between its read and write, in the command FIFO, on lc_ at the
+  // same edge, or not yet sent. None of these holds the read (R15), so every
+  // remote hit must answer within the bound, from its RSLOT. Every pair of
+  // cores.
+  task automatic remote_beside_owner_store();
+    bit [39:0] stored;
+    bit [39:0] line;
+    int        serial;
+    int        store_serial;
+    int        prior;
+    int        owner;
+    int        sector;
+    longint    start;
+    longint    worst;
+
+    u_l2.order = L2_ORDER_ARRIVAL;
+    u_l2.set_latency(10);
+    worst = 0;
+    for (int core = 0; core < 4; core++) begin
+      for (int distance = 1; distance < 4; distance++) begin
+        owner  = (core + distance) % 4;
+        stored = private_line(owner, 0, 42);
+        sector = (core + distance) % 4;
+        for (int offset = -3; offset <= 1; offset++) begin
+          line = private_line(owner, 5 * (distance - 1) + offset + 3, 44 + offset + 3);
+          void'(load(owner, stored));
+          void'(load(owner, line));
+          wait_quiet();
+
+          start        = cycle + 2;
+          prior        = u_l2.read_count(core, line);
+          serial       = load(core, line, 4'hF & ~(4'b0001 << sector), start + 3);
+          store_serial = store(owner, stored, sector, random_strobe(), start + 3 + offset);
+          wait_done(serial, "remote hit beside an owner store");
+          wait_quiet();
+          expect_reads(core, line, prior, 0, "remote hit beside an owner store");
+          if (accept_cycle_of[store_serial] - accept_cycle_of[serial] != offset)
+            fail($sformatf("core %0d store was taken %0d cycles after core %0d's remote load, expected %0d", owner,
+                           accept_cycle_of[store_serial] - accept_cycle_of[serial], core, offset));
+          $display("core %0d remote hit from core %0d, owner store %0d cycles after it: %0d cycles", core, owner,
+                   offset, latency(serial));
+          if (latency(serial) > worst)
+            worst = latency(serial);
+          if (latency(serial) > remote_hit_bound)
+            fail($sformatf("core %0d remote hit from core %0d beside an owner store %0d cycles after it took %0d cycles, bound %0d",
+                           core, owner, offset, latency(serial), remote_hit_bound));
+        end
+      end
+    end
+
+    $display("FIGURE remote_hit_beside_owner_store_cycles %0d", worst);
   endtask
 
   // A remote read is held only behind a STORE or FILL of its own {set, way}
