@@ -124,7 +124,7 @@ flip-flop, and the ``c_rsp_`` ports straight from the return register.
 Inner-edge outputs come straight from flip-flops, except the lanes. Inputs
 go into flip-flops, those of a FIFO through the FIFO's shift multiplexer
 into its entry flip-flops. The valid, control and header fields of output
-registers are reset. The wide data fields (``sp_req_wdata``,
+registers are reset to 0. The wide data fields (``sp_req_wdata``,
 ``sp_req_wstrb``, ``ro_data``, ``c_rsp_data``) are not, and are unknown
 until first loaded. The inner-edge ports are listed in the following table,
 with directions seen from the partition. The three ``rc_`` groups are
@@ -199,6 +199,11 @@ and data 0. It comes only after the store's L2 write has been sent on the
 L2 link, and an earlier acknowledgement is an error. Responses can come in
 another order than the requests. The cache returns the id as it was given
 and does not check it.
+
+Only commands of the core's own stream load its return register. After a
+reset of the ``clk`` domain, ``cK_rsp_valid``, ``cK_rsp_write``,
+``cK_rsp_id`` and ``cK_rsp_sectors`` therefore read 0 from the release of
+``rst_n`` until the core's first request after it is taken.
 
 4 Registers
 ===========

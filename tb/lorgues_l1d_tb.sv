@@ -243,6 +243,7 @@ module lorgues_l1d_tb;
   longint         cycle;
   bit             judging;
   bit             in_clk_reset;
+  bit             header_from_reset [4];
   bit             finishing;
   event           stepped;
 
@@ -341,6 +342,18 @@ module lorgues_l1d_tb;
       load_responses[core]++;
   endfunction
 
+  // The return header is reset to 0 with the clk domain, and only a
+  // command of the core's own stream loads it again
+  function automatic void check_reset_header(int core);
+    if (!header_from_reset[core])
+      return;
+    if ({rsp_valid[core], rsp_write[core], rsp_id[core], rsp_sectors[core]} !== '0) begin
+      fail($sformatf("cycle %0d core %0d: return port reads valid %b write %b id %h sectors %b before the first request after reset",
+                     cycle, core, rsp_valid[core], rsp_write[core], rsp_id[core], rsp_sectors[core]));
+      header_from_reset[core] = 0;
+    end
+  endfunction
+
   function automatic void present(int core);
     int id;
 
@@ -378,6 +391,7 @@ module lorgues_l1d_tb;
       reference_model.accept(core, presented_id[core], presented[core].write, presented[core].address,
                              presented[core].sectors, presented[core].wdata, presented[core].wstrb, cycle + 1);
       accept_cycle_of[presented[core].serial] = cycle + 1;
+      header_from_reset[core] = 0;
       if (first_accept_after_reset < 0)
         first_accept_after_reset = cycle + 1;
       presenting[core] = 0;
@@ -406,8 +420,10 @@ module lorgues_l1d_tb;
     #(SAMPLE_DELAY);
     if (judging) begin
       for (int core = 0; core < 4; core++)
-        if (!in_clk_reset)
+        if (!in_clk_reset) begin
+          check_reset_header(core);
           take_response(core);
+        end
       for (int core = 0; core < 4; core++)
         present(core);
       if (cycle % 64 == 0)
@@ -628,6 +644,8 @@ module lorgues_l1d_tb;
       for (int id = 0; id < 64; id++)
         id_busy[core][id] = presenting[core] && presented_id[core] == id;
     in_clk_reset             = 0;
+    for (int core = 0; core < 4; core++)
+      header_from_reset[core] = 1;
     first_accept_after_reset = -1;
   endtask
 
@@ -2576,6 +2594,8 @@ module lorgues_l1d_tb;
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n   = 1'b1;
+    for (int core = 0; core < 4; core++)
+      header_from_reset[core] = 1;
     judging = 1;
 
     // the defaults reach the clk side after both synchronizers
