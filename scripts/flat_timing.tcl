@@ -154,7 +154,7 @@ if {[info exists ::env(ROUTED)]} {
   set channel [open ${report}_timing_check.txt w]
   foreach {check kind} {setup max hold min} {
     set slack [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
-    set path  [lindex [find_timing_paths -path_delay $kind -group_path_count 1] 0]
+    set path  [lindex [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 1] 0]
     set end   [expr {$path eq "" ? "no path" : [get_full_name [get_property $path endpoint]]}]
     if {$slack < 0} {
       puts $channel [format "FAIL flat_timing %s %.1f ps at %s" $check $slack $end]
