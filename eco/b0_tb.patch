@@ -5,7 +5,7 @@
 diff -ruN a/tb/bank_arbiter_checks.sv b/tb/bank_arbiter_checks.sv
 --- a/tb/bank_arbiter_checks.sv
 +++ b/tb/bank_arbiter_checks.sv
-@@ -0,0 +1,113 @@
+@@ -0,0 +1,120 @@
 +// ============================================================================
 +// bank_arbiter_checks.sv : B0 age count and grant assertions
 +// ============================================================================
@@ -58,19 +58,21 @@ diff -ruN a/tb/bank_arbiter_checks.sv b/tb/bank_arbiter_checks.sv
 +  // Age count
 +  // ---------------------------------------------------------------------------
 +  age_range: assert property (remote_age <= 3'd4)
-+    else fail($sformatf("%m: remote_age is %0d", remote_age));
++    else fail($sformatf("%m: remote_age is %0d", $sampled(remote_age)));
 +
 +  age_clear: assert property (remote_start |=> remote_age == 3'd0)
-+    else fail($sformatf("%m: remote_age is %0d after a remote grant", remote_age));
++    else fail($sformatf("%m: remote_age is %0d after a remote grant", $sampled(remote_age)));
 +
 +  age_count: assert property (!remote_start && remote_ready && remote_age < 3'd4 |=> remote_age == $past(remote_age) + 3'd1)
-+    else fail($sformatf("%m: remote_age went from %0d to %0d while a read waited", $past(remote_age), remote_age));
++    else fail($sformatf("%m: remote_age went from %0d to %0d while a read waited", $past(remote_age),
++                        $sampled(remote_age)));
 +
 +  age_hold: assert property (!remote_start && !(remote_ready && remote_age < 3'd4) |=> remote_age == $past(remote_age))
-+    else fail($sformatf("%m: remote_age went from %0d to %0d with no read waiting", $past(remote_age), remote_age));
++    else fail($sformatf("%m: remote_age went from %0d to %0d with no read waiting", $past(remote_age),
++                        $sampled(remote_age)));
 +
 +  age_first: assert property (remote_first == (remote_age == 3'd4 && remote_ready))
-+    else fail($sformatf("%m: remote_first is %b at remote_age %0d", remote_first, remote_age));
++    else fail($sformatf("%m: remote_first is %b at remote_age %0d", $sampled(remote_first), $sampled(remote_age)));
 +
 +  // ---------------------------------------------------------------------------
 +  // An aged read wins
@@ -79,10 +81,8 @@ diff -ruN a/tb/bank_arbiter_checks.sv b/tb/bank_arbiter_checks.sv
 +    else fail($sformatf("%m: the local command started at remote_age 4"));
 +
 +  aged_candidate_wins: assert property (remote_first && |candidate |-> winner == candidate)
-+    else fail($sformatf("%m: candidate %b not granted at remote_age 4 (winner %b)", candidate, winner));
-+
-+  aged_stream_grant: assert property (remote_first && local_request |-> remote_start)
-+    else fail($sformatf("%m: a local command was held back at remote_age 4 and no remote read started"));
++    else fail($sformatf("%m: candidate %b not granted at remote_age 4 (winner %b)", $sampled(candidate),
++                        $sampled(winner)));
 +
 +  // Four cycles of a ready read without a grant, then a grant of the candidate
 +  aged_after_four: assert property (|candidate && $past(waiting, 1) && $past(waiting, 2) && $past(waiting, 3) &&
@@ -93,25 +93,32 @@ diff -ruN a/tb/bank_arbiter_checks.sv b/tb/bank_arbiter_checks.sv
 +  // Grant in one cycle
 +  // ---------------------------------------------------------------------------
 +  one_remote: assert property ($onehot0(winner) && (winner & ~candidate) == '0)
-+    else fail($sformatf("%m: remote grants %b for candidate %b", winner, candidate));
++    else fail($sformatf("%m: remote grants %b for candidate %b", $sampled(winner), $sampled(candidate)));
 +
 +  candidate_granted: assert property (|candidate && !(local_start && |(candidate & shares_local)) |-> winner == candidate)
-+    else fail($sformatf("%m: candidate %b, clear of the local command, not granted in its cycle", candidate));
++    else fail($sformatf("%m: candidate %b, clear of the local command, not granted in its cycle",
++                        $sampled(candidate)));
 +
 +  candidate_ready: assert property ($onehot0(candidate) && (candidate & ~remote_request) == '0)
-+    else fail($sformatf("%m: candidate %b is not one ready read (%b)", candidate, remote_request));
++    else fail($sformatf("%m: candidate %b is not one ready read (%b)", $sampled(candidate),
++                        $sampled(remote_request)));
 +
 +  bank_alone: assert property (!(bank_local && |bank_remote))
 +    else fail($sformatf("%m: the bank is given to the local command and a remote read in one cycle"));
 +
 +  remote_clear_of_local: assert property (!(local_start && |(winner & shares_local)))
-+    else fail($sformatf("%m: remote read %b granted on the banks of the starting local command", winner));
++    else fail($sformatf("%m: remote read %b granted on the banks of the starting local command", $sampled(winner)));
 +
 +  remote_clear_of_write: assert property (|(winner & shares_write) == 1'b0)
-+    else fail($sformatf("%m: remote read %b granted on the banks of a STORE's write", winner));
++    else fail($sformatf("%m: remote read %b granted on the banks of a STORE's write", $sampled(winner)));
 +
-+  // At BANKS = 4 a local command is granted in the cycle of its request
++  // At BANKS = 4 a requesting local command starts in its cycle unless held
++  // back for a remote start. At BANKS = 2 a local read keeps local_request
++  // high in its second cycle, in which nothing starts for it.
 +  if (BANKS == 4) begin : g_one_phase
++    aged_stream_grant: assert property (remote_first && local_request |-> remote_start)
++      else fail($sformatf("%m: a local command was held back at remote_age 4 and no remote read started"));
++
 +    local_granted: assert property (local_request && !remote_first |-> local_start && local_last)
 +      else fail($sformatf("%m: a local command without an aged read was not granted in its cycle"));
 +  end
