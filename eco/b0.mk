@@ -42,6 +42,31 @@ $(B0_DIR)/sim/%.log: $(B0_DIR)/sim.f FORCE | b0-rtl-patch
 	-@$(call run_sim,$(subst +, +,+$*),$@)
 
 # ----------------------------------------------------------------------------
+# The starvation test at BANKS = 2
+# ----------------------------------------------------------------------------
+# The top takes the partitions' default BANKS, which this copy sets to 2, so
+# that the arbiter's two-phase branch runs. Only +test=starvation has bounds
+# for two banks.
+B0_TWO_BANKS   := $(B0_DIR)/two_banks
+
+$(B0_TWO_BANKS)/sim.f: $(B0_SRC)/.patched
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r $(B0_SRC) $(@D)/src
+	@sed -i -E 's/^(  parameter int BANKS = )4$$/\12/' $(@D)/src/rtl/partition/l1d_partition.sv
+	@grep -q '^  parameter int BANKS = 2$$' $(@D)/src/rtl/partition/l1d_partition.sv || \
+	  { echo "FAIL the partition's BANKS default was not set to 2"; exit 1; }
+	sed -E 's#^(rtl|tb)/#$(@D)/src/\1/#' $(@D)/src/tb/sim.f > $@
+
+sim-b0-two-banks: SIM_FILES := $(B0_TWO_BANKS)/sim.f
+sim-b0-two-banks: $(B0_TWO_BANKS)/sim.f | b0-rtl-patch
+	-@$(call run_sim,+test=starvation +banks=2,$(B0_TWO_BANKS)/starvation.log)
+	@grep -h -E "^FIGURE|^BENCH" $(B0_TWO_BANKS)/starvation.log
+	@grep -q "^BENCH PASS" $(B0_TWO_BANKS)/starvation.log
+
+.PHONY: sim-b0-two-banks
+
+# ----------------------------------------------------------------------------
 # The B0 testbench on the A0 RTL
 # ----------------------------------------------------------------------------
 # The starvation test passes with +stepping=a0 and must fail on the B0 wait
