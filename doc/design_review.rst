@@ -373,15 +373,17 @@ Figures are those of ``make sim-b0`` with the B0 RTL and testbench patches.
      - medium
      - The claims for ``BANKS`` = 2 (a local read in its second cycle is
        never stopped, bounds of 5 and 17 cycles) are never run.
-     - No make target can run them. ``BANKS`` is a parameter of
-       ``l1d_partition`` alone, the top instantiates its partitions at the
-       default of 4, and the testbench sets no parameter of the design and
-       bounds the latencies of ``BANKS`` = 4. A run at 2 needs a testbench
-       with the parameter and bounds of its own. A scratch copy at 2
-       failed ``latency`` and ``mixed`` on those bounds in A0 and B0 alike,
-       waited 5 cycles in ``+test=starvation``, and fired
-       ``aged_stream_grant`` in a local read's second cycle.
-     - None. Open.
+     - ``+test=starvation`` runs at ``BANKS`` = 2 on a copy whose
+       partition default is 2, with its bounds of 5 and 17 cycles read at
+       the owner's pins, and ``aged_stream_grant``, which fired in a local
+       read's second cycle, is bound at ``BANKS`` = 4 only. The other tests
+       bound the latencies of ``BANKS`` = 4 and are not run at 2. A
+       scratch copy at 2 failed ``latency`` and ``mixed`` on those bounds
+       in A0 and B0 alike.
+     - ``make sim-b0-two-banks`` (``remote_wait_cycles_b0_two_banks`` 4,
+       ``remote_wait_head_cycles_b0_two_banks`` 16), run "b0 bench".
+       Open for the other tests and for steps 4 to 6 of the starvation
+       test.
    * - BR-3
      - medium
      - The timing table leaves out the remote heads as start points of
@@ -422,7 +424,9 @@ Figures are those of ``make sim-b0`` with the B0 RTL and testbench patches.
        group, checking the ``rc_credit`` order from the pointer and a
        first wait of exactly 4, is added to the plan.
      - ``+test=starvation`` (``remote_wait_head_cycles_b0`` 11, bound
-       14). The added step is still to be written.
+       14), and its step with two or three reads per group
+       (``remote_rotation_grants_b0`` 32 in round-robin order,
+       ``remote_rotation_first_wait_b0`` 4).
    * - BR-7
      - low
      - The count's hold and reset rows have no test step.
@@ -430,7 +434,10 @@ Figures are those of ``make sim-b0`` with the B0 RTL and testbench patches.
        read during that hold, and a reset during an aged wait followed by
        a wait of exactly 4 and an access in the first cycle after it.
      - ``age_hold``, ``age_clear`` and ``copies_equal`` in every RTL
-       test, ``+test=reset``. The added steps are still to be written.
+       test, ``+test=reset``. ``+test=starvation`` steps 4 to 6
+       (``remote_held_grant_after_write_cycles`` 1,
+       ``remote_wait_inherited_age_cycles`` 0,
+       ``remote_wait_after_reset_b0`` 4).
    * - BR-8
      - low
      - A local READ on banks that an aged candidate does not use waits a
@@ -486,8 +493,9 @@ following table, with the checks that cover them.
      - A STORE to the aged read's line arriving as the count reaches 4
      - The read is held, the count holds at 4, and the read is granted
        after the write with the new bytes.
-     - ``age_hold``. The plan's step with a hold at a count of 4, still
-       to be written.
+     - ``age_hold``. ``+test=starvation`` step 4
+       (``remote_held_grant_after_write_cycles`` 1, the stored bytes
+       returned, the fill not installed).
    * - BP-6
      - A STORE arriving after the forced grant
      - Old data, fill poisoned, as in A0 (*Lorgues-L1D interface*,
@@ -531,7 +539,8 @@ following table, with the checks that cover them.
    * - BP-15
      - The bounds at ``BANKS`` = 2
      - 5, 11 and 17 cycles, by arithmetic alone.
-     - None (BR-2).
+     - ``make sim-b0-two-banks``, one read and three groups (waits 4 and
+       16).
    * - BP-16
      - Room in the 14-cycle case
      - At least one free entry of ``remote_out`` at each grant.
@@ -539,24 +548,29 @@ following table, with the checks that cover them.
    * - BP-17
      - A reset during an aged wait
      - The bank reset clears the count and lasts at least 2 cycles.
-     - ``age_clear``. ``+test=reset``. The plan's reset step, still to be
-       written.
+     - ``age_clear``. ``+test=reset``. ``+test=starvation`` step 6, at
+       counts of 3 and 4 (``remote_wait_after_reset_b0`` 4).
    * - BP-18
      - The first cycle after a reset
      - The count is 0 and ``remote_first`` low.
-     - ``+test=reset``. The four-state reset simulation of both levels
-       on the B0 RTL, 200 cycles checked.
+     - ``+test=reset``. ``+test=starvation`` step 6, loads presented
+       through the reset (``starve_reset_first_accept_cycles`` 5). The
+       four-state reset simulation of both levels on the B0 RTL, 200 cycles
+       checked.
    * - BP-19
      - The age passed to a new candidate
      - It wins at once, at a cost of one forced grant per hold. The
        specification states the rule.
-     - The plan's step with a second group's read, still to be written.
+     - ``+test=starvation`` step 5 (``remote_wait_inherited_age_cycles``
+       0).
    * - BP-20
      - ``remote_ready`` in ``remote_first``
      - Without it, a count of 4 with a held read would stop the STORE that
        the read waits for.
      - ``age_first``. ``+test=races``. Pipeline model deadlock check with
-       the B0 choice.
+       the B0 choice. ``+test=starvation`` step 4, in which a
+       ``remote_first`` without the term stops the holding STORE for good
+       (mutant M9 of the *Lorgues-L1D B0 stepping plan*, section 6.4).
    * - BP-21
      - Gates and flip-flops
      - About 92 cells for the four arbiters, within 400.

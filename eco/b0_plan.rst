@@ -260,7 +260,8 @@ File                                  Change
                                       (``eco/b0_rtl.patch``)
 ``rtl/partition/l1d_partition.sv``    COPY-1 of section 6.2 under ``ifndef SYNTHESIS``, no logic
                                       and no port (``eco/b0_rtl.patch``)
-``tb/lorgues_l1d_tb.sv``              the B0 bounds of ``+test=starvation`` (section 6.1,
+``tb/lorgues_l1d_tb.sv``              the B0 steps of ``+test=starvation`` and the record of
+                                      the partitions' ``rc_`` and ``lc_`` pins (section 6.1,
                                       ``eco/b0_tb.patch``)
 ``tb/bank_arbiter_checks.sv``         the arbiter assertions of section 6.2, bound into every
                                       ``bank_arbiter`` (``eco/b0_tb.patch``)
@@ -404,19 +405,62 @@ A0 RTL twice, once with ``+stepping=a0``, which must pass, and once with
 the B0 bounds under ``scripts/expect_fail.sh``, which must fail on the wait
 bound.
 
-The following steps are still to be added to the test.
+The wait is also read at the owner's pins. The testbench records, for
+each partition, the cycle in which each remote read arrives on ``rc_valid``,
+the cycle of its ``rc_credit``, and the cycle in which each local command
+leaves the command FIFO (its ``lc_credit``). It follows the round-robin
+pointer from the grants, as group 0 after reset and the group after the
+last one granted. A read whose ``rc_valid`` is seen in cycle n and whose
+``rc_credit`` is seen in cycle c waited c - n - 2 cycles (c - n - 3 at
+``BANKS`` = 2). In steps 1 and 2 this wait must equal the one read from the
+latency. For every owner the test then has the following steps.
 
-3. The three other cores load two or three lines each in the same cycle. The
-   ``rc_credit`` order must follow the round robin from the pointer, and
-   the first wait must be exactly 4.
-4. A read is aged to 4, and the owner's core then stores to its line. The
-   read must be granted in the cycle after the write and return the stored
-   bytes.
-5. A second group's read arrives while the aged read of step 4 is held.
-   It must win at once.
-6. ``rst_n`` is asserted while the count stands at 3 or 4, and step 1 is
-   repeated. The wait must be exactly 4, and a core request in the first
-   cycle after the reset must be taken.
+3. The three other cores load two or three lines each (two for group
+   owner mod 3), starting in the same cycle, under the owner's stream.
+   Every grant, forced or in a gap of the stream, must go to the first
+   group at or after the pointer that has a read in its FIFO, and the first
+   wait must be exactly 4. With more than one read a group, a pointer that
+   stays on a forced grant gives one group twice and fails.
+4. The owner's core stores to a line four cycles after another core's
+   remote load of it, so that the STORE reaches ``lc_`` as the read's count
+   reaches 4 and the read is held (R15) in the cycle of its forced grant.
+   The read must be granted in the cycle after the STORE's write, ahead of
+   a waiting local command, and return the stored bytes. Its fill is
+   poisoned (*Lorgues-L1D interface*, section 9.4), so the requester's next
+   load of the line must reach the owner again.
+5. Step 4 is repeated twice with a read of another group. The first time
+   it reaches its head in the first cycle of the hold, when the STORE is
+   the local command, and it must be granted at once (wait 0) ahead of the
+   STORE. The held read is then granted 1 to 5 cycles after the write. The
+   second time it reaches its head in the cycle of the STORE's write, on
+   the STORE's bank, and waits there with the count at 4. One of the two
+   reads must be granted in the next cycle, ahead of a local command, and
+   the other within five cycles after it.
+6. ``rst_n`` is asserted while a read waits at a count of 3 (owners 0 and
+   2) or 4 (owners 1 and 3), which the pins show. The read must not be
+   granted. Every core presents a load through the reset, which is taken in
+   the first cycle in which its ready is high and must be answered as a
+   miss. After the owner's lines are loaded again, one read under the
+   owner's stream must wait exactly 4 cycles.
+
+The test prints ``FIGURE remote_rotation_grants_b0`` (grants checked in
+step 3), ``FIGURE remote_rotation_first_wait_b0``, ``FIGURE
+remote_held_grant_after_write_cycles`` (step 4, cycles from the write to the
+grant), ``FIGURE remote_wait_inherited_age_cycles`` (step 5), ``FIGURE
+remote_wait_after_reset_b0`` and ``FIGURE starve_reset_first_accept_cycles``
+(step 6, cycles from the end of ``rst_n`` to the first load taken). Each
+step failed on a scratch copy of the RTL, not kept: step 3 with a pointer
+that stays on a forced grant, steps 4 and 5 with a count cleared while no
+read is ready and with a STORE on ``lc_`` that does not hold, step 5 with a
+count that a newly ready read does not take, and step 6 with a reset that
+loads the count with 4 (run "b0 bench").
+
+With ``+banks=2`` the test runs steps 1 to 3 at the pins, without the
+latency measurement, against the ``BANKS`` = 2 bounds: a wait of 4 to 5
+cycles for one read and for the first grant of step 3, and 17 for the last
+of three reads. ``make sim-b0-two-banks`` runs it on a copy of the B0 source
+in which the partition's default ``BANKS`` is 2 and prints the figures with
+the suffix ``_two_banks``.
 
 6.2 Assertions
 --------------
@@ -452,9 +496,12 @@ COPY-1   ``copies_equal``             the four copies hold the same ``remote_age
                                       ``remote_last`` and ``remote_start``
 =======  ===========================  ===================================================
 
-``aged_stream_grant`` holds at ``BANKS`` = 4 only. At ``BANKS`` = 2 a local
-read in its second cycle keeps ``local_request`` high while nothing starts
-for it (section 3.2).
+``aged_stream_grant`` and ``local_granted`` are bound at ``BANKS`` = 4 only.
+At ``BANKS`` = 2 a local read in its second cycle keeps ``local_request``
+high while nothing starts for it (section 3.2). The testbench also fails a
+run on a ``rc_credit`` with more than one bit, or for a group without a read
+in its FIFO, and on an ``lc_credit`` without a command in the FIFO, in every
+test of ``make sim-b0``.
 
 6.3 Existing runs
 -----------------
@@ -470,19 +517,120 @@ owner's stream. The scan shift and reset simulations, the equivalence check
 of the ECO netlist against the patched RTL, the mutant run and ``make
 model`` must pass as well.
 
-No make target runs the testbench at ``BANKS`` = 2. ``BANKS`` is a
-parameter of ``l1d_partition`` alone, the top instantiates its four
-partitions at the default of 4, the testbench sets no parameter of the
-design, and its latency bounds are those of ``BANKS`` = 4. A run at 2 needs
-a testbench with the parameter and bounds of its own. The two-phase branch
-of the change is therefore not tested by these runs. A scratch copy with
-the partition's default set to 2, not kept, ran the bench once on the A0
-and once on the B0 RTL. Both passed ``workload``, ``remote``, ``miss``,
+Only ``+test=starvation`` runs at ``BANKS`` = 2, with ``make
+sim-b0-two-banks`` (section 6.1), and it is the only run that reaches the
+two-phase branch of the change. ``BANKS`` is a parameter of
+``l1d_partition`` alone, the top instantiates its four partitions at the
+default of 4, and the other tests bound the latencies of ``BANKS`` = 4, so
+a run of them at 2 needs bounds of its own. A scratch copy with the
+partition's default set to 2, not kept, ran the bench once on the A0 and
+once on the B0 RTL. Both passed ``workload``, ``remote``, ``miss``,
 ``store``, ``sector``, ``config``, ``reset``, ``races`` and both random
 seeds, and both failed ``latency`` and ``mixed`` on their ``BANKS`` = 4
 bounds (a local hit of 10 cycles, a remote hit of 25). In B0 the
-starvation test's one-cycle calibration failed and its reads waited 5
-cycles, and with the arbiter assertions bound ``aged_stream_grant`` fired.
+starvation test's one-cycle calibration failed, and ``aged_stream_grant``,
+then bound at both values, fired in a local read's second cycle.
+
+6.4 Mutants
+-----------
+
+Each mutant of the following table changes one of the lines that
+``eco/b0_rtl.patch`` adds to ``bank_arbiter``, in a scratch copy of the B0
+source. Each was run on the list of ``make sim-b0`` and on ``make
+sim-b0-two-banks`` (run "b0 bench"). "Killed by" lists the runs that
+failed, "First check" the first check that failed in ``+test=starvation``
+(in the ``BANKS`` = 2 run for M12), and "Without the assertions" the first
+failure of the same runs with ``bank_arbiter_checks`` left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 26 16 22
+
+   * - Mutant
+     - Change
+     - Killed by
+     - First check
+     - Without the assertions
+   * - M1
+     - a remote grant leaves the count as it is
+     - remote, miss, store, sector, config, reset, races, starvation,
+       random 1 and 2, two banks
+     - ``age_clear``
+     - step 1, wait 3
+   * - M2
+     - the reset loads the count with 4
+     - starvation, two banks
+     - step 6, wait 0 after the reset
+     - the same
+   * - M3
+     - the count adds 2
+     - remote, miss, store, sector, config, reset, races, starvation,
+       random 1 and 2, two banks
+     - ``age_count``
+     - step 1, wait 2
+   * - M4
+     - the count grows without a ready read
+     - all thirteen runs, two banks
+     - ``age_hold``
+     - step 1, calibration
+   * - M5
+     - the count grows past 4 (saturation term left out)
+     - starvation (step 5, read in the write slot), two banks
+     - ``age_range``
+     - survives
+   * - M6
+     - the count stops at 2 (bit 1 in the saturation term)
+     - remote, config, races, starvation, random 2, two banks
+     - ``age_count``
+     - step 1, wait 284
+   * - M7
+     - the count is cleared by forced grants only
+     - all but workload, two banks
+     - ``age_clear``
+     - step 1, wait 3
+   * - M8
+     - ``remote_ready`` from group 0 alone
+     - starvation, two banks
+     - step 1, wait 284 of group 1
+     - the same
+   * - M9
+     - ``remote_first`` without ``remote_ready``
+     - starvation
+     - ``age_first``
+     - step 4, no response, since the holding STORE never issues
+   * - M10
+     - ``remote_first`` at a count of 2 (bit 1)
+     - remote, config, reset, races, starvation, random 1 and 2, two banks
+     - ``age_first``
+     - step 1, wait 2
+   * - M11
+     - ``local_start`` without ``~remote_first``, one phase
+     - remote, starvation
+     - ``aged_local_waits``
+     - step 1, wait 284
+   * - M12
+     - ``local_start`` without ``~remote_first``, two phases
+     - two banks
+     - ``aged_local_waits``
+     - step 1 at ``BANKS`` = 2, wait 584
+   * - M13
+     - ``local_last`` from ``local_request``, one phase
+     - remote, starvation
+     - wrong load data in the calibration
+     - the same
+   * - M14
+     - ``remote_ready`` only with all three groups ready
+     - starvation, two banks
+     - step 1, wait 284
+     - the same
+
+Every mutant fails a run of the bench. M5 fails only the assertions,
+because a count of 5 to 7 has bit 2 set and acts as 4. A ready read at a
+count of 4 is held back only by a STORE's write slot, at ``BANKS`` = 4 for
+one cycle, and is granted in the next, so the ports show the same grants.
+Step 5's read in the write slot is the case in which the count would pass
+4. M12 changes the two-phase branch, which only ``make sim-b0-two-banks``
+elaborates.
 
 7 Pipeline model
 ================
@@ -528,8 +676,10 @@ The following points remain open for B0.
   a STORE to its way. Group 1's read arrives, takes the age of 3, and wins
   over the local command after one cycle. The specification states the
   rule of section 2.
-- At ``BANKS`` = 2 the bounds are 5 and 17 cycles, not 4 and 14, and no
-  make target runs them (section 6.3).
+- At ``BANKS`` = 2 the bounds are 5 and 17 cycles, not 4 and 14. ``make
+  sim-b0-two-banks`` runs steps 1 to 3 of the starvation test against them
+  at the pins, and steps 4 to 6 and the other tests are not run at 2
+  (section 6.3).
 - A forced grant is expected to cost the owner's core one replay, more than
   the one bank cycle that the partition loses (section 3.2). The
   specification counts that cycle as contention.
