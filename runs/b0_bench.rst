@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =================================================
-Run 13: B0 starvation steps and arbiter mutants
+Run 14: B0 starvation steps and arbiter mutants
 =================================================
 
 1 What was run

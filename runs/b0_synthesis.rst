@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =======================================
-Run 12: partition synthesis with B0
+Run 13: partition synthesis with B0
 =======================================
 
 1 What was run
