@@ -46,6 +46,10 @@ top budget2     lorgues_l1d      final     -5.4       -0.03       +10.8      1  
 part margin     l1d_partition    final     +3.6       0           +5.8       0          0         8,408         top_budget2.rst
 top margin      lorgues_l1d      final     -11.5      -0.02       +10.3      0          0         19,740        top_budget2.rst
 top reach       lorgues_l1d      final     -4.1       -0.01       +10.3      0          0         19,740        top_budget2.rst
+part keep       l1d_partition    final     -0.2       -0.00       +5.1       0          0         8,634         closure_a0.rst
+top delay       lorgues_l1d      final     -9.8       -0.38       +10.4      not kept   0         not kept      closure_a0.rst
+top sram2       lorgues_l1d      groute    -40.6      -0.08       +30.1      2          n/a       19,021        closure_a0.rst
+top keep        lorgues_l1d      final     -1.4       -0.00       +10.1      2          0         19,056        closure_a0.rst
 b0 synth A0     l1d_partition    synth     -32.4      -0.57       n/a        n/a        n/a       5,864         b0_synthesis.rst
 b0 synth        l1d_partition    synth     -44.5      -0.85       n/a        n/a        n/a       5,871         b0_synthesis.rst
 ==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
@@ -58,5 +62,6 @@ and that of run "ci routed" the timing after the clock tree. The row of
 run "part budget" gives the flow's final reports, and that of run "part
 split" its sign-off slack, whose flow reports read +0.2 ps and +3.4 ps.
 The row of run "top gates" gives the timing at global route, where hold is
-read at SS alone. The rows of run "b0 synth" give the
+read at SS alone, as does that of run "top sram2", which stopped at the
+route stage. The rows of run "b0 synth" give the
 synthesized netlists of the A0 and the B0 RTL before any repair.
