@@ -10,6 +10,7 @@ include tools/equiv.mk
 include flow/platform.mk
 include flow/l1d_partition.mk
 include flow/lorgues_l1d.mk
+include eco/b0.mk
 
 DESIGNS        := l1d_partition lorgues_l1d
 CORNERS        := ss ff tt
@@ -309,3 +310,8 @@ top:       lorgues_l1d-report lorgues_l1d-route-trial lorgues_l1d-cts lorgues_l1
            lorgues_l1d-route lorgues_l1d-final lorgues_l1d-images
 
 .PHONY: partition top l1d_partition-views
+
+# ----------------------------------------------------------------------------
+# B0 functional ECO
+# ----------------------------------------------------------------------------
+include flow/eco.mk
