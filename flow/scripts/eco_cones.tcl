@@ -9,6 +9,9 @@
 # outputs and the input ports.
 
 namespace eval eco {
+  variable random_width 4096
+  variable first_bits 0
+  variable patterns {}
   variable width 4096
   variable mask  [expr {(1 << 4096) - 1}]
   variable leaf
@@ -25,6 +28,8 @@ namespace eval eco {
   variable norm
   variable value
   variable canon
+  variable supports
+  variable leaf_numbers
 }
 
 # ----------------------------------------------------------------------------
@@ -142,7 +147,7 @@ proc eco::passive {master} {
 # Netlists
 # ----------------------------------------------------------------------------
 proc eco::clear_side {side} {
-  foreach name {cell conn driver loads ports norm value canon} {
+  foreach name {cell conn driver loads ports norm value canon supports} {
     variable $name
     array unset $name "$side,*"
   }
@@ -300,22 +305,73 @@ proc eco::by_norm {side} {
 # Signatures
 # ----------------------------------------------------------------------------
 # A leaf's word is drawn once by its name, so that a register, a macro pin
-# or an input port gives the same word on both sides
+# or an input port gives the same word on both sides. Random bits come
+# first. Each given pattern, a dict from leaf names to 0 or 1, adds 64 bits
+# in which the leaves that it names hold its value and the rest are random.
+proc eco::set_patterns {list} {
+  variable patterns $list
+  variable random_width
+  variable width [expr {$random_width + 64 * [llength $list]}]
+  variable mask  [expr {(1 << $width) - 1}]
+}
+
+proc eco::random_bits {count} {
+  set word 0
+  for {set bit 0} {$bit < $count} {incr bit 30} {
+    set word [expr {($word << 30) | int(rand() * 1073741824)}]
+  }
+  expr {$word & ((1 << $count) - 1)}
+}
+
+# Random bits of a pattern come from the leaf's name and the pattern's
+# number, so that the first bits of every word stay as they were without
+# patterns
+proc eco::name_bits {key index} {
+  expr {([zlib crc32 "$key/$index/high"] << 32) | [zlib crc32 "$key/$index/low"]}
+}
+
 proc eco::leaf_word {key} {
   variable leaf
-  variable width
-  variable mask
+  variable random_width
+  variable patterns
   if {![info exists leaf($key)]} {
-    set word 0
-    for {set bit 0} {$bit < $width} {incr bit 30} {
-      set word [expr {($word << 30) | int(rand() * 1073741824)}]
+    set word [random_bits $random_width]
+    set shift $random_width
+    set index 0
+    foreach pattern $patterns {
+      if {[dict exists $pattern $key]} {
+        set bits [expr {[dict get $pattern $key] ? 0xffffffffffffffff : 0}]
+      } else {
+        set bits [name_bits $key $index]
+      }
+      incr index
+      set word [expr {$word | ($bits << $shift)}]
+      incr shift 64
     }
-    set leaf($key) [expr {$word & $mask}]
+    set leaf($key) $word
   }
   return $leaf($key)
 }
 
+# The mask of a word as it reads now
+proc eco::word_mask {} {
+  variable first_bits
+  variable random_width
+  variable mask
+  expr {$first_bits ? (1 << $random_width) - 1 : $mask}
+}
+
+# While first_bits is set, words read as their random bits alone
 proc eco::word {side net} {
+  variable first_bits
+  set word [full_word $side $net]
+  if {$first_bits} {
+    return [expr {$word & ((1 << $::eco::random_width) - 1)}]
+  }
+  return $word
+}
+
+proc eco::full_word {side net} {
   variable value
   variable driver
   variable cell
@@ -344,7 +400,7 @@ proc eco::word {side net} {
       set arguments {}
       foreach input $inputs($master) {
         if {[dict exists $pins $input]} {
-          lappend arguments [word $side [dict get $pins $input]]
+          lappend arguments [full_word $side [dict get $pins $input]]
         } else {
           lappend arguments 0
         }
@@ -358,8 +414,143 @@ proc eco::word {side net} {
 
 proc eco::signatures {side} {
   foreach net [side_nets $side] {
-    word $side $net
+    full_word $side $net
   }
+}
+
+# The leaves that a net depends on, as a bit mask over leaf numbers. Two
+# nets whose words agree but whose leaves differ do not stand for each
+# other: a rare condition can tell them apart, as an enable that only one
+# of them reads.
+proc eco::leaf_number {key} {
+  variable leaf_numbers
+  if {![info exists leaf_numbers($key)]} {
+    set leaf_numbers($key) [array size leaf_numbers]
+  }
+  return $leaf_numbers($key)
+}
+
+proc eco::support {side net} {
+  variable supports
+  variable driver
+  variable cell
+  variable conn
+  variable kind
+  variable inputs
+  variable norm
+  if {[info exists supports($side,$net)]} {
+    return $supports($side,$net)
+  }
+  set supports($side,$net) 0
+  if {![info exists driver($side,$net)]} {
+    return 0
+  }
+  lassign $driver($side,$net) inst pin
+  if {$inst eq ""} {
+    set bits [expr {1 << [leaf_number port:$pin]}]
+  } elseif {$kind($cell($side,$inst)) ne "comb"} {
+    set bits [expr {1 << [leaf_number inst:$norm($side,$inst)/$pin]}]
+  } else {
+    set bits 0
+    foreach input $inputs($cell($side,$inst)) {
+      if {[dict exists $conn($side,$inst) $input]} {
+        set bits [expr {$bits | [support $side [dict get $conn($side,$inst) $input]]}]
+      }
+    }
+  }
+  set supports($side,$net) $bits
+  return $bits
+}
+
+# Whether two nets, on one side or two, have the same function or its
+# complement, by their whole truth table over the leaves that they read:
+# 1 or 0, or -1 where they read more than limit leaves. Given leaves hold
+# given values, as a new register held cleared.
+proc eco::exact {side_a net_a side_b net_b inverted {held {}} {skip 0} {limit 20}} {
+  set numbers {}
+  set bits [expr {([support $side_a $net_a] | [support $side_b $net_b]) & ~$skip}]
+  set index 0
+  while {$bits} {
+    if {$bits & 1} {
+      lappend numbers $index
+    }
+    set bits [expr {$bits >> 1}]
+    incr index
+  }
+  set count [llength $numbers]
+  if {$count > $limit} {
+    return -1
+  }
+  set width [expr {1 << $count}]
+  set all   [expr {(1 << $width) - 1}]
+  set words {}
+  set position 0
+  foreach number $numbers {
+    # Leaf i repeats 2^i zeros and 2^i ones across the table
+    set run  [expr {1 << $position}]
+    set unit [expr {((1 << $run) - 1) << $run}]
+    set word 0
+    for {set shift 0} {$shift < $width} {incr shift [expr {2 * $run}]} {
+      set word [expr {$word | ($unit << $shift)}]
+    }
+    dict set words $number $word
+    incr position
+  }
+  set first  [table $side_a $net_a $words $held $all]
+  set second [table $side_b $net_b $words $held $all]
+  if {$inverted} {
+    set second [expr {$second ^ $all}]
+  }
+  expr {$first == $second}
+}
+
+proc eco::table {side net words held all} {
+  upvar 0 ::eco::table_memo memo
+  array unset memo
+  table_word $side $net $words $held $all
+}
+
+proc eco::table_word {side net words held all} {
+  variable driver
+  variable cell
+  variable conn
+  variable kind
+  variable inputs
+  variable norm
+  variable leaf_numbers
+  upvar 0 ::eco::table_memo memo
+  if {[info exists memo($net)]} {
+    return $memo($net)
+  }
+  if {[dict exists $held $net]} {
+    set memo($net) [expr {[dict get $held $net] ? $all : 0}]
+    return $memo($net)
+  }
+  if {![info exists driver($side,$net)]} {
+    set memo($net) 0
+    return 0
+  }
+  lassign $driver($side,$net) inst pin
+  if {$inst eq "" || $kind($cell($side,$inst)) ne "comb"} {
+    set key [expr {$inst eq "" ? "port:$pin" : "inst:$norm($side,$inst)/$pin"}]
+    set memo($net) [dict get $words $leaf_numbers($key)]
+    return $memo($net)
+  }
+  set master $cell($side,$inst)
+  set arguments {}
+  foreach input $inputs($master) {
+    if {[dict exists $conn($side,$inst) $input]} {
+      lappend arguments [table_word $side [dict get $conn($side,$inst) $input] $words $held $all]
+    } else {
+      lappend arguments 0
+    }
+  }
+  set saved $::eco::mask
+  set ::eco::mask $all
+  set word [::eco::fn_${master}_$pin {*}$arguments]
+  set ::eco::mask $saved
+  set memo($net) $word
+  return $word
 }
 
 # Root net and parity of a net, through buffers and inverters

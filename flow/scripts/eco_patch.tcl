@@ -15,6 +15,18 @@ file mkdir $eco
 
 expr {srand(1)}
 
+# Patterns from earlier proofs of the patch that found a difference. The
+# partner rounds run on random words alone, so that they choose the same
+# partners each time, and the patterns steer the last round and the check.
+set patterns {}
+if {[file exists $eco/patterns.txt]} {
+  set channel [open $eco/patterns.txt]
+  set patterns [lsearch -all -inline -not -exact [split [read $channel] \n] ""]
+  close $channel
+  puts "[llength $patterns] patterns from earlier proofs"
+  eco::set_patterns $patterns
+}
+
 # ----------------------------------------------------------------------------
 # Both netlists
 # ----------------------------------------------------------------------------
@@ -28,7 +40,7 @@ puts "database: [llength [eco::side_insts A]] instances, netlist: [llength [eco:
 set a_names [eco::by_norm A]
 
 proc word_of {side net parity} {
-  expr {$parity ? [eco::word $side $net] ^ $::eco::mask : [eco::word $side $net]}
+  expr {$parity ? [eco::word $side $net] ^ [eco::word_mask] : [eco::word $side $net]}
 }
 
 # Ports that the layout flow drives itself, such as the scan outputs, keep
@@ -72,7 +84,26 @@ foreach inst $new_registers {
   }
 }
 set tainted [eco::fanout B [dict keys $new_outputs]]
+set new_leaves 0
+foreach inst $new_registers {
+  foreach pin $eco::outputs($eco::cell(B,$inst)) {
+    set new_leaves [expr {$new_leaves | (1 << [eco::leaf_number inst:$inst/$pin])}]
+  }
+}
 
+# A net of A and one of B alike in word
+proc same_function {net_a net_b} {
+  expr {[eco::word A $net_a] == [eco::word B $net_b]}
+}
+
+# Whether a net of A reads only leaves that a net of B reads, new registers
+# aside. Words that agree on nets of different leaves come from a condition
+# that the words missed.
+proc within_leaves {net_a net_b} {
+  expr {([eco::support A $net_a] & ~([eco::support B $net_b] & ~$::new_leaves)) == 0}
+}
+
+set eco::first_bits 1
 set changed   {}
 set unchanged {}
 dict for {key sink} $sinks_b {
@@ -81,7 +112,7 @@ dict for {key sink} $sinks_b {
     continue
   }
   set net_a [lindex [dict get $sinks_a $key] 2]
-  if {[dict exists $tainted $net_b] || [eco::word A $net_a] != [eco::word B $net_b]} {
+  if {[dict exists $tainted $net_b] || ![same_function $net_a $net_b]} {
     dict set changed $key 1
   } else {
     dict set unchanged $key 1
@@ -119,7 +150,7 @@ sink_roles
 set alone_words {}
 dict for {key sink} $sinks_a {
   if {![dict exists $sinks_b $key]} {
-    dict set alone_words $key [eco::word A [lindex $sink 2]]
+    dict set alone_words $key [eco::full_word A [lindex $sink 2]]
   }
 }
 
@@ -167,7 +198,7 @@ proc index_words {excluded} {
     }
     set word [eco::word A $net]
     lassign $eco::driver(A,$net) inst pin
-    set constant [expr {$word == 0 || $word == $eco::mask}]
+    set constant [expr {$word == 0 || $word == [eco::word_mask]}]
     if {$constant && ($inst eq "" || ![string match TIE* $eco::cell(A,$inst)])} {
       continue
     }
@@ -184,13 +215,18 @@ proc index_words {excluded} {
   }
 }
 
-proc nets_of_word {word} {
+# Nets of A of a word that a net of B or N has, whose leaves it reads, and
+# whose whole truth table agrees where it is small enough to take
+proc nets_of_word {word net_b {side B} {inverted 0}} {
   set key [expr {$word & 0xffffffffffffffff}]
   if {![dict exists $::by_word $key]} {
     return {}
   }
+  set held [expr {$side eq "N" ? $::held_values : {}}]
+  set skip [expr {$side eq "N" ? $::new_leaves : 0}]
   lmap net [dict get $::by_word $key] {
-    if {[eco::word A $net] != $word} {
+    if {[eco::word A $net] != $word || ![within_leaves $net $net_b] || ![in_sink_cones $net $net_b]
+        || [eco::exact A $net $side $net_b $inverted $held $skip] == 0} {
       continue
     }
     set net
@@ -204,7 +240,7 @@ proc realize {net_b} {
     return [$::block findNet [dict get $::realized $net_b]]
   }
   if {![dict exists $::tainted $net_b]} {
-    set found [lindex [nets_of_word [eco::word B $net_b]] 0]
+    set found [lindex [nets_of_word [eco::word B $net_b] $net_b] 0]
     if {$found ne ""} {
       dict set ::realized $net_b $found
       return [$::block findNet $found]
@@ -362,29 +398,37 @@ foreach inst $new_registers {
   connect $flop QN $net
   dict set realized [dict get $eco::conn(B,$inst) QN] [$net getName]
 
+  # The clock comes for now from the port or the clock gate itself, the
+  # scan input from the flop's own output, and the scan enable from the
+  # port, so that the patch can be proved before it is placed
   lassign [eco::root B [dict get $eco::conn(B,$inst) CLK]] clock_root parity
   lassign $eco::driver(B,$clock_root) source pin
   if {$source eq ""} {
     set domain port:$pin
+    set clock [[$block findBTerm $pin] getNet]
   } elseif {[dict exists $a_names $source] && [dict exists $eco::conn(A,[dict get $a_names $source]) ENA]} {
-    set domain enable:[lindex [eco::root A [dict get $eco::conn(A,[dict get $a_names $source]) ENA]] 0]
+    set gate [dict get $a_names $source]
+    set domain enable:[lindex [eco::root A [dict get $eco::conn(A,$gate) ENA]] 0]
+    set clock [$block findNet [dict get $eco::conn(A,$gate) GCLK]]
   } else {
     error "new register $inst is clocked from $source, which A lacks"
   }
+  connect $flop CLK $clock
+  connect $flop SE [[$block findBTerm scan_en] getNet]
+  connect $flop SI $net
   puts $register_file [list $name $domain]
 }
 close $register_file
 
 # ----------------------------------------------------------------------------
-# First round: nets of A that stand for the first changed nets of B
+# Partner rounds: nets of A that stand for the first changed nets of B
 # ----------------------------------------------------------------------------
 # With the new registers held at the value under which B acts as A, a
 # changed net of B reads the same word as each net of A that stood for it,
 # such as a grant and its copies. Such a net that serves no unchanged sink
 # is driven anew with B's function, and A's logic behind it stays. One that
 # also serves unchanged sinks keeps them, and its other loads move to a new
-# net with B's function. Nets are taken from the new registers outwards, and
-# the search stops at the first net of each path that has such a partner.
+# net with B's function.
 foreach name [array names eco::cell B,*] {
   set eco::cell(N,[string range $name 2 end]) $eco::cell($name)
 }
@@ -435,6 +479,10 @@ foreach net [dict keys $new_outputs] {
 }
 hold_registers $held
 puts "new registers held: $best of [dict size $changed] changed sinks read as in A"
+set held_values {}
+dict for {net word} $held {
+  dict set held_values $net [expr {$word != 0}]
+}
 
 # Load pins in a net's tree of buffers and inverters that may take the new
 # function, as {instance pin parity}: gates that serve no unchanged sink,
@@ -486,6 +534,20 @@ proc movable_loads {net_a net_b inverted} {
     }
   }
   return $found
+}
+
+# Whether a net of A lies in the cone of a changed sink that a net of B
+# reaches. A net of A elsewhere whose word agrees is a coincidence.
+proc in_sink_cones {net_a net_b} {
+  foreach key [dict keys [reached_sinks B $net_b]] {
+    if {![info exists ::sink_fanin($key)]} {
+      set ::sink_fanin($key) [eco::fanin A [list [lindex [dict get $::sinks_a $key] 2]]]
+    }
+    if {[dict exists $::sink_fanin($key) $net_a]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Changed sinks that a net reaches through gates, on either side
@@ -547,7 +609,7 @@ proc partner_round {} {
     set acted 0
     if {![dict exists $::new_outputs $net] && [lindex [eco::root B $net] 0] eq $net} {
       foreach inverted {0 1} {
-        foreach candidate [nets_of_word [word_of N $net $inverted]] {
+        foreach candidate [nets_of_word [word_of N $net $inverted] $net N $inverted] {
           if {[lindex [eco::root A $candidate] 0] ne $candidate || [dict exists $want $candidate]} {
             continue
           }
@@ -614,13 +676,14 @@ proc partner_round {} {
 
 # The sinks that differ from B on the database as it stands
 proc differing_sinks {} {
+  array unset ::sink_fanin
   eco::read_database A
   eco::signatures A
   set ::sinks_a [eco::sinks A]
   set ::changed {}
   dict for {key sink} $::sinks_b {
     if {[dict exists $::sinks_a $key]
-        && [eco::word A [lindex [dict get $::sinks_a $key] 2]] != [eco::word B [lindex $sink 2]]} {
+        && ![same_function [lindex [dict get $::sinks_a $key] 2] [lindex $sink 2]]} {
       dict set ::changed $key 1
     }
   }
@@ -647,6 +710,12 @@ while {$rounds < 8} {
 set first_round $partner_roots
 set first_moves $partner_moves
 
+set eco::first_bits 0
+if {[llength $patterns] > 0} {
+  differing_sinks
+  puts "with [llength $patterns] patterns: [dict size $changed] sinks differ"
+}
+
 # ----------------------------------------------------------------------------
 # Last round: sinks that still differ
 # ----------------------------------------------------------------------------
@@ -665,7 +734,8 @@ set copied    {}
 set reconnect {}
 
 proc satisfied {root_a parity_a root_b parity_b} {
-  expr {[word_of A $root_a $parity_a] == [word_of B $root_b $parity_b]}
+  expr {[word_of A $root_a $parity_a] == [word_of B $root_b $parity_b] && [within_leaves $root_a $root_b]
+        && [eco::exact A $root_a B $root_b [expr {$parity_a ^ $parity_b}]] != 0}
 }
 
 proc require_pin {inst pin net_a net_b} {
@@ -847,7 +917,8 @@ set misses {}
 dict for {key sink} $sinks_c {
   set net_c [lindex $sink 2]
   if {[dict exists $sinks_b $key]} {
-    set expected [eco::word B [lindex [dict get $sinks_b $key] 2]]
+    set net_b [lindex [dict get $sinks_b $key] 2]
+    set expected [eco::word B $net_b]
   } elseif {[dict exists $named_nets $net_c]} {
     set expected [eco::word B [lindex [dict get $sinks_b [dict get $named_nets $net_c]] 2]]
   } elseif {[dict exists $alone_words $key]} {
@@ -919,3 +990,4 @@ if {[llength $misses] > 0} {
 }
 
 save_stage patched
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $build/patched.v
