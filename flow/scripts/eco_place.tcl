@@ -49,7 +49,8 @@ puts "ECO cells: [llength $new_cells] gates, [dict size $registers] registers"
 # ----------------------------------------------------------------------------
 # Fill makes way; the route stage puts it back. Each new cell starts at the
 # mean of the placed pins on its nets, in passes, so that cells between new
-# cells follow their neighbours.
+# cells follow their neighbours. A new flop goes by its data nets alone: its
+# clock, scan input and scan enable are still on the ports' nets.
 remove_fillers
 
 proc pin_place {iterm} {
@@ -72,7 +73,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      set mterm [$iterm getMTerm]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+          || [$mterm getSigType] eq "CLOCK" || [$mterm getName] in {SE SI}} {
         continue
       }
       foreach other [$net getITerms] {
