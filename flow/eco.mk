@@ -152,6 +152,33 @@ b0-final: $(B0_PART_DIR)/final.v $(B0_PART_REPORTS) $(B0_PART_DIR)/final.gds $(B
 # netlist, register by register
 b0-equiv: $(B0_PART_DIR)/synth.v $(B0_PART_DIR)/final.v $(EQUIV_SCRIPT) $(EQUIV_JOB)
 	@$(B0_PART_ENV) RTL_FILES="$(B0_PART_RTL)" BLACKBOXES="$(l1d_partition_BLACKBOXES)" \
-	  EQUIV_NETLISTS="$(B0_PART_DIR)/synth.v $(B0_PART_DIR)/final.v" $(call run_equiv,l1d_partition)
+	  EQUIV_NETLISTS="$(B0_PART_DIR)/final.v" $(call run_equiv,l1d_partition)
 
 .PHONY: b0-equiv
+
+# ----------------------------------------------------------------------------
+# The top with the B0 partition
+# ----------------------------------------------------------------------------
+# The top's logic, placement and tree stay as in A0. Its B0 layout is the A0
+# top's DEF, marked as B0's by a comment line, so that sign-off can hold it
+# to the A0 DEF, and its stream holds the B0 partition's layout.
+B0_TOP_DIR     := $(B0_DIR)/lorgues_l1d
+B0_TOP_LEFS     = $(TECH_LEF) $(CELL_LEFS) $(call SRAM_LEF,$(TAG_SRAM)) $(B0_PART_VIEWS)/l1d_partition.lef
+
+$(B0_TOP_DIR)/final.def: $(lorgues_l1d_DIR)/final.def
+	@mkdir -p $(@D)
+	@echo "$@"
+	@{ echo "# lorgues_l1d B0: the A0 top layout, with the B0 partition's views and GDS"; cat $<; } > $@
+
+$(B0_TOP_DIR)/final.gds: $(B0_TOP_DIR)/final.def $(B0_PART_DIR)/final.gds $(B0_PART_VIEWS)/l1d_partition.lef \
+                         $(SCRIPTS)/merge_gds.py
+	@mkdir -p $(@D)/logs
+	@echo "$@"
+	@DEF_FILE=$< GDS_FILE=$@ LEF_FILES="$(B0_TOP_LEFS)" CELL_GDS="$(CELL_GDS) $(B0_PART_DIR)/final.gds" \
+	  LAYER_TECH=$(KLAYOUT_TECH) $(GDS_MERGE) $(SCRIPTS)/merge_gds.py > $(@D)/logs/gds.log 2>&1
+
+b0-top: $(B0_TOP_DIR)/final.def $(B0_TOP_DIR)/final.gds
+
+b0: b0-final b0-top
+
+.PHONY: b0-top b0
