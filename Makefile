@@ -18,7 +18,7 @@ include eco/b0.mk
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
         scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims routed \
-        ir-sum ir-sum-bad flat-routed flat-routed-bad
+        ir-sum ir-sum-bad flat-routed flat-routed-bad b0-flow b0-equiv b0-routed eco-cells eco-cells-bad
 
 all: ci
 
@@ -167,6 +167,44 @@ flat-routed-bad: flow
 	  scripts/expect_fail.sh '^worst on clk +-[0-9]{3}\.[0-9] ps .* at u_part0/' build/checks/port_clocks.log \
 	    $(MAKE) -f flow/Makefile build/checks/flat_routed/ss_func_summary.txt \
 	      FLAT_ROUTED_DIR=build/checks/flat_routed FLAT_TOP_NETLIST=$$netlist
+
+# ----------------------------------------------------------------------------
+# B0 stepping, an ECO on the routed A0 partition
+# ----------------------------------------------------------------------------
+# The B0 partition and the top's B0 stream, the ECO netlist proved against
+# the patched RTL, and a partial sign-off of the ECO's layout and logic
+B0_SIGNOFF_OUT ?= build/signoff/l1d_partition_b0.routed
+
+b0-flow: partition-flow
+	$(MAKE) -f flow/Makefile b0
+
+b0-equiv: b0-flow
+	$(MAKE) -f flow/Makefile b0-equiv
+
+b0-routed: b0-flow b0-sources
+	$(SIGNOFF) run signoff/l1d_partition_b0.toml --only routing,slack,frozen,equiv -j $(THREADS) --out $(B0_SIGNOFF_OUT)
+
+# Cells that the ECO added or moved, at most the specification's 400, from
+# the frozen check of the B0 partition's sign-off report; a miss passes only
+# while signoff/pending lists it
+ECO_CELL_LIMIT := 400
+B0_REPORT      ?= build/signoff/l1d_partition_b0/report.json
+
+eco-cells: eco-cells-bad
+	@$(GATE) eco-cells tclsh scripts/check_eco_cells.tcl $(ECO_CELL_LIMIT) $(B0_REPORT)
+
+# The count fails over the limit, and on a report that is missing, cut
+# short or without its figures
+eco-cells-bad: FORCE
+	@set -- $$(tests/cases/bad_eco_cells.sh) && \
+	  scripts/expect_fail.sh '^FAIL eco_cells .* over the limit' build/checks/eco_cells_over.log \
+	    tclsh scripts/check_eco_cells.tcl $(ECO_CELL_LIMIT) $$1 && \
+	  scripts/expect_fail.sh '^FAIL eco_cells cannot parse' build/checks/eco_cells_short.log \
+	    tclsh scripts/check_eco_cells.tcl $(ECO_CELL_LIMIT) $$2 && \
+	  scripts/expect_fail.sh '^FAIL eco_cells no cells_added figure' build/checks/eco_cells_figures.log \
+	    tclsh scripts/check_eco_cells.tcl $(ECO_CELL_LIMIT) $$3 && \
+	  scripts/expect_fail.sh '^FAIL eco_cells no report' build/checks/eco_cells_missing.log \
+	    tclsh scripts/check_eco_cells.tcl $(ECO_CELL_LIMIT) $$4
 
 # ----------------------------------------------------------------------------
 # Continuous integration
