@@ -10,6 +10,7 @@ include tools/equiv.mk
 include flow/platform.mk
 include flow/l1d_partition.mk
 include flow/lorgues_l1d.mk
+include eco/b0.mk
 
 DESIGNS        := l1d_partition lorgues_l1d
 CORNERS        := ss ff tt
@@ -331,3 +332,8 @@ top:       lorgues_l1d-report lorgues_l1d-route-trial lorgues_l1d-cts lorgues_l1
 # Hand-off views of both levels
 # ----------------------------------------------------------------------------
 include flow/views.mk
+
+# ----------------------------------------------------------------------------
+# B0 functional ECO
+# ----------------------------------------------------------------------------
+include flow/eco.mk
