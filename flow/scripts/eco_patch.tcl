@@ -10,6 +10,19 @@ source $::env(RC_SCRIPT)
 
 set block  [ord::get_db_block]
 set eco    $build/eco
+
+# The A0 flow keeps its port nets from repair with DoNotTouch. The patch
+# connects new pins to the scan enable's port net until the placement stage
+# moves them to a leaf of its tree, and the later ECO stages keep every A0
+# net from repair themselves, so the marks are cleared here.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr kept
+  }
+}
+puts "DoNotTouch cleared on $kept A0 nets"
 set report $build/reports/eco_patch.rpt
 file mkdir $eco
 
