@@ -184,3 +184,59 @@ at FF, and the IR drop 0.79%. Those rows left ``signoff/pending``. The
 top's slack check of run "top keep" (``--only slack,electrical``) gave
 setup +1.4 ps and hold +8.1 ps, so its setup row left too, and levels
 with it.
+
+6 ``make signoff`` from a clean clone
+=====================================
+
+``make signoff`` ran once (run "signoff a0"), to the end, in a fresh clone of commit
+``cf1e924`` with an empty home folder, from 10:19 to 11:55 UTC on
+2026-12-22 (95 min 50 s of real time, 421 min of processor time). It
+rebuilt both levels to GDS, ran the whole sign-off of each with
+``--record`` (the partition at ``-j 4``, the top at ``-j 11``), then every
+own script. Its summary, as the target wrote it, is in
+``runs/make_signoff_a0.txt``, and ``runs/signoff.csv`` holds the figures
+that it recorded. The clone had no locked limits beside it, so the lock
+check read N/A there; the checkout's own runs compare them.
+
+=============================  =======  =====================================
+Step                           Result   Last line
+=============================  =======  =====================================
+flow                           PASS     both levels to GDS
+signoff l1d_partition          PASS     SIGNOFF PASS, 27 passed
+signoff lorgues_l1d            PASS     SIGNOFF PASS, 28 passed
+scan-sim, partition            PASS     4 chains, 3,764 shifts
+scan-sim, top                  PASS     20 chains, 7,053 shifts
+reset-sim, partition and top   PASS     200 cycles checked, each
+flat-routed                    PASS     GATE MISS, listed in signoff/pending
+ir-sum                         PASS     2.027% of at most 3.0%
+floorplan, both levels         PASS     floorplan and scan targets
+slvt, both levels              PASS     15.5% and 9.8% SLVT
+=============================  =======  =====================================
+
+Figures of the whole sign-offs in that run:
+
+=============================  ==============  ==============
+Figure                         l1d_partition   lorgues_l1d
+=============================  ==============  ==============
+Setup at SS, func              +0.14 ps        +1.36 ps
+Hold at FF, func               +4.5 ps         +8.1 ps
+Hold at SS, func               +17.6 ps        +28.9 ps
+Setup at TT, func              +51.4 ps        +77.9 ps
+Synthesized cells              32,094          84,204
+Placed cells                   52,360          134,578
+Cell area                      8,634 um2       19,056 um2
+Die area                       29,998 um2      214,760 um2
+Power (estimate)               102.0 mW        512.6 mW
+Static IR drop (estimate)      0.79%           1.23%
+=============================  ==============  ==============
+
+The flow's final DEF of the partition was byte for byte that of the
+checkout's own build of the same commit. The flat timing row of
+``signoff/pending`` is the one open item of A0: setup across the levels
+misses by 4.7 ps at SS in functional mode, while each level meets its own
+budgets. It is neither a fault of the sign-off command nor a target that
+three attempts have missed, so it stays open; the look rows, tag SRAM
+clocks and partition clock pins of this round were fixes at its cause
+that took it from -10.7 ps to -4.7 ps. A clock trunk from the top's pin to
+a root at the spine's centre, which would cut the top's 440 ps of insertion
+delay and the derates on it, was not tried.

@@ -50,6 +50,8 @@ part keep       l1d_partition    final     -0.2       -0.00       +5.1       0  
 top delay       lorgues_l1d      final     -9.8       -0.38       +10.4      not kept   0         not kept      closure_a0.rst
 top sram2       lorgues_l1d      groute    -40.6      -0.08       +30.1      2          n/a       19,021        closure_a0.rst
 top keep        lorgues_l1d      final     -1.4       -0.00       +10.1      2          0         19,056        closure_a0.rst
+signoff a0      l1d_partition    signoff   +0.14      0           +4.5       0          0         8,634         closure_a0.rst
+signoff a0      lorgues_l1d      signoff   +1.36      0           +8.1       2          0         19,056        closure_a0.rst
 b0 synth A0     l1d_partition    synth     -32.4      -0.57       n/a        n/a        n/a       5,864         b0_synthesis.rst
 b0 synth        l1d_partition    synth     -44.5      -0.85       n/a        n/a        n/a       5,871         b0_synthesis.rst
 ==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
@@ -63,5 +65,7 @@ run "part budget" gives the flow's final reports, and that of run "part
 split" its sign-off slack, whose flow reports read +0.2 ps and +3.4 ps.
 The row of run "top gates" gives the timing at global route, where hold is
 read at SS alone, as does that of run "top sram2", which stopped at the
-route stage. The rows of run "b0 synth" give the
+route stage. The rows of run "signoff a0" give the whole sign-off of
+``make signoff`` from a clean clone of that commit, whose layouts are those
+of runs "part keep" and "top keep". The rows of run "b0 synth" give the
 synthesized netlists of the A0 and the B0 RTL before any repair.

@@ -2,39 +2,41 @@ name,figure,value
 l1d_partition,bench_hit_loads_per_core_cycle,1
 l1d_partition,bench_local_hit_cycles,9
 l1d_partition,bench_remote_hit_beside_fill_beats_cycles,24
+l1d_partition,bench_remote_hit_beside_owner_store_cycles,12
 l1d_partition,bench_remote_hit_beside_owner_traffic_cycles,12
 l1d_partition,bench_remote_hit_cycles,12
 l1d_partition,bench_store_stream_hit_loads_per_core_cycle,1
 l1d_partition,bench_store_stream_stores_per_cycle,0.335
-l1d_partition,cell_area_um2,8407.7
+l1d_partition,cell_area_um2,8633.55
 l1d_partition,core_area_um2,29997.9
 l1d_partition,die_area_um2,29997.9
 l1d_partition,excepted_endpoints,0
 l1d_partition,exceptions,4
-l1d_partition,hold_slack_ns,0.005087
+l1d_partition,hold_slack_ns,0.004462
 l1d_partition,period_ns,0.7407
-l1d_partition,power_mw,101.768
-l1d_partition,setup_slack_ns,0.005982
+l1d_partition,power_mw,101.988
+l1d_partition,setup_slack_ns,0.00014
 l1d_partition,synth_cells,32094
-l1d_partition,timed_endpoints,63372
-l1d_partition,wire_length_um,777081
+l1d_partition,timed_endpoints,63392
+l1d_partition,wire_length_um,791179
 lorgues_l1d,bench_hit_loads_per_core_cycle,1
 lorgues_l1d,bench_local_hit_cycles,9
 lorgues_l1d,bench_remote_hit_beside_fill_beats_cycles,24
+lorgues_l1d,bench_remote_hit_beside_owner_store_cycles,12
 lorgues_l1d,bench_remote_hit_beside_owner_traffic_cycles,12
 lorgues_l1d,bench_remote_hit_cycles,12
 lorgues_l1d,bench_store_stream_hit_loads_per_core_cycle,1
 lorgues_l1d,bench_store_stream_stores_per_cycle,0.335
-lorgues_l1d,cell_area_um2,19740.4
+lorgues_l1d,cell_area_um2,19055.7
 lorgues_l1d,core_area_um2,214759
 lorgues_l1d,die_area_um2,214759
 lorgues_l1d,excepted_endpoints,5478
 lorgues_l1d,exceptions,24
-lorgues_l1d,hold_slack_ns,0.009235
+lorgues_l1d,hold_slack_ns,0.00812
 lorgues_l1d,max_delays_ns,13.2407
 lorgues_l1d,period_ns,0.7407
-lorgues_l1d,power_mw,105.467
-lorgues_l1d,setup_slack_ns,-0.005392
-lorgues_l1d,synth_cells,83460
-lorgues_l1d,timed_endpoints,106778
-lorgues_l1d,wire_length_um,3.49292e+06
+lorgues_l1d,power_mw,512.606
+lorgues_l1d,setup_slack_ns,0.00136
+lorgues_l1d,synth_cells,84204
+lorgues_l1d,timed_endpoints,106772
+lorgues_l1d,wire_length_um,3.53044e+06
