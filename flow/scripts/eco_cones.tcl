@@ -10,7 +10,6 @@
 
 namespace eval eco {
   variable random_width 4096
-  variable first_bits 0
   variable patterns {}
   variable width 4096
   variable mask  [expr {(1 << 4096) - 1}]
@@ -353,22 +352,13 @@ proc eco::leaf_word {key} {
   return $leaf($key)
 }
 
-# The mask of a word as it reads now
 proc eco::word_mask {} {
-  variable first_bits
-  variable random_width
   variable mask
-  expr {$first_bits ? (1 << $random_width) - 1 : $mask}
+  return $mask
 }
 
-# While first_bits is set, words read as their random bits alone
 proc eco::word {side net} {
-  variable first_bits
-  set word [full_word $side $net]
-  if {$first_bits} {
-    return [expr {$word & ((1 << $::eco::random_width) - 1)}]
-  }
-  return $word
+  full_word $side $net
 }
 
 proc eco::full_word {side net} {

@@ -28,9 +28,9 @@ file mkdir $eco
 
 expr {srand(1)}
 
-# Patterns from earlier proofs of the patch that found a difference. The
-# partner rounds run on random words alone, so that they choose the same
-# partners each time, and the patterns steer the last round and the check.
+# Patterns from earlier proofs of the patch that found a difference. They
+# steer every round, since a partner or a copied leaf that agrees with B on
+# random words alone can still differ under a rare condition.
 set patterns {}
 if {[file exists $eco/patterns.txt]} {
   set channel [open $eco/patterns.txt]
@@ -116,7 +116,6 @@ proc within_leaves {net_a net_b} {
   expr {([eco::support A $net_a] & ~([eco::support B $net_b] & ~$::new_leaves)) == 0}
 }
 
-set eco::first_bits 1
 set changed   {}
 set unchanged {}
 dict for {key sink} $sinks_b {
@@ -601,6 +600,62 @@ proc realize_parity {net_b parity} {
   return [$::block findNet [dict get $::inverted_nets $net_b]]
 }
 
+# Load pins in a net's tree of buffers and inverters, as {instance pin
+# parity reached}, with the changed sinks that each reaches. Gates that
+# serve an unchanged sink stay.
+proc shared_loads {net_a} {
+  set found {}
+  set work [list [list $net_a 0]]
+  while {[llength $work] > 0} {
+    set work [lassign $work item]
+    lassign $item net parity
+    if {![info exists eco::loads(A,$net)]} {
+      continue
+    }
+    foreach load $eco::loads(A,$net) {
+      lassign $load inst pin
+      if {$inst eq ""} {
+        continue
+      }
+      set master $eco::cell(A,$inst)
+      set flip [eco::passive $master]
+      if {$flip >= 0} {
+        set output [lindex $eco::outputs($master) 0]
+        if {[dict exists $eco::conn(A,$inst) $output]} {
+          lappend work [list [dict get $eco::conn(A,$inst) $output] [expr {$parity ^ $flip}]]
+        }
+        continue
+      }
+      if {$eco::kind($master) eq "seq"} {
+        set key $eco::norm(A,$inst)/$pin
+        if {[dict exists $::changed $key]} {
+          lappend found [list $inst $pin $parity [list $key]]
+        }
+        continue
+      }
+      if {$eco::kind($master) ne "comb"} {
+        continue
+      }
+      set reached {}
+      set free 1
+      foreach output $eco::outputs($master) {
+        if {![dict exists $eco::conn(A,$inst) $output]} {
+          continue
+        }
+        set net_out [dict get $eco::conn(A,$inst) $output]
+        if {[dict exists $::protected [lindex [eco::root A $net_out] 0]]} {
+          set free 0
+        }
+        set reached [concat $reached [dict keys [reached_sinks A $net_out]]]
+      }
+      if {$free && [llength $reached] > 0} {
+        lappend found [list $inst $pin $parity $reached]
+      }
+    }
+  }
+  return $found
+}
+
 # Nets of B from the new registers outwards that reach a changed sink. At
 # each changed root, every root of A of the same held word is driven anew,
 # or has its free loads moved, and the search stops there. A root driven
@@ -609,9 +664,11 @@ proc realize_parity {net_b parity} {
 proc partner_round {} {
   array unset ::reach
   index_words {}
-  set want  {}
-  set moves {}
-  set work  [dict keys $::new_outputs]
+  set want   {}
+  set moves  {}
+  set claims {}
+  set order  {}
+  set work   [dict keys $::new_outputs]
   set seen  {}
   while {[llength $work] > 0} {
     set work [lassign $work net]
@@ -623,23 +680,18 @@ proc partner_round {} {
     if {![dict exists $::new_outputs $net] && [lindex [eco::root B $net] 0] eq $net} {
       foreach inverted {0 1} {
         foreach candidate [nets_of_word [word_of N $net $inverted] $net N $inverted] {
-          if {[lindex [eco::root A $candidate] 0] ne $candidate || [dict exists $want $candidate]} {
+          if {[lindex [eco::root A $candidate] 0] ne $candidate} {
             continue
           }
           set gate [lindex $eco::driver(A,$candidate) 0]
           if {$gate eq "" || $eco::kind($eco::cell(A,$gate)) ne "comb"} {
             continue
           }
-          if {![dict exists $::protected $candidate]} {
-            dict set want $candidate [list $net $inverted]
-            set acted 1
-            continue
+          if {![dict exists $claims $candidate]} {
+            lappend order $candidate
           }
-          foreach load [movable_loads $candidate $net $inverted] {
-            lassign $load inst pin parity
-            lappend moves [list $inst $pin $net [expr {$parity ^ $inverted}]]
-            set acted 1
-          }
+          dict lappend claims $candidate [list $net $inverted]
+          set acted 1
         }
       }
     }
@@ -655,6 +707,49 @@ proc partner_round {} {
         if {[dict exists $eco::conn(B,$inst) $output]} {
           lappend work [dict get $eco::conn(B,$inst) $output]
         }
+      }
+    }
+  }
+
+  # A root that stands for one net of B takes its function, or moves its
+  # free loads where it also serves unchanged sinks. One that stands for
+  # several, such as a request that each bank's copy of the arbiter now
+  # gates with its own age, keeps its function, and each load moves to the
+  # net of B whose changed sinks it reaches.
+  foreach candidate $order {
+    set claimants [dict get $claims $candidate]
+    if {[llength $claimants] == 1} {
+      lassign [lindex $claimants 0] net inverted
+      if {![dict exists $::protected $candidate]} {
+        dict set want $candidate [list $net $inverted]
+        continue
+      }
+      foreach load [movable_loads $candidate $net $inverted] {
+        lassign $load inst pin parity
+        lappend moves [list $inst $pin $net [expr {$parity ^ $inverted}]]
+      }
+      continue
+    }
+    foreach load [shared_loads $candidate] {
+      lassign $load inst pin parity reached
+      set best {}
+      set best_count 0
+      foreach claimant $claimants {
+        lassign $claimant net inverted
+        set count 0
+        foreach key $reached {
+          if {[dict exists [reached_sinks B $net] $key]} {
+            incr count
+          }
+        }
+        if {$count > $best_count} {
+          set best $claimant
+          set best_count $count
+        }
+      }
+      if {$best_count > 0} {
+        lassign $best net inverted
+        lappend moves [list $inst $pin $net [expr {$parity ^ $inverted}]]
       }
     }
   }
@@ -722,12 +817,6 @@ while {$rounds < 8} {
 }
 set first_round $partner_roots
 set first_moves $partner_moves
-
-set eco::first_bits 0
-if {[llength $patterns] > 0} {
-  differing_sinks
-  puts "with [llength $patterns] patterns: [dict size $changed] sinks differ"
-}
 
 # ----------------------------------------------------------------------------
 # Last round: sinks that still differ
