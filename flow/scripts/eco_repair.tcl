@@ -52,6 +52,53 @@ read_spef $build/eco_route.spef
 puts [format "before the repair: setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+# ----------------------------------------------------------------------------
+# Threshold swap on the paths that miss
+# ----------------------------------------------------------------------------
+# The new grant logic lengthens A0 paths into the SRAMs' addresses and
+# enables. Their gates take the SLVT twin of their master, which has the
+# same footprint and pins, so that no cell moves and no wire changes. Clock
+# cells and capturing registers keep theirs.
+proc slvt_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}SL]
+  expr {$twin eq "NULL" ? "" : $twin}
+}
+
+set swapped {}
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 4 \
+                      -slack_max $::env(SETUP_MARGIN)] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] && ![$pin is_driver]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set twin [slvt_twin [[$inst getMaster] getName]]
+      if {$twin ne ""} {
+        $inst swapMaster $twin
+        dict set swapped [$inst getName] 1
+        incr count
+      }
+    }
+  }
+  puts [format "threshold swap pass %d: %d cells, setup %.1f ps" $pass $count \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {$count == 0} {
+    break
+  }
+}
+
 # Masters and nets of every cell, A0 cells held and kept
 set held   {}
 set before {}
@@ -129,6 +176,11 @@ dict for {name master} $before {
 }
 global_route -end_incremental
 puts "the repair added, sized, moved or removed [llength $changed] ECO cells"
+puts "[dict size $swapped] cells took their SLVT twin"
+
+set channel [open $build/eco/swapped_cells.txt w]
+puts $channel [join [lsort [dict keys $swapped]] \n]
+close $channel
 
 set channel [open $build/eco/repaired_cells.txt w]
 puts $channel [join [lsort [dict keys $fresh]] \n]
