@@ -14,7 +14,6 @@ foreach script [list $::env(PNR_SETTINGS) $::env(PNR_STAGE_SETTINGS) $::env(PNR_
   }
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 proc read_lines {file} {
@@ -49,6 +48,10 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $build/eco_route.spef
 read_spef $build/eco_route.spef
+
+# The port delays count from the registers' mean clock arrival, which the
+# constraints take from the extracted tree
+read_sdc $::env(FLOW_SDC)
 puts [format "before the repair: setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
@@ -67,29 +70,39 @@ proc slvt_twin {master} {
   expr {$twin eq "NULL" ? "" : $twin}
 }
 
+set tried   {}
 set swapped {}
 for {set pass 1} {$pass <= 8} {incr pass} {
   set count 0
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 4 \
                       -slack_max $::env(SETUP_MARGIN)] {
     foreach pin [[$path_end path] pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]] || [[$inst getMaster] isBlock]} {
+      if {![$pin is_driver] || [$pin instance] eq "NULL"} {
         continue
       }
-      if {[[$inst getMaster] isSequential] && ![$pin is_driver]} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $tried [$inst getName]] || [[$inst getMaster] isBlock]} {
         continue
       }
       set output [$inst getFirstOutput]
       if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
         continue
       }
-      set twin [slvt_twin [[$inst getMaster] getName]]
-      if {$twin ne ""} {
-        $inst swapMaster $twin
-        dict set swapped [$inst getName] 1
-        incr count
+      set master [$inst getMaster]
+      set twin [slvt_twin [$master getName]]
+      if {$twin eq ""} {
+        continue
       }
+      dict set tried [$inst getName] 1
+      $inst swapMaster $twin
+
+      # A faster cell can break hold on the paths through it
+      if {[get_property $pin slack_min] < $::env(HOLD_MARGIN)} {
+        $inst swapMaster $master
+        continue
+      }
+      dict set swapped [$inst getName] 1
+      incr count
     }
   }
   puts [format "threshold swap pass %d: %d cells, setup %.1f ps" $pass $count \
