@@ -17,8 +17,8 @@ include tools/sim.mk
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
         scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims routed \
-        ir-sum ir-sum-bad flat-routed flat-routed-bad views \
-        b0-flow b0-equiv b0-routed eco-cells eco-cells-bad
+        ir-sum ir-sum-bad flat-routed flat-routed-b0 flat-routed-bad views \
+        b0-flow b0-equiv b0-routed b0-ci eco-cells eco-cells-bad
 
 all: ci
 
@@ -163,6 +163,11 @@ flat-routed: flow
 # The port clock report fails on a top whose first partition takes its
 # clock from the port, ahead of the top's tree, and the timing report on
 # a clock period cut to 600 ps
+# The same with the B0 partition inside the A0 top
+flat-routed-b0: b0-flow
+	@$(GATE) lorgues_l1d_b0-flat-routed $(MAKE) -k -f flow/Makefile lorgues_l1d-flat-routed \
+	  FLAT_PART_DIR=build/b0/l1d_partition FLAT_ROUTED_DIR=build/b0/lorgues_l1d/flat_routed
+
 flat-routed-bad: flow
 	@netlist=$$(tests/cases/bad_port_clocks.sh) && \
 	  scripts/expect_fail.sh '^worst on clk +-[0-9]{3}\.[0-9] ps .* at u_part0/' build/checks/port_clocks.log \
@@ -197,7 +202,12 @@ b0-equiv: b0-flow
 	$(MAKE) -f flow/Makefile b0-equiv
 
 b0-routed: b0-flow b0-sources
-	$(SIGNOFF) run signoff/l1d_partition_b0.toml --only routing,slack,frozen,equiv -j $(THREADS) --out $(B0_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/l1d_partition_b0.toml --only routing,slack,frozen -j $(THREADS) --out $(B0_SIGNOFF_OUT)
+
+# CI's part of B0: the ECO's routing, slack and frozen items, and its cell
+# count from that report
+b0-ci: b0-routed
+	$(MAKE) eco-cells B0_REPORT=$(B0_SIGNOFF_OUT)/report.json
 
 # Cells that the ECO added or moved, at most the specification's 400, from
 # the frozen check of the B0 partition's sign-off report; a miss passes only
@@ -224,21 +234,25 @@ eco-cells-bad: FORCE
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench mutants early checks equiv layout-sims routed flat-routed flat-routed-bad
+ci: bench mutants early checks equiv layout-sims routed flat-routed flat-routed-bad b0-equiv b0-ci
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level rebuilt to GDS, then the whole sign-off of each, the partition
 # first so that the top's levels check reads its verdict, then every own
-# script on the routed levels. Each step keeps its log under
-# build/signoff/steps, and its result and last line go to the summary. The
-# target fails at the end if a step failed.
+# script on the routed levels. B0 follows in the same order: the ECO on the
+# routed A0 partition and its proof against the patched RTL, both levels'
+# sign-off, the ECO's cell count, and the own scripts on the B0 netlists.
+# Each step keeps its log under build/signoff/steps, and its result and last
+# line go to the summary. The target fails at the end if a step failed.
 SIGNOFF_JOBS_l1d_partition := 4
 SIGNOFF_JOBS_lorgues_l1d   := 11
 SIGNOFF_STEPS  := build/signoff/steps
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 ROUTED_NETLISTS = $(foreach l,$(LEVELS),NETLIST_$(l)=build/$(l)/final.v)
+B0_NETLISTS     = NETLIST_l1d_partition=build/b0/l1d_partition/final.v NETLIST_lorgues_l1d=build/lorgues_l1d/final.v
+B0_REPORTS      = $(foreach l,$(LEVELS),build/signoff/$(l)_b0/report.json)
 
 # $(call signoff_step,NAME,COMMAND)
 signoff_step   = { $(2); } > $(SIGNOFF_STEPS)/$(1).log 2>&1; status=$$?; \
@@ -258,6 +272,15 @@ signoff:
 	$(call signoff_step,ir-sum,$(MAKE) ir-sum); \
 	$(foreach l,$(LEVELS),$(call signoff_step,floorplan-$(l),$(GATE) $(l)-checks $(MAKE) -f flow/Makefile $(l)-checks);) \
 	$(foreach l,$(LEVELS),$(call signoff_step,slvt-$(l),$(GATE) $(l)-slvt tclsh scripts/check_vt_share.tcl build/$(l)/final.def);) \
+	$(call signoff_step,b0-flow,$(MAKE) b0-flow b0-sources); \
+	$(call signoff_step,b0-equiv,$(MAKE) -f flow/Makefile b0-equiv); \
+	$(foreach l,$(LEVELS),$(call signoff_step,signoff-$(l)_b0,$(SIGNOFF) run signoff/$(l)_b0.toml --record -j $(SIGNOFF_JOBS_$(l)));) \
+	$(call signoff_step,eco-cells,$(MAKE) eco-cells); \
+	$(foreach l,$(LEVELS),$(call signoff_step,scan-sim-$(l)_b0,$(MAKE) scan-sim-$(l) $(B0_NETLISTS));) \
+	$(foreach l,$(LEVELS),$(call signoff_step,reset-sim-$(l)_b0,$(MAKE) reset-sim-$(l)-netlist $(B0_NETLISTS));) \
+	$(call signoff_step,flat-routed-b0,$(MAKE) flat-routed-b0); \
+	$(call signoff_step,ir-sum-b0,$(MAKE) ir-sum IR_REPORTS="$(B0_REPORTS)"); \
+	$(call signoff_step,slvt-l1d_partition_b0,$(GATE) l1d_partition_b0-slvt tclsh scripts/check_vt_share.tcl build/b0/l1d_partition/final.def); \
 	echo "ended $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY); \
 	[ -z "$$failed" ] || { echo "failed:$$failed" | tee -a $(SIGNOFF_SUMMARY); exit 1; }
 

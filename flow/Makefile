@@ -297,12 +297,13 @@ lorgues_l1d-flat: $(FLAT_DIR)/flat_summary.txt
 # constraints, for the bad cases of those reports.
 FLAT_ROUTED_DIR = $(lorgues_l1d_DIR)/flat_routed
 FLAT_TOP_NETLIST = $(lorgues_l1d_DIR)/final.v
-FLAT_ROUTED_ENV = PARTITION_NETLIST=$(l1d_partition_DIR)/final.v PARTITION_SPEF=$(l1d_partition_DIR)/final.spef \
+FLAT_PART_DIR   = $(l1d_partition_DIR)
+FLAT_ROUTED_ENV = PARTITION_NETLIST=$(FLAT_PART_DIR)/final.v PARTITION_SPEF=$(FLAT_PART_DIR)/final.spef \
                   TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(lorgues_l1d_DIR)/final.spef ROUTED=1
 flat_corner     = $(shell echo $(word 1,$(subst _, ,$(1))) | tr a-z A-Z)
 flat_mode       = $(word 2,$(subst _, ,$(1)))
 
-$(FLAT_ROUTED_DIR)/%_summary.txt: $(l1d_partition_DIR)/final.v $(l1d_partition_DIR)/final.spef \
+$(FLAT_ROUTED_DIR)/%_summary.txt: $(FLAT_PART_DIR)/final.v $(FLAT_PART_DIR)/final.spef \
                                   $(FLAT_TOP_NETLIST) $(lorgues_l1d_DIR)/final.spef $(FLAT_SCRIPT) \
                                   scripts/port_clocks.tcl
 	@mkdir -p $(@D)
