@@ -129,7 +129,7 @@ diff -ruN a/tb/bank_arbiter_checks.sv b/tb/bank_arbiter_checks.sv
 diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
 --- a/tb/lorgues_l1d_tb.sv
 +++ b/tb/lorgues_l1d_tb.sv
-@@ -257,6 +257,7 @@
+@@ -258,6 +258,7 @@
    int             serial_count;
    longint         accept_cycle_of [int];
    longint         done_cycle_of   [int];
@@ -137,7 +137,7 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
    longint         load_responses  [4];
    longint         store_acks      [4];
    longint         first_accept_after_reset;
-@@ -333,6 +334,8 @@
+@@ -334,6 +335,8 @@
      id = int'(rsp_id[core]);
      if (id_busy[core][id]) begin
        done_cycle_of[id_serial[core][id]] = cycle + 1;
@@ -146,11 +146,12 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
        id_busy[core][id] = 0;
      end
      if (rsp_write[core])
-@@ -419,10 +422,168 @@
+@@ -435,10 +438,146 @@
          finish_run();
        end
      end
-+    watch_owners();
++    if (owner_pins_on)
++      watch_owners();
      -> stepped;
    end
  
@@ -185,33 +186,10 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
 +  logic [2:0]    owner_lc_op     [4];
 +  logic          owner_lc_credit [4];
 +
-+  assign owner_rst_n[0]     = dut.u_part0.rst_n;
-+  assign owner_rc_valid[0]  = dut.u_part0.rc_valid;
-+  assign owner_rc_credit[0] = dut.u_part0.rc_credit;
-+  assign owner_lc_valid[0]  = dut.u_part0.lc_valid;
-+  assign owner_lc_op[0]     = dut.u_part0.lc_op;
-+  assign owner_lc_credit[0] = dut.u_part0.lc_credit;
++  // The pins are driven by tb/owner_pins.sv, bound into this bench, which the
++  // project's simulator runs. Without it the monitor stays off.
++  bit            owner_pins_on = 1'b0;
 +
-+  assign owner_rst_n[1]     = dut.u_part1.rst_n;
-+  assign owner_rc_valid[1]  = dut.u_part1.rc_valid;
-+  assign owner_rc_credit[1] = dut.u_part1.rc_credit;
-+  assign owner_lc_valid[1]  = dut.u_part1.lc_valid;
-+  assign owner_lc_op[1]     = dut.u_part1.lc_op;
-+  assign owner_lc_credit[1] = dut.u_part1.lc_credit;
-+
-+  assign owner_rst_n[2]     = dut.u_part2.rst_n;
-+  assign owner_rc_valid[2]  = dut.u_part2.rc_valid;
-+  assign owner_rc_credit[2] = dut.u_part2.rc_credit;
-+  assign owner_lc_valid[2]  = dut.u_part2.lc_valid;
-+  assign owner_lc_op[2]     = dut.u_part2.lc_op;
-+  assign owner_lc_credit[2] = dut.u_part2.lc_credit;
-+
-+  assign owner_rst_n[3]     = dut.u_part3.rst_n;
-+  assign owner_rc_valid[3]  = dut.u_part3.rc_valid;
-+  assign owner_rc_credit[3] = dut.u_part3.rc_credit;
-+  assign owner_lc_valid[3]  = dut.u_part3.lc_valid;
-+  assign owner_lc_op[3]     = dut.u_part3.lc_op;
-+  assign owner_lc_credit[3] = dut.u_part3.lc_credit;
 +
 +  int            grant_phases = 1;
 +  longint        remote_arrivals [4][3][$];
@@ -315,7 +293,7 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
    // Run end
    // ===========================================================================
    function automatic void finish_run();
-@@ -2260,11 +2421,20 @@
+@@ -2335,11 +2474,20 @@
    // since both are granted at edge 6. The owner load is swept over five
    // offsets, and only that one may delay the remote hit. A stream load
    // answered at edge e was granted at edge e - 3.
@@ -337,7 +315,7 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
  
    typedef struct {
      int          core;
-@@ -2280,51 +2450,517 @@
+@@ -2355,51 +2503,519 @@
    longint one_cycle_latency [4];
    bit     stream_answered   [longint];
    longint stream_last_answer;
@@ -375,6 +353,8 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
 +    longint        worst_reset_wait;
 +    longint        worst_reset_accept;
  
++    if (!owner_pins_on)
++      fail("the starvation test reads the partitions' pins, and tb/owner_pins.sv is not in this build");
      stream = 300;
      void'($value$plusargs("stream=%d", stream));
 +    stepping = "b0";
@@ -867,7 +847,7 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
    endtask
  
    function automatic starved_read_t starved_read(int core, bit [39:0] line, bit [3:0] sectors, int offset);
-@@ -2359,15 +2995,20 @@
+@@ -2434,15 +3050,20 @@
      for (int i = 0; i < stream; i++)
        stream_answered[done_cycle_of[first_serial + i]] = 1;
      stream_last_answer = done_cycle_of[first_serial + stream - 1];
@@ -889,14 +869,60 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
    endtask
  
    // A read alone at its head loses each cycle of its wait to a local READ
+diff -ruN a/tb/owner_pins.sv b/tb/owner_pins.sv
+--- a/tb/owner_pins.sv
++++ b/tb/owner_pins.sv
+@@ -0,0 +1,41 @@
++// ============================================================================
++// owner_pins.sv : partition pins for the bench's owner monitor
++// ============================================================================
++
++// Bound into the bench, outside the sign-off bench's sources, since it
++// reads pins inside the design
++module owner_pins;
++
++  initial lorgues_l1d_tb.owner_pins_on = 1'b1;
++
++  assign lorgues_l1d_tb.owner_rst_n[0]      = lorgues_l1d_tb.dut.u_part0.rst_n;
++  assign lorgues_l1d_tb.owner_rc_valid[0]   = lorgues_l1d_tb.dut.u_part0.rc_valid;
++  assign lorgues_l1d_tb.owner_rc_credit[0]  = lorgues_l1d_tb.dut.u_part0.rc_credit;
++  assign lorgues_l1d_tb.owner_lc_valid[0]   = lorgues_l1d_tb.dut.u_part0.lc_valid;
++  assign lorgues_l1d_tb.owner_lc_op[0]      = lorgues_l1d_tb.dut.u_part0.lc_op;
++  assign lorgues_l1d_tb.owner_lc_credit[0]  = lorgues_l1d_tb.dut.u_part0.lc_credit;
++
++  assign lorgues_l1d_tb.owner_rst_n[1]      = lorgues_l1d_tb.dut.u_part1.rst_n;
++  assign lorgues_l1d_tb.owner_rc_valid[1]   = lorgues_l1d_tb.dut.u_part1.rc_valid;
++  assign lorgues_l1d_tb.owner_rc_credit[1]  = lorgues_l1d_tb.dut.u_part1.rc_credit;
++  assign lorgues_l1d_tb.owner_lc_valid[1]   = lorgues_l1d_tb.dut.u_part1.lc_valid;
++  assign lorgues_l1d_tb.owner_lc_op[1]      = lorgues_l1d_tb.dut.u_part1.lc_op;
++  assign lorgues_l1d_tb.owner_lc_credit[1]  = lorgues_l1d_tb.dut.u_part1.lc_credit;
++
++  assign lorgues_l1d_tb.owner_rst_n[2]      = lorgues_l1d_tb.dut.u_part2.rst_n;
++  assign lorgues_l1d_tb.owner_rc_valid[2]   = lorgues_l1d_tb.dut.u_part2.rc_valid;
++  assign lorgues_l1d_tb.owner_rc_credit[2]  = lorgues_l1d_tb.dut.u_part2.rc_credit;
++  assign lorgues_l1d_tb.owner_lc_valid[2]   = lorgues_l1d_tb.dut.u_part2.lc_valid;
++  assign lorgues_l1d_tb.owner_lc_op[2]      = lorgues_l1d_tb.dut.u_part2.lc_op;
++  assign lorgues_l1d_tb.owner_lc_credit[2]  = lorgues_l1d_tb.dut.u_part2.lc_credit;
++
++  assign lorgues_l1d_tb.owner_rst_n[3]      = lorgues_l1d_tb.dut.u_part3.rst_n;
++  assign lorgues_l1d_tb.owner_rc_valid[3]   = lorgues_l1d_tb.dut.u_part3.rc_valid;
++  assign lorgues_l1d_tb.owner_rc_credit[3]  = lorgues_l1d_tb.dut.u_part3.rc_credit;
++  assign lorgues_l1d_tb.owner_lc_valid[3]   = lorgues_l1d_tb.dut.u_part3.lc_valid;
++  assign lorgues_l1d_tb.owner_lc_op[3]      = lorgues_l1d_tb.dut.u_part3.lc_op;
++  assign lorgues_l1d_tb.owner_lc_credit[3]  = lorgues_l1d_tb.dut.u_part3.lc_credit;
++
++endmodule
++
++bind lorgues_l1d_tb owner_pins u_owner_pins ();
 diff -ruN a/tb/sim.f b/tb/sim.f
 --- a/tb/sim.f
 +++ b/tb/sim.f
-@@ -35,6 +35,7 @@
+@@ -35,6 +35,8 @@
  tb/models/fakeram7_64x256.v
  tb/models/fakeram_256x128.v
  tb/l1d_reference.sv
 +tb/bank_arbiter_checks.sv
  tb/l2_model.sv
  tb/ahb_master.sv
++tb/owner_pins.sv
  tb/lorgues_l1d_tb.sv
