@@ -94,11 +94,17 @@ proc balance_block_clocks {latencies clock_pin clock corner cells {most 12}} {
   set touched {}
   puts [format "mean arrival of %s at %s: %.1f ps" $clock $corner $target]
 
+  # The blocks are listed first, since a delay buffer taken out below would
+  # still stand in a list of every instance
+  set blocks {}
   foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $latencies $master]} {
-      continue
+    if {[dict exists $latencies [[$inst getMaster] getName]]} {
+      lappend blocks $inst
     }
+  }
+
+  foreach inst $blocks {
+    set master [[$inst getMaster] getName]
     set name   [$inst getName]
     set pin    [get_pins $name/$clock_pin]
     set iterm  [$inst findITerm $clock_pin]
