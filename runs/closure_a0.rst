@@ -240,3 +240,121 @@ clocks and partition clock pins of this round were fixes at its cause
 that took it from -10.7 ps to -4.7 ps. A clock trunk from the top's pin to
 a root at the spine's centre, which would cut the top's 440 ps of insertion
 delay and the derates on it, was not tried.
+
+7 Flat timing across the levels
+===============================
+
+**Cause.** On the layouts of run "signoff a0", ``make flat-routed`` missed
+setup at SS in functional mode by 4.7 ps, on ``c1_req_wdata[19]`` into
+``u_part1/u_store_buffer.g_entry[2].entry[19]``. The top's flow had read
+that path at -1.4 ps to the partition's pin, and the partition's own
+report at -0.5 ps from its pin. The path was compared stage by stage in
+the three analyses, each at SS with the same parasitics.
+
+============================================  ===========  ===========  ===========
+Stage                                         Top          Partition    Flat
+============================================  ===========  ===========  ===========
+Launch reference, late arrival                479.7 ps     242.8 ps     482.7 ps
+Port drive and top's BUFx6f port cell         39.0 ps      n/a          39.0 ps
+Partition's input buffer and 4 hold buffers   93.8 ps arc  250.0 ps     251.1 ps
+Capture clock, early arrival                  223.4 ps     205.6 ps     414.5 ps
+Slack                                         -1.4 ps      -0.5 ps      -4.7 ps
+============================================  ===========  ===========  ===========
+
+The partition's view gave the pin's setup arc within 0.5 ps of the flat
+path, so the view was not at fault. Counted as the partition counts it,
+from its own mean register's late arrival, the request reached the pin
+69 ps after its 330 ps, where the split allowed 65 ps. The top's port
+drive and port cell took 37 ps and the wire to the pin 1 ps, against 20 ps
+in the split, and the two clock paths 31 ps, against 45 ps. Inside the
+partition, 193 ps of the path were hold buffers put in behind the tree, on
+an end with 56.6 ps of hold in hand at FF. Every request end within 25 ps
+of setup at SS had at least 38 ps of hold in hand at FF, so the partition's
+repair had room, but at 395 ps it had no reason to use it.
+
+**Fix** (run "flat budget"). The partition's requests now come in at
+410 ps, the top's port cells as measured and the whole 39 ps of derates
+(*Lorgues-L1D specification*, section 10), and the sign-off configuration
+holds the constraint to that. The partition was built from synthesis and
+the top from synthesis on its new views. The top's route stage then
+stopped in its second round of balancing the partitions' clock pins, on
+a delay buffer that it had taken out and still held in its list of
+instances. The blocks are now listed before any buffer is touched, and
+the route stage was run again from its global route. The partition was
+not built again for that change, since the procedure is not used at its
+level (``make -o build/l1d_partition/routed.odb``).
+
+.. code-block:: text
+
+   Run "signoff a0", flat, SS
+        1    4.0   25.2    9.5  822.1 ^ c1_req_wdata[19] (in)
+        1    3.2   14.5   29.5  851.6 ^ input37766/Y (BUFx6f_ASAP7_75t_R)
+        8   19.4   74.2   42.7  894.3 ^ u_part1/input8739/Y (BUFx3_ASAP7_75t_SL)
+        4   13.5   61.7   89.9  984.2 ^ u_part1/hold35381/Y (BUFx4_ASAP7_75t_R)
+        1    0.9   15.8   58.5 1042.7 ^ u_part1/hold27892/Y (BUFx4_ASAP7_75t_R)
+                                 -4.7   slack (VIOLATED)
+
+   Run "flat budget", flat, SS
+   FAIL flat_timing setup -3.6 ps at u_l2_link.response_entry[47]$_DFFE_PP_/D
+   u_part0/u_req_stage.sp_req_wdata[121]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1149.1 1149.7   -0.6 (VIOLATED)
+
+The flow's and sign-off's figures of both levels are given in the
+following table.
+
+=================================  =============  =============  =============  =============
+Figure                             part keep      flat budget    top keep       flat budget
+                                                  (partition)                   (top)
+=================================  =============  =============  =============  =============
+Setup at SS, flow, final           -0.2 ps        +4.9 ps        -1.4 ps        +1.1 ps
+Setup at SS, sign-off              +0.14 ps       +1.2 ps        +1.36 ps       +4.1 ps
+Hold at FF, flow, final            +5.1 ps        +3.7 ps        +10.1 ps       +9.3 ps
+Hold at FF, sign-off               +4.5 ps        +4.3 ps        +8.1 ps        +9.1 ps
+Setup arc of ``c_req_wdata[19]``   98 ps          51 ps          n/a            n/a
+Cells, final                       52,360         50,170         134,578        134,709
+Cell area                          8,634 um2      8,509 um2      19,056 um2     19,036 um2
+SLVT share                         15.5%          16.4%          9.8%           11.7%
+Router violations                  0              0              0              0
+=================================  =============  =============  =============  =============
+
+The sign-off figures of run "flat budget" come from ``signoff run --only
+slack,electrical,clocks`` of the partition, which passed all three checks
+(setup +1.2 ps on ``c_req_wdata[130]``), and ``--only slack,electrical``
+of the top, which passed both (setup +4.1 ps on ``l2_rsp_data[47]``). The
+other checks of either level were not run on these layouts, nor was the
+B0 ECO, whose database is the A0 partition.
+
+**Flat timing.** The six sessions of ``make flat-routed`` gave the
+following figures, before on the layouts of runs "part keep" and "top
+keep", after on those of run "flat budget".
+
+=============  ===============  ===============  ==========  ==========  =================
+Session        Setup before     Setup after      Hold        Hold        Port registers,
+                                                 before      after       after, of 37.0 ps
+=============  ===============  ===============  ==========  ==========  =================
+func, SS       -4.7 ps          -3.6 ps          +20.4 ps    +19.3 ps    28.3 ps, pass
+func, FF       +98.0 ps         +81.8 ps         +5.1 ps     +5.4 ps     32.6 ps, pass
+func, TT       +72.5 ps         +55.5 ps         +11.0 ps    +10.0 ps    29.8 ps, pass
+shift, SS      +8,069.1 ps      +8,076.7 ps      +20.4 ps    +19.3 ps    pass
+shift, FF      +8,492.3 ps      +8,502.7 ps      +5.1 ps     +5.4 ps     pass
+shift, TT      +8,351.6 ps      +8,360.0 ps      +11.0 ps    +10.0 ps    pass
+=============  ===============  ===============  ==========  ==========  =================
+
+The total negative slack at SS went from -21.6 ps to -9.1 ps. The core
+requests now miss by 0.6 ps at worst, on two ends of ``u_part0``, which
+the top's flow met by 4.3 ps and 4.7 ps at the pin. The worst end is no
+longer a request but the top's own L2 response input ``l2_rsp_data[47]``
+into ``u_l2_link.response_entry[47]``, which the top's flow met by 1.4 ps
+and its sign-off by 4.1 ps.
+
+**What is left.** Both remaining misses come from the clock reference.
+Flat timing counts each port's delay from the mean arrival at all
+registers of both levels, while the top's own constraints count from its
+own registers' mean. The flat report puts the partitions' registers
+10.1 ps (``u_part0``), 4.7 ps, 4.3 ps and -1.2 ps after the top's mean of
+474.6 ps, so the common mean lies 3.3 ps later and the chosen reference
+register's late arrival 4.9 ps later than the top's (513.3 ps against
+508.4 ps). The route stage had measured ``u_part0`` 4.8 ps late, on the
+partition's mean latency of 206.0 ps at SS, where flat timing reads
+209.3 ps at its pin. Bringing the partitions' registers to the top's mean
+within a picosecond or two, or giving the top's port paths the gap as
+setup margin, are the next steps. Neither was tried in this round.

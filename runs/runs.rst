@@ -54,6 +54,9 @@ signoff a0      l1d_partition    signoff   +0.14      0           +4.5       0  
 signoff a0      lorgues_l1d      signoff   +1.36      0           +8.1       2          0         19,056        closure_a0.rst
 b0 synth A0     l1d_partition    synth     -32.4      -0.57       n/a        n/a        n/a       5,864         b0_synthesis.rst
 b0 synth        l1d_partition    synth     -44.5      -0.85       n/a        n/a        n/a       5,871         b0_synthesis.rst
+flat budget     l1d_partition    final     +4.9       0           +3.7       1          0         8,509         closure_a0.rst
+flat budget     lorgues_l1d      final     +1.1       0           +9.3       1          0         19,036        closure_a0.rst
+flat budget     both, flat       routed    -3.6       -0.01       +5.4       n/a        n/a       n/a           closure_a0.rst
 ==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
 
 DRC is not counted before detailed routing. Run "flat routed" timed the
@@ -68,4 +71,6 @@ read at SS alone, as does that of run "top sram2", which stopped at the
 route stage. The rows of run "signoff a0" give the whole sign-off of
 ``make signoff`` from a clean clone of that commit, whose layouts are those
 of runs "part keep" and "top keep". The rows of run "b0 synth" give the
-synthesized netlists of the A0 and the B0 RTL before any repair.
+synthesized netlists of the A0 and the B0 RTL before any repair. The
+flat row of run "flat budget" gives ``make flat-routed`` on its two
+layouts, with hold at FF.
