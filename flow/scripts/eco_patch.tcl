@@ -680,7 +680,7 @@ proc partner_round {} {
     if {![dict exists $::new_outputs $net] && [lindex [eco::root B $net] 0] eq $net} {
       foreach inverted {0 1} {
         foreach candidate [nets_of_word [word_of N $net $inverted] $net N $inverted] {
-          if {[lindex [eco::root A $candidate] 0] ne $candidate} {
+          if {[lindex [eco::root A $candidate] 0] ne $candidate || [dict exists $::settled $candidate]} {
             continue
           }
           set gate [lindex $eco::driver(A,$candidate) 0]
@@ -754,6 +754,12 @@ proc partner_round {} {
     }
   }
 
+  # A root dealt with here is not taken again, so that a later round goes
+  # past the nets of B that it stood for
+  foreach candidate $order {
+    dict set ::settled $candidate 1
+  }
+
   # Roots that take a new function leave the word index
   index_words [eco::fanout_passive A [dict keys $want]]
   dict for {root_a wanted} $want {
@@ -800,6 +806,7 @@ proc differing_sinks {} {
 
 set partner_roots 0
 set partner_moves 0
+set settled {}
 set rounds 0
 while {$rounds < 8} {
   incr rounds
