@@ -47,7 +47,7 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   LIB_FILES="$$($(1)_STD_LIBS)" MACRO_LIB_FILES="$$($(1)_LIBS)" \
                   LEF_FILES="$$($(1)_LEFS)" SDC_FILE=$$($(1)_SDC) DONT_USE="$(DONT_USE)" \
                   TAP_CELL=$(TAP_CELL) DIODE_CELL="$(DIODE_CELL)" FILL_CELLS="$(FILL_CELLS)" RC_SCRIPT=$(RC_SCRIPT) \
-                  LAYERS=$$($(1)_LAYERS) HEIGHT=$$($(1)_HEIGHT) UTIL=$$($(1)_UTIL) \
+                  LAYERS=$$($(1)_LAYERS) HEIGHT=$$($(1)_HEIGHT) WIDTH=$$($(1)_WIDTH) UTIL=$$($(1)_UTIL) \
                   GROWTH=$$($(1)_GROWTH) FLOORPLAN_SCRIPT=$$($(1)_FLOORPLAN) \
                   GRID_SCRIPT=$$($(1)_GRID) PLACE_SCRIPT=$$($(1)_PLACE) PLATFORM_DIR=$(PLATFORM_DIR) \
                   PNR_SETTINGS=$$($(1)_PNR_SETTINGS) PNR_POST_PLACE_SETTINGS=$$($(1)_PNR_POST_PLACE_SETTINGS) \

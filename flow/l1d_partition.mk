@@ -17,10 +17,13 @@ l1d_partition_ROOM       := flow/l1d_partition/room.tcl
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The height carries the inner edge's pins; the width follows from the area.
+# The height carries the inner edge's pins. The width followed from the area
+# until the outline was frozen with the RTL at the specification's size, and
+# the area at the utilization target is now only reported against it.
 # Growth is final over synthesized cell area (scan, ports, repair, hold and
 # the clock tree), 1.43 in the first routed run with the lane register.
 l1d_partition_HEIGHT     := 246.24
+l1d_partition_WIDTH      := 121.824
 l1d_partition_UTIL       := 0.66
 l1d_partition_GROWTH     := 1.46
 l1d_partition_LAYERS     := M2-M6

@@ -9,9 +9,9 @@ source flow/l1d_partition/straps.tcl
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The height is set by the inner edge's pins. The width holds the placed cell
-# area and the SRAMs at the utilization target, and at least the two banks of
-# a row with their margins.
+# The height is set by the inner edge's pins, and the width is the frozen
+# outline's. The placed cell area and the SRAMs at the utilization target are
+# reported against it, and the two banks of a row with their margins must fit.
 set sram_width    16.72
 set sram_height   84.0
 set pin_channel   14.0
@@ -24,10 +24,12 @@ set bank_width    [expr {2 * $sram_width + $pin_channel}]
 set height  $::env(HEIGHT)
 set area    [expr {($cell_area * $::env(GROWTH) + $macro_area) / $::env(UTIL)}]
 set least   [expr {$west_margin + 2 * $bank_width + $back_gap + $east_least}]
-set width   [expr {max($area / $height, $least)}]
-set width   [expr {ceil($width / 0.432) * 0.432}]
-puts [format "partition %.3f x %.3f um, %.0f um2 for %.0f um2 of cells and macros at %.0f%%" \
-  $width $height [expr {$width * $height}] [expr {$cell_area * $::env(GROWTH) + $macro_area}] \
+set width   $::env(WIDTH)
+if {$width < $least} {
+  error "the partition's width of $width um holds no two banks of a row ($least um)"
+}
+puts [format "partition %.3f x %.3f um, %.0f um2 against %.0f um2 for %.0f um2 of cells and macros at %.0f%%" \
+  $width $height [expr {$width * $height}] $area [expr {$cell_area * $::env(GROWTH) + $macro_area}] \
   [expr {100 * $::env(UTIL)}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
