@@ -50,14 +50,12 @@ set edge [at_mean_arrival clk]
 # The top's budgets plus its share of the path to these pins: port cell,
 # edge strip wire, the clock balance between the levels and the derates on
 # both clock paths, which no common path offsets from a port. The requests
-# in keep 25 ps of hold at FF for the top as well. Their 410 ps count the
-# top's port and input buffer as measured across both levels (38 ps) and
-# the whole 39 ps of derates, since 395 ps left the flat path 4.7 ps short.
+# in keep 25 ps of hold at FF for the top as well.
 set core_in    [get_ports c_req_* -filter "direction == input"]
 set core_ready [get_ports c_req_ready]
 set core_rsp   [get_ports c_rsp_*]
 
-set_input_delay  {*}$edge -max 410 $core_in
+set_input_delay  {*}$edge -max 395 $core_in
 set_input_delay  {*}$edge -min -25 $core_in
 set_output_delay {*}$edge -max 370 $core_ready
 set_output_delay {*}$edge -min 0   $core_ready

@@ -67,7 +67,7 @@ set spine_out  [get_ports {sp_req_* lc_* rc_* fc_*} -filter "direction == output
 set lanes_out  [get_ports {ro_valid ro_dest ro_slot ro_sectors ro_data}]
 set lanes_in   [get_ports {ri_*}]
 
-set_input_delay  {*}$edge -max 410   $core_in
+set_input_delay  {*}$edge -max 395   $core_in
 set_input_delay  {*}$edge -min -25   $core_in
 set_output_delay {*}$edge -max 370   $core_ready
 set_output_delay {*}$edge -min 0     $core_ready

@@ -1111,7 +1111,7 @@ outer edge, through the top's port cell and the 12 um edge strip. The
 partition's external delays on ``c_req_*`` and ``c_rsp_*`` are therefore
 the top's plus the top's share of the path, derived in the following
 table. The clock balance is the time by which the top's tree may deliver
-the partitions' port registers away from the top's own mean arrival: 3 ps
+the partitions' port registers away from the top's own mean arrival: 20 ps
 early, which costs the requests, and 10 ps late, which costs the ready and
 the responses. The derates of 5% apply to both clock paths of such a path,
 to the arrival at the top's mean register, from which the port's delay
@@ -1120,33 +1120,25 @@ them. At the top's tree latency of about 500 ps at SS they cost the
 requests 39 ps (run "top split": 25 ps on the mean register's late arrival
 and 14 ps on the pin's early one), which the first split left out, so that
 the requests missed by 13.6 ps and the responses by 7.7 ps. The cell
-figures of the ready and the responses are estimates at SS, and those of
-the requests were measured at SS as given below. An output cell is counted
+figures are estimates at SS, apart from the input buffer, which was read at
+the top's sign-off of the layout "top routed A". An output cell is counted
 less the time that the partition's driver gains on the lighter load at its
 pin.
 
 =======================  ============  ===========  =======  ========  ===========  ==================
 Partition pins           Top's cells   Strip wire   Clock    Derates   Top's share  Partition's delay
 =======================  ============  ===========  =======  ========  ===========  ==================
-``c_req_*`` inputs       37 ps         1 ps         3 ps     39 ps     80 ps        410 ps
+``c_req_*`` inputs       16 ps         4 ps         20 ps    25 ps     65 ps        395 ps
 ``c_req_ready`` output   26 ps         4 ps         10 ps    none      40 ps        370 ps
 ``c_rsp_*`` outputs      16 ps         4 ps         10 ps    20 ps     50 ps        350 ps
 =======================  ============  ===========  =======  ========  ===========  ==================
 
 The ready's cells are the top's reset gate and its output buffer. The ready
 met setup at the top on its first split (run "top split"), so it keeps it.
-
-The requests' figures were measured across both levels on the layouts of
-run "signoff a0", whose split of 395 ps had counted 20 ps for the top's
-cells and wire, 20 ps for the clock balance and 25 ps of the derates. Flat
-timing at SS then read a request 69 ps after its 330 ps at the partition's
-pin, counted from the partition's mean register as its own constraints
-count it, and missed setup by 4.7 ps. The top's port took 37 ps of that,
-8 ps for its driver on the port cell's input and 29 ps in the port cell,
-a BUFx6f, and the wire to the pin 1 ps. The two clock paths took the other
-31 ps. The split now counts the top's cells as measured, all 39 ps of the
-derates and 3 ps of clock balance, since the top's route stage has brought
-the partitions' registers within 2.7 ps of its mean (run "top keep").
+The requests' derates are counted at 25 ps of their 39 ps, since the
+partition's request paths met by only 8.5 ps at 370 ps. The rest comes out
+of the clock balance's 20 ps, of which the top's tree spent 6.7 ps at most
+(run "top split").
 
 The requests in carry a minimum delay of -25 ps at the partition, so that
 its hold repair leaves the top 25 ps at FF. With 0 ps the top's derated

@@ -358,3 +358,17 @@ partition's mean latency of 206.0 ps at SS, where flat timing reads
 209.3 ps at its pin. Bringing the partitions' registers to the top's mean
 within a picosecond or two, or giving the top's port paths the gap as
 setup margin, are the next steps. Neither was tried in this round.
+
+**Outcome.** The whole sign-off of the partition of run "flat budget"
+failed its die area goal, 30,104 um2 against at most 30,000 um2. Synthesis
+against the 410 ps budget gave a little more cell area, and the floorplan,
+which then derived the width from that area, rounded it up to 122.256 um.
+The floorplan now takes the frozen outline's width of 121.824 um as set.
+At that width the partition's flow missed setup at SS by 4.4 ps on the
+output ``sp_req_write``, whose register was clocked 35 ps after the
+partition's mean arrival. The 410 ps budget was therefore taken back, and
+A0 stays on the layouts of run "signoff a0", which the flow rebuilds
+unchanged (52,360 placed cells in the partition, setup -0.2 ps at SS in
+its own final report). Run "flat budget" counts as the first attempt at
+the flat miss. The reference of the flat check, the mean over both levels'
+registers, is left for the next one.

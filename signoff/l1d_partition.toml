@@ -28,7 +28,7 @@ model = ["tb/models/fakeram7_64x256.v"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Outer edge: the top's core budgets and the top's share of the path to the
-# partition's pins (80 ps on requests, 40 ps on ready, 50 ps on responses),
+# partition's pins (65 ps on requests, 40 ps on ready, 50 ps on responses),
 # and 25 ps of hold on the requests for the top. Inner edge: 40% of the
 # period inside each level and 20% for the channel and spine (444.7 ps
 # outside), lanes and the store request's valid and write 25% in the
@@ -42,7 +42,7 @@ load_ff   = 10
 
 [[timing.port]]
 name     = "c_req_*"
-input_ns = [-0.025, 0.410]
+input_ns = [-0.025, 0.395]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 10
 
