@@ -251,7 +251,8 @@ SIGNOFF_JOBS_lorgues_l1d   := 11
 SIGNOFF_STEPS  := build/signoff/steps
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 ROUTED_NETLISTS = $(foreach l,$(LEVELS),NETLIST_$(l)=build/$(l)/final.v)
-B0_NETLISTS     = NETLIST_l1d_partition=build/b0/l1d_partition/final.v NETLIST_lorgues_l1d=build/lorgues_l1d/final.v
+B0_NETLISTS     = NETLIST_l1d_partition=build/b0/l1d_partition/final.v NETLIST_lorgues_l1d=build/lorgues_l1d/final.v \
+                  PARTITION_CHAINS=build/b0/l1d_partition/logs/eco_place.log
 B0_REPORTS      = $(foreach l,$(LEVELS),build/signoff/$(l)_b0/report.json)
 
 # $(call signoff_step,NAME,COMMAND)

@@ -53,11 +53,13 @@ chains=$((width + 1))
 # ----------------------------------------------------------------------------
 # Chain lengths
 # ----------------------------------------------------------------------------
-# At the top, partition K's chain i is the top's chain 4K + i
+# At the top, partition K's chain i is the top's chain 4K + i. An ECO's
+# partition gives its own log, since its new flops join the chains.
+partition_log=${PARTITION_CHAINS:-build/l1d_partition/logs/place.log}
 mkdir -p "$work"
 if [ $level = lorgues_l1d ]; then
   {
-    chain_lengths build/l1d_partition/logs/place.log | while read index length; do
+    chain_lengths "$partition_log" | while read index length; do
       for copy in 0 1 2 3; do
         echo "$((4 * copy + index)) $length"
       done
@@ -65,7 +67,7 @@ if [ $level = lorgues_l1d ]; then
     chain_lengths build/lorgues_l1d/logs/place.log
   } | sort -n > "$work/chains.txt"
 else
-  chain_lengths build/$level/logs/place.log | sort -n > "$work/chains.txt"
+  chain_lengths "$partition_log" | sort -n > "$work/chains.txt"
 fi
 
 expected=$(seq 0 $((chains - 1)) | tr '\n' ' ')
