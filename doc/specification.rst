@@ -1350,7 +1350,8 @@ throughput beside a store stream  1 load per core cycle   1.000 load per core cy
 B0 remote wait, local stream      section 6.2             4 cycles alone at the head, 11 for the    bench,
                                                           last of three groups (bound 14), on the   starvation
                                                           B0 RTL                                    (B0 RTL)
-B0 ECO size                       at most 400 cells       not yet run                               none
+B0 ECO size                       at most 400 cells       257 added and none moved, proved          b0 eco
+                                                          equivalent to the patched RTL
 ================================  ======================  ========================================  ===============
 
 The latency and throughput targets hold without contention. In B0 a cycle

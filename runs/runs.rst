@@ -57,6 +57,8 @@ b0 synth        l1d_partition    synth     -44.5      -0.85       n/a        n/a
 flat budget     l1d_partition    final     +4.9       0           +3.7       1          0         8,509         closure_a0.rst
 flat budget     lorgues_l1d      final     +1.1       0           +9.3       1          0         19,036        closure_a0.rst
 flat budget     both, flat       routed    -3.6       -0.01       +5.4       n/a        n/a       n/a           closure_a0.rst
+b0 eco          l1d_partition    signoff   +1.03      0           +4.5       n/a        0         8,655         eco_b0.rst
+b0 eco          both, flat       routed    -3.3       -0.01       +5.1       n/a        n/a       n/a           eco_b0.rst
 ==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
 
 DRC is not counted before detailed routing. Run "flat routed" timed the
@@ -73,4 +75,6 @@ route stage. The rows of run "signoff a0" give the whole sign-off of
 of runs "part keep" and "top keep". The rows of run "b0 synth" give the
 synthesized netlists of the A0 and the B0 RTL before any repair. The
 flat row of run "flat budget" gives ``make flat-routed`` on its two
-layouts, with hold at FF.
+layouts, with hold at FF. The rows of run "b0 eco" give the whole sign-off
+of the B0 partition, whose routing was incremental on the A0 layout, and
+``make flat-routed-b0`` with it inside the A0 top.

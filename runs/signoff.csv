@@ -19,6 +19,26 @@ l1d_partition,setup_slack_ns,0.00014
 l1d_partition,synth_cells,32094
 l1d_partition,timed_endpoints,63392
 l1d_partition,wire_length_um,791179
+l1d_partition_b0,bench_hit_loads_per_core_cycle,1
+l1d_partition_b0,bench_local_hit_cycles,9
+l1d_partition_b0,bench_remote_hit_beside_fill_beats_cycles,24
+l1d_partition_b0,bench_remote_hit_beside_owner_store_cycles,12
+l1d_partition_b0,bench_remote_hit_beside_owner_traffic_cycles,12
+l1d_partition_b0,bench_remote_hit_cycles,12
+l1d_partition_b0,bench_store_stream_hit_loads_per_core_cycle,1
+l1d_partition_b0,bench_store_stream_stores_per_cycle,0.335
+l1d_partition_b0,cell_area_um2,8654.86
+l1d_partition_b0,core_area_um2,29997.9
+l1d_partition_b0,die_area_um2,29997.9
+l1d_partition_b0,excepted_endpoints,0
+l1d_partition_b0,exceptions,4
+l1d_partition_b0,hold_slack_ns,0.004472
+l1d_partition_b0,period_ns,0.7407
+l1d_partition_b0,power_mw,102.029
+l1d_partition_b0,setup_slack_ns,0.001034
+l1d_partition_b0,synth_cells,32149
+l1d_partition_b0,timed_endpoints,63440
+l1d_partition_b0,wire_length_um,792947
 lorgues_l1d,bench_hit_loads_per_core_cycle,1
 lorgues_l1d,bench_local_hit_cycles,9
 lorgues_l1d,bench_remote_hit_beside_fill_beats_cycles,24
