@@ -80,7 +80,7 @@
    // ---------------------------------------------------------------------------
 --- a/rtl/partition/l1d_partition.sv
 +++ b/rtl/partition/l1d_partition.sv
-@@ -467,4 +467,22 @@
+@@ -467,4 +467,32 @@
      .ro_taken     (ro_taken)
    );
  
@@ -88,9 +88,19 @@
 +  // ---------------------------------------------------------------------------
 +  // Bank decision copies
 +  // ---------------------------------------------------------------------------
++  // Compared once a reset has reached the banks, since the copies power up
++  // in any state
++  bit copies_reset = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!bank_rst_n[0]) begin
++      copies_reset <= 1'b1;
++    end
++  end
++
 +  for (genvar b = 1; b < BANKS; b++) begin : g_copy_check
 +    always_ff @(posedge clk) begin
-+      if (bank_rst_n[b] && bank_rst_n[0]) begin
++      if (copies_reset && bank_rst_n[b] && bank_rst_n[0]) begin
 +        copies_equal: assert (g_bank[b].u_bank.u_arbiter.remote_age == g_bank[0].u_bank.u_arbiter.remote_age
 +                              && g_bank[b].u_bank.u_arbiter.pointer == g_bank[0].u_bank.u_arbiter.pointer
 +                              && bank_local_last[b] == bank_local_last[0]
