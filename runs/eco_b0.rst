@@ -123,6 +123,20 @@ The sign-off's frozen check counts 257 cells added, 46 removed,
 679 nets rerouted. ``make eco-cells`` sums the added and moved cells
 against the 400 of the specification and passes.
 
+The B0 top is the A0 top's DEF and netlist with the B0 partition's views
+and stream. Its whole sign-off passed every check that it ran but one,
+gatesim, among them slack (42 of 42 items), electrical, frozen, the
+equivalence, the bench, mutants, LVS and DRC. In all 24 gate-level runs the
+B0 RTL's check that the bank arbiter copies agree fired at time 0: the
+top's gate-level runs take the partition as RTL and power every register
+up at random, and the check compared the copies whenever both banks were
+out of reset, which they were at random before any reset. The check now
+starts once a reset has reached the banks, and ``signoff run
+signoff/lorgues_l1d_b0.toml --only gatesim`` then passed 24 of 24 on the
+same layout. The netlists do not change, since the check stays out of
+synthesis, but both B0 levels are to have their whole sign-off again on
+the new sources.
+
 5 What failed or was not checked
 ================================
 
