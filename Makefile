@@ -195,7 +195,9 @@ views: flow
 # the patched RTL, and a partial sign-off of the ECO's layout and logic
 B0_SIGNOFF_OUT ?= build/signoff/l1d_partition_b0.routed
 
-b0-flow: partition-flow
+# The top's B0 stream is written from the A0 top, so the ECO waits for the
+# whole A0 flow rather than building the top beside it
+b0-flow: flow
 	$(MAKE) -f flow/Makefile b0
 
 b0-equiv: b0-flow
