@@ -124,9 +124,11 @@ The sign-off's frozen check counts 257 cells added, 46 removed,
 against the 400 of the specification and passes.
 
 The B0 top is the A0 top's DEF and netlist with the B0 partition's views
-and stream. Its whole sign-off passed every check that it ran but one,
-gatesim, among them slack (42 of 42 items), electrical, frozen, the
-equivalence, the bench, mutants, LVS and DRC. In all 24 gate-level runs the
+and stream. Its whole sign-off had not ended when this record was
+written. Of the 27 checks that had ended, all passed but one, gatesim,
+among them slack (42 of 42 items), electrical, clocks, frozen, the
+equivalence, the bench, mutants, LVS, DRC and IR drop; routing, levels,
+goals and record had not been reported. In all 24 gate-level runs the
 B0 RTL's check that the bank arbiter copies agree fired at time 0: the
 top's gate-level runs take the partition as RTL and power every register
 up at random, and the check compared the copies whenever both banks were
