@@ -241,15 +241,18 @@ ci: bench mutants early checks equiv layout-sims routed flat-routed flat-routed-
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level rebuilt to GDS, then the whole sign-off of each, the partition
-# first so that the top's levels check reads its verdict, then every own
-# script on the routed levels. B0 follows in the same order: the ECO on the
-# routed A0 partition and its proof against the patched RTL, both levels'
-# sign-off, the ECO's cell count, and the own scripts on the B0 netlists.
-# Each step keeps its log under build/signoff/steps, and its result and last
-# line go to the summary. The target fails at the end if a step failed.
+# Every level rebuilt to GDS. Then two chains side by side: the whole
+# sign-off of each A0 level, and the ECO on the routed A0 partition with its
+# proof against the patched RTL and the whole sign-off of each B0 level. In
+# each chain the partition goes first, so that the top's levels check reads
+# its verdict. The two chains read the A0 databases and write apart. Last,
+# every own script on the routed levels of A0, then of B0, the ECO's cell
+# count, and the hand-off views of both steppings. Each step keeps its log under build/signoff/steps, and its
+# result and last line go to the summary. The target fails at the end if a
+# step failed. The thread counts are fixed: 4 for a partition and 7 for a
+# top, so that the two chains together keep to the machine's cores.
 SIGNOFF_JOBS_l1d_partition := 4
-SIGNOFF_JOBS_lorgues_l1d   := 11
+SIGNOFF_JOBS_lorgues_l1d   := 7
 SIGNOFF_STEPS  := build/signoff/steps
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 ROUTED_NETLISTS = $(foreach l,$(LEVELS),NETLIST_$(l)=build/$(l)/final.v)
@@ -268,22 +271,31 @@ signoff:
 	@echo "sign-off of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee $(SIGNOFF_SUMMARY); \
 	failed=""; \
 	$(call signoff_step,flow,$(MAKE) flow); \
-	$(foreach l,$(LEVELS),$(call signoff_step,signoff-$(l),$(SIGNOFF) run signoff/$(l).toml --record -j $(SIGNOFF_JOBS_$(l)));) \
+	{ failed=""; \
+	  $(foreach l,$(LEVELS),$(call signoff_step,signoff-$(l),$(SIGNOFF) run signoff/$(l).toml --record -j $(SIGNOFF_JOBS_$(l)));) \
+	  echo "$$failed" > $(SIGNOFF_STEPS)/a0.failed; } & \
+	{ failed=""; \
+	  $(call signoff_step,b0-flow,$(MAKE) b0-flow b0-sources); \
+	  $(call signoff_step,b0-equiv,$(MAKE) -f flow/Makefile b0-equiv); \
+	  $(foreach l,$(LEVELS),$(call signoff_step,signoff-$(l)_b0,$(SIGNOFF) run signoff/$(l)_b0.toml --record -j $(SIGNOFF_JOBS_$(l)));) \
+	  echo "$$failed" > $(SIGNOFF_STEPS)/b0.failed; } & \
+	wait; \
+	failed="$$failed $$(cat $(SIGNOFF_STEPS)/a0.failed $(SIGNOFF_STEPS)/b0.failed 2>/dev/null || echo chains)"; \
+	failed="$$(echo $$failed)"; \
 	$(foreach l,$(LEVELS),$(call signoff_step,scan-sim-$(l),$(MAKE) scan-sim-$(l) $(ROUTED_NETLISTS));) \
 	$(foreach l,$(LEVELS),$(call signoff_step,reset-sim-$(l),$(MAKE) reset-sim-$(l)-rtl reset-sim-$(l)-netlist $(ROUTED_NETLISTS));) \
 	$(call signoff_step,flat-routed,$(MAKE) flat-routed); \
 	$(call signoff_step,ir-sum,$(MAKE) ir-sum); \
 	$(foreach l,$(LEVELS),$(call signoff_step,floorplan-$(l),$(GATE) $(l)-checks $(MAKE) -f flow/Makefile $(l)-checks);) \
 	$(foreach l,$(LEVELS),$(call signoff_step,slvt-$(l),$(GATE) $(l)-slvt tclsh scripts/check_vt_share.tcl build/$(l)/final.def);) \
-	$(call signoff_step,b0-flow,$(MAKE) b0-flow b0-sources); \
-	$(call signoff_step,b0-equiv,$(MAKE) -f flow/Makefile b0-equiv); \
-	$(foreach l,$(LEVELS),$(call signoff_step,signoff-$(l)_b0,$(SIGNOFF) run signoff/$(l)_b0.toml --record -j $(SIGNOFF_JOBS_$(l)));) \
 	$(call signoff_step,eco-cells,$(MAKE) eco-cells); \
 	$(foreach l,$(LEVELS),$(call signoff_step,scan-sim-$(l)_b0,$(MAKE) scan-sim-$(l) $(B0_NETLISTS));) \
 	$(foreach l,$(LEVELS),$(call signoff_step,reset-sim-$(l)_b0,$(MAKE) reset-sim-$(l)-netlist $(B0_NETLISTS));) \
 	$(call signoff_step,flat-routed-b0,$(MAKE) flat-routed-b0); \
 	$(call signoff_step,ir-sum-b0,$(MAKE) ir-sum IR_REPORTS="$(B0_REPORTS)"); \
 	$(call signoff_step,slvt-l1d_partition_b0,$(GATE) l1d_partition_b0-slvt tclsh scripts/check_vt_share.tcl build/b0/l1d_partition/final.def); \
+	$(call signoff_step,views,$(MAKE) views); \
+	$(call signoff_step,views-b0,$(MAKE) views STEPPING=b0); \
 	echo "ended $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY); \
 	[ -z "$$failed" ] || { echo "failed:$$failed" | tee -a $(SIGNOFF_SUMMARY); exit 1; }
 

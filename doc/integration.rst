@@ -251,6 +251,6 @@ The views have the following limits.
   whose ``at_mean_arrival`` counts the port budgets from the register
   nearest the mean clock arrival, and cannot be read without it.
 
-The B0 rules have run only with the A0 partition in place of the B0 one.
-They then gave the A0 views again, the stream equal as a layout and every
-other file byte for byte.
+With the B0 partition of run "b0 eco" in place, ``make views STEPPING=b0``
+built every view of the table for both levels. ``make signoff`` builds both
+sets at its end.
