@@ -59,6 +59,8 @@ flat budget     lorgues_l1d      final     +1.1       0           +9.3       1  
 flat budget     both, flat       routed    -3.6       -0.01       +5.4       n/a        n/a       n/a           closure_a0.rst
 b0 eco          l1d_partition    signoff   +1.03      0           +4.5       n/a        0         8,655         eco_b0.rst
 b0 eco          both, flat       routed    -3.3       -0.01       +5.1       n/a        n/a       n/a           eco_b0.rst
+hold trim       both, flat       routed    -26.4      -0.19       +5.4       n/a        n/a       n/a           flat_attempts.rst
+flat reference  both, flat       routed    -0.9       -0.00       +5.1       n/a        n/a       n/a           flat_attempts.rst
 ==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
 
 DRC is not counted before detailed routing. Run "flat routed" timed the
@@ -77,4 +79,7 @@ synthesized netlists of the A0 and the B0 RTL before any repair. The
 flat row of run "flat budget" gives ``make flat-routed`` on its two
 layouts, with hold at FF. The rows of run "b0 eco" give the whole sign-off
 of the B0 partition, whose routing was incremental on the A0 layout, and
-``make flat-routed-b0`` with it inside the A0 top.
+``make flat-routed-b0`` with it inside the A0 top. Run "hold trim" timed
+its rebuilt partition flat inside the A0 top, which was not built again,
+and run "flat reference" timed the layouts of run "signoff a0" with the
+port budgets counted from the top's own registers.

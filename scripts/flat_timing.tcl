@@ -73,7 +73,62 @@ set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICGx*"]
 if {[llength $gates]} {
   set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 }
-read_sdc [level_file FLAT_SDC $::env(SDC_FILE)]
+# The top's constraints count its port budgets from the register nearest
+# the mean clock arrival. At the top's sign-off the partitions are blocks,
+# whose registers are no sinks there, so the mean is the top's own. Flat,
+# every register would count, and the ports would be judged 3.3 ps later at
+# SS on the layout of run "signoff a0" than sign-off judges them. The flat
+# session therefore takes the reference from the top's own registers.
+proc flat_top_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set own {}
+  dict for {pin corners} $pins {
+    set label [sta::get_full_name $pin]
+    set inside 0
+    foreach copy $::copies {
+      if {[string match $copy/* $label]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      dict set own $pin $corners
+    }
+  }
+  if {![dict size $own]} {
+    error "flat_top_arrival: $name reaches no register of the top's own"
+  }
+  set sums {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  set mean [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $own {
+    set off 0
+    dict for {corner time} $corners {
+      set off [expr {max($off, abs($time - [dict get $mean $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts "port reference for $name: $label"
+  return [list -clock $name -reference_pin $pin]
+}
+set constraints [open [level_file FLAT_SDC $::env(SDC_FILE)]]
+set text [read $constraints]
+close $constraints
+set count [regsub -all {\[at_mean_arrival } $text {[flat_top_arrival } text]
+if {$count == 0} {
+  error "the top's constraints name no at_mean_arrival"
+}
+set flat_sdc $out/[level_file FLAT_REPORT flat].sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+read_sdc $flat_sdc
 
 set report $out/[level_file FLAT_REPORT flat]
 report_parasitic_annotation > ${report}_annotation.rpt
