@@ -242,17 +242,20 @@ ci: bench mutants early checks equiv layout-sims routed flat-routed flat-routed-
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level rebuilt to GDS. Then two chains side by side: the whole
-# sign-off of each A0 level, and the ECO on the routed A0 partition with its
-# proof against the patched RTL and the whole sign-off of each B0 level. In
-# each chain the partition goes first, so that the top's levels check reads
-# its verdict. The two chains read the A0 databases and write apart. Last,
-# every own script on the routed levels of A0, then of B0, the ECO's cell
-# count, and the hand-off views of both steppings. Each step keeps its log under build/signoff/steps, and its
+# sign-off of the A0 partition, and the ECO on the routed A0 partition with
+# its proof against the patched RTL and the whole sign-off of the B0
+# partition. The two chains read the A0 databases and write apart. The
+# tops' whole sign-off follows, A0 then B0, one at a time and after the
+# partitions, so that each top's levels check reads its partition's
+# verdict: a top's run took 33 GB, and two side by side were stopped by the
+# kernel for want of memory. Last, every own script on the routed levels of
+# A0, then of B0, the ECO's cell count, and the hand-off views of both
+# steppings. Each step keeps its log under build/signoff/steps, and its
 # result and last line go to the summary. The target fails at the end if a
-# step failed. The thread counts are fixed: 4 for a partition and 7 for a
-# top, so that the two chains together keep to the machine's cores.
+# step failed. The thread counts are fixed: 4 for a partition and 11 for a
+# top.
 SIGNOFF_JOBS_l1d_partition := 4
-SIGNOFF_JOBS_lorgues_l1d   := 7
+SIGNOFF_JOBS_lorgues_l1d   := 11
 SIGNOFF_STEPS  := build/signoff/steps
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 ROUTED_NETLISTS = $(foreach l,$(LEVELS),NETLIST_$(l)=build/$(l)/final.v)
@@ -272,16 +275,18 @@ signoff:
 	failed=""; \
 	$(call signoff_step,flow,$(MAKE) flow); \
 	{ failed=""; \
-	  $(foreach l,$(LEVELS),$(call signoff_step,signoff-$(l),$(SIGNOFF) run signoff/$(l).toml --record -j $(SIGNOFF_JOBS_$(l)));) \
+	  $(call signoff_step,signoff-l1d_partition,$(SIGNOFF) run signoff/l1d_partition.toml --record -j $(SIGNOFF_JOBS_l1d_partition)); \
 	  echo "$$failed" > $(SIGNOFF_STEPS)/a0.failed; } & \
 	{ failed=""; \
 	  $(call signoff_step,b0-flow,$(MAKE) b0-flow b0-sources); \
 	  $(call signoff_step,b0-equiv,$(MAKE) -f flow/Makefile b0-equiv); \
-	  $(foreach l,$(LEVELS),$(call signoff_step,signoff-$(l)_b0,$(SIGNOFF) run signoff/$(l)_b0.toml --record -j $(SIGNOFF_JOBS_$(l)));) \
+	  $(call signoff_step,signoff-l1d_partition_b0,$(SIGNOFF) run signoff/l1d_partition_b0.toml --record -j $(SIGNOFF_JOBS_l1d_partition)); \
 	  echo "$$failed" > $(SIGNOFF_STEPS)/b0.failed; } & \
 	wait; \
 	failed="$$failed $$(cat $(SIGNOFF_STEPS)/a0.failed $(SIGNOFF_STEPS)/b0.failed 2>/dev/null || echo chains)"; \
 	failed="$$(echo $$failed)"; \
+	$(call signoff_step,signoff-lorgues_l1d,$(SIGNOFF) run signoff/lorgues_l1d.toml --record -j $(SIGNOFF_JOBS_lorgues_l1d)); \
+	$(call signoff_step,signoff-lorgues_l1d_b0,$(SIGNOFF) run signoff/lorgues_l1d_b0.toml --record -j $(SIGNOFF_JOBS_lorgues_l1d)); \
 	$(foreach l,$(LEVELS),$(call signoff_step,scan-sim-$(l),$(MAKE) scan-sim-$(l) $(ROUTED_NETLISTS));) \
 	$(foreach l,$(LEVELS),$(call signoff_step,reset-sim-$(l),$(MAKE) reset-sim-$(l)-rtl reset-sim-$(l)-netlist $(ROUTED_NETLISTS));) \
 	$(call signoff_step,flat-routed,$(MAKE) flat-routed); \
