@@ -61,6 +61,9 @@ b0 eco          l1d_partition    signoff   +1.03      0           +4.5       n/a
 b0 eco          both, flat       routed    -3.3       -0.01       +5.1       n/a        n/a       n/a           eco_b0.rst
 hold trim       both, flat       routed    -26.4      -0.19       +5.4       n/a        n/a       n/a           flat_attempts.rst
 flat reference  both, flat       routed    -0.9       -0.00       +5.1       n/a        n/a       n/a           flat_attempts.rst
+signoff both    l1d_partition    signoff   +0.14      0           +4.5       n/a        0         8,634         signoff_934ba2e.rst
+signoff both    l1d_partition    signoff   +1.03      0           +4.5       n/a        0         8,655         signoff_934ba2e.rst
+signoff both    lorgues_l1d      signoff   +1.36      0           +8.1       n/a        0         19,056        signoff_934ba2e.rst
 ==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
 
 DRC is not counted before detailed routing. Run "flat routed" timed the
@@ -82,4 +85,7 @@ of the B0 partition, whose routing was incremental on the A0 layout, and
 ``make flat-routed-b0`` with it inside the A0 top. Run "hold trim" timed
 its rebuilt partition flat inside the A0 top, which was not built again,
 and run "flat reference" timed the layouts of run "signoff a0" with the
-port budgets counted from the top's own registers.
+port budgets counted from the top's own registers. The rows of run
+"signoff both" give the whole sign-offs of the A0 partition, the B0
+partition (second row) and the A0 top in ``make signoff`` from a clean
+clone of that commit, on the layouts of runs "signoff a0" and "b0 eco".
