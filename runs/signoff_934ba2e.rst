@@ -19,9 +19,11 @@ then the tops' whole sign-off one at a time, each with ``--record``, the
 partitions at ``-j 4`` and the tops at ``-j 11``. Its own scripts and the
 views of both steppings come after the tops.
 
-The run had not ended when this record was written: the B0 top's whole
-sign-off had started at 05:10 and was still running, and the own scripts
-and views behind it had not started. The steps that had ended are given
+The run had not ended when this record was written, at 06:43 UTC: the B0
+top's whole sign-off had started at 05:10, and 27 of its checks had ended,
+all passing (gatesim 24 of 24 among them, with the arbiter copy check that
+now starts after reset, and frozen); routing, levels, goals and record had
+not. The own scripts and views behind it had not started. The steps that had ended are given
 below; the rest is open. ``signoff run --release`` was run on no
 configuration, since no release run has ended with every level passing.
 
@@ -50,7 +52,7 @@ b0-equiv                       PASS     eqcheck: EQUIVALENT
 signoff l1d_partition          PASS     SIGNOFF PASS, 28 passed
 signoff l1d_partition_b0       PASS     SIGNOFF PASS, 29 passed
 signoff lorgues_l1d            PASS     SIGNOFF PASS, 29 passed, levels included
-signoff lorgues_l1d_b0         open     running when recorded
+signoff lorgues_l1d_b0         open     27 checks passed, 4 not ended
 own scripts and views          open     not started when recorded
 =============================  =======  ===========================================
 
