@@ -152,7 +152,12 @@ the new sources.
   the bench and listed only in the project's simulator sources. The monitor and the starvation test therefore run in the
   project's simulator alone.
 - ``make sim-b0-two-banks`` and ``make sim-b0-bad`` were not rerun after
-  that change.
+  that change until commit be472ef (2026-12-23), at which both pass: the
+  two-bank starvation test ends in ``BENCH PASS`` with a wait of 4 cycles
+  (``remote_wait_cycles_b0_two_banks`` 4,
+  ``remote_wait_head_cycles_b0_two_banks`` 16), and the B0 bench on the A0
+  RTL fails as expected on the wait bound (``remote_wait_cycles_a0``
+  284).
 - Flat timing with the B0 partition in the A0 top (``make
   flat-routed-b0``) misses setup at SS in functional mode by 3.3 ps, on a
   core request into ``u_part1``'s store buffer entry, as A0 does. It
