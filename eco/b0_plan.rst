@@ -517,6 +517,22 @@ owner's stream. The scan shift and reset simulations, the equivalence check
 of the ECO netlist against the patched RTL, the mutant run and ``make
 model`` must pass as well.
 
+``+test=remote_burst`` joins the B0 runs and the bench of both B0 sign-off
+configurations. The mutant run of the B0 top in run "signoff release"
+(commit be472ef) left mutant 15 alive: bit 51 of the entries of
+``u_part1.g_remote[2]``'s FIFO inverted at its register's output, the
+destination's upper bit of the FIFO's last place. No test had filled that
+place, and with the fault a held entry flips in each cycle, so it is seen
+only after an odd number of cycles. In the new test each requester sends
+three bursts of four remote reads to an owner that streams local hits, the
+fourth read one, two and three cycles after the third. A copy of the RTL
+that printed each pop from the last place showed every remote FIFO of the
+four partitions full, with the last entry moving up after one cycle in 12
+pops and after two in 12. The test passes on the B0 RTL and on the
+sign-off's mutated top with no mutant chosen, and fails with mutant 15
+chosen (``no response for 3022 cycles`` for a load of core 0), both under
+the project's simulator, on the files of that mutant run.
+
 Only ``+test=starvation`` runs at ``BANKS`` = 2, with ``make
 sim-b0-two-banks`` (section 6.1), and it is the only run that reaches the
 two-phase branch of the change. ``BANKS`` is a parameter of

@@ -1,5 +1,5 @@
 # ============================================================================
-# b0_tb.patch : B0 starvation steps, owner pin monitor, arbiter assertions
+# b0_tb.patch : B0 starvation steps, remote bursts, owner pin monitor, arbiter assertions
 # ============================================================================
 
 diff -ruN a/tb/bank_arbiter_checks.sv b/tb/bank_arbiter_checks.sv
@@ -315,7 +315,7 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
  
    typedef struct {
      int          core;
-@@ -2355,51 +2503,519 @@
+@@ -2355,51 +2503,591 @@
    longint one_cycle_latency [4];
    bit     stream_answered   [longint];
    longint stream_last_answer;
@@ -410,8 +410,7 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
 +        if (banks == 4)
 +          one_cycle_wait(requester, owner, stream_lines, targets, base, sectors[distance - 1]);
 +        reads.delete();
- 
--        // one read inside the stream, granted in the cycle after its last READ
++
 +        // A0: one read inside the stream, granted in the cycle after its last READ
 +        if (stepping == "a0") begin
 +          reads.push_back(starved_read(requester, targets[base + CALIBRATION], sectors[distance - 1], STREAM_LINES));
@@ -456,7 +455,8 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
 +        if (stream_rate < lowest_rate)
 +          lowest_rate = stream_rate;
 +      end
-+
+ 
+-        // one read inside the stream, granted in the cycle after its last READ
 +      // B0: the three other cores' reads reach their heads in one cycle. Each
 +      // wait is taken up to the line leaving the owner, which is at least its
 +      // wait at the banks.
@@ -506,10 +506,9 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
 +          worst_reset_wait = reset_wait;
 +        if (reset_accept > worst_reset_accept)
 +          worst_reset_accept = reset_accept;
-       end
-     end
- 
--    $display("FIGURE remote_wait_cycles_a0 %0d", worst);
++      end
++    end
++
 +    if (stepping == "a0") begin
 +      $display("FIGURE remote_wait_cycles_a0 %0d", worst);
 +    end else if (banks == 2) begin
@@ -569,8 +568,8 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
 +        prior.push_back(u_l2.read_count(requester, lines[next]));
 +        void'(load(requester, lines[next], 4'hF, start + STREAM_LINES + i));
 +        next++;
-+      end
-+    end
+       end
+     end
 +    wait_quiet();
 +    wait_cycles(20);
 +
@@ -656,7 +655,8 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
 +                          start + STREAM_LINES + AGE_LIMIT + (meet == WRITE_SLOT ? 2 : 0));
 +    wait_quiet();
 +    wait_cycles(20);
-+
+ 
+-    $display("FIGURE remote_wait_cycles_a0 %0d", worst);
 +    taken = accept_cycle_of[read_serial];
 +    if (accept_cycle_of[store_serial] != taken + AGE_LIMIT)
 +      fail($sformatf("core %0d store taken at edge %0d, %0d cycles after core %0d's remote load, expected %0d", owner,
@@ -844,10 +844,82 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
 +    if (later_wait != AGE_LIMIT)
 +      fail($sformatf("core %0d remote read from core %0d after a reset in an aged wait waited %0d cycles, expected %0d",
 +                     requester, owner, later_wait, AGE_LIMIT));
++  endtask
++
++  // Each requester in turn sends three bursts of four remote reads to an
++  // owner that streams local hits: the first three reads one a cycle, and
++  // the last one cycle after them, then two, then three. In B0 the first read
++  // of a burst waits four cycles at the owner's banks, so the owner's queue
++  // of that group holds all four commands at once, the last for two cycles
++  // or for one before it moves up (an odd and an even count, so that a
++  // stored bit that flips in each cycle of its hold is seen too), and each
++  // moves up through every place of the queue. The data of each read are
++  // checked as in every test.
++  localparam int BURST_READS  = 4;
++  localparam int BURST_STARTS = 3;
++
++  task automatic test_remote_burst();
++    bit [39:0] stream_lines[$];
++    bit [39:0] lines[$];
++    bit [39:0] line;
++    int        serials[$];
++    int        priors[$];
++    int        requester;
++    int        offset;
++    longint    start;
++    longint    worst;
++
++    u_l2.set_latency(10);
++    worst = 0;
++    for (int owner = 0; owner < 4; owner++) begin
++      stream_lines.delete();
++      lines.delete();
++      for (int i = 0; i < STREAM_LINES; i++)
++        stream_lines.push_back(private_line(owner, 0, i));
++      for (int i = 0; i < 3 * BURST_STARTS * BURST_READS; i++)
++        lines.push_back(private_line(owner, 1, STREAM_LINES + i));
++      warm(owner, stream_lines);
++      warm(owner, lines);
++      wait_quiet();
++
++      for (int distance = 1; distance < 4; distance++) begin
++        requester = (owner + distance) % 4;
++        for (int b = 0; b < BURST_STARTS; b++) begin
++          serials.delete();
++          priors.delete();
++          start = cycle + 2;
++          for (int i = 0; i < 48; i++)
++            void'(load(owner, stream_lines[i % STREAM_LINES], 4'hF, start + i));
++          for (int k = 0; k < BURST_READS; k++) begin
++            line = lines[((distance - 1) * BURST_STARTS + b) * BURST_READS + k];
++            priors.push_back(u_l2.read_count(requester, line));
++            serials.push_back(load(requester, line, 4'hF,
++                                   start + STREAM_LINES + 4 * b + k + (k == BURST_READS - 1 ? b : 0)));
++          end
++          wait_quiet();
++          wait_cycles(20);
++          for (int k = 0; k < BURST_READS; k++) begin
++            line = lines[((distance - 1) * BURST_STARTS + b) * BURST_READS + k];
++            if (!done(serials[k])) begin
++              fail($sformatf("core %0d remote read %0d of a burst to core %0d was not answered", requester, k, owner));
++              continue;
++            end
++            expect_reads(requester, line, priors[k], 0, "remote hit in a burst under its owner's stream");
++            if (latency(serials[k]) > worst)
++              worst = latency(serials[k]);
++          end
++          offset = int'(accept_cycle_of[serials[BURST_READS - 1]] - accept_cycle_of[serials[0]]);
++          if (offset != BURST_READS - 1 + b)
++            fail($sformatf("core %0d burst to core %0d was accepted over %0d cycles, expected %0d", requester, owner,
++                           offset + 1, BURST_READS + b));
++        end
++      end
++    end
++    $display("remote bursts: worst latency %0d cycles", worst);
    endtask
  
    function automatic starved_read_t starved_read(int core, bit [39:0] line, bit [3:0] sectors, int offset);
-@@ -2434,15 +3050,20 @@
+@@ -2434,15 +3122,20 @@
      for (int i = 0; i < stream; i++)
        stream_answered[done_cycle_of[first_serial + i]] = 1;
      stream_last_answer = done_cycle_of[first_serial + stream - 1];
@@ -869,6 +941,14 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
    endtask
  
    // A read alone at its head loses each cycle of its wait to a local READ
+@@ -2615,6 +3308,7 @@
+       "reset":      test_reset();
+       "races":      test_races();
+       "starvation": test_starvation();
++      "remote_burst": test_remote_burst();
+       "random":     test_random();
+       default:      fail($sformatf("unknown test '%s'", test_name));
+     endcase
 diff -ruN a/tb/owner_pins.sv b/tb/owner_pins.sv
 --- a/tb/owner_pins.sv
 +++ b/tb/owner_pins.sv

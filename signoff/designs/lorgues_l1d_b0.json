@@ -81,7 +81,8 @@
       "+test=reset",
       "+test=races",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=remote_burst"
     ]
   },
   "spec": "doc/specification.rst",
