@@ -518,7 +518,7 @@ of the ECO netlist against the patched RTL, the mutant run and ``make
 model`` must pass as well.
 
 ``+test=remote_burst`` joins the B0 runs and the bench of both B0 sign-off
-configurations. The mutant run of the B0 top in run "signoff release"
+configurations. The mutant run of the B0 top in run "release 1.0"
 (commit be472ef) left mutant 15 alive: bit 51 of the entries of
 ``u_part1.g_remote[2]``'s FIFO inverted at its register's output, the
 destination's upper bit of the FIFO's last place. No test had filled that
@@ -531,7 +531,12 @@ four partitions full, with the last entry moving up after one cycle in 12
 pops and after two in 12. The test passes on the B0 RTL and on the
 sign-off's mutated top with no mutant chosen, and fails with mutant 15
 chosen (``no response for 3022 cycles`` for a load of core 0), both under
-the project's simulator, on the files of that mutant run.
+the project's simulator, on the files of that mutant run. The sign-off's
+mutant run of the B0 top at commit e365bd6 (``signoff run
+signoff/lorgues_l1d_b0.toml --only mutants``, same draw) caught mutant 15
+with ``+test=remote_burst`` and 100% of all mutants and 90% of the control
+ones, survivors 94 and 97 as in A0; its bench check on the B0 partition's
+configuration passed 16 of 16 runs, this one among them.
 
 Only ``+test=starvation`` runs at ``BANKS`` = 2, with ``make
 sim-b0-two-banks`` (section 6.1), and it is the only run that reaches the
