@@ -44,7 +44,7 @@ load pins moved to partner nets              13
 sinks left to the last round                 18
 cells added by the patch                     157
 cells removed by the patch                   46
-proof rounds (eqcheck), patterns fed back    2, 17
+proof rounds, patterns fed back              2, 17
 ===========================================  ==========
 
 The first proof found differences that the random words had passed, on
@@ -90,8 +90,8 @@ new flip-flops                              on existing clock     12 on one exis
                                             leaves and chains     existing chains
 grant                                       one cycle             no register on the grant path,
                                                                   ``make sim-b0`` passes
-proof                                       equivalent to the     eqcheck and the sign-off's equiv
-                                            patched RTL           pass
+proof                                       equivalent to the     equivalence checker and the
+                                            patched RTL           sign-off's equiv pass
 ==========================================  ====================  ==================================
 
 The figures of the partition before and after the ECO are given in the
@@ -101,7 +101,7 @@ the B0 partition's, both of this round.
 ==========================================  ==============  ==============
 Figure                                      A0              B0
 ==========================================  ==============  ==============
-Verdict of the whole sign-off              SIGNOFF PASS    SIGNOFF PASS
+Verdict of the whole sign-off               SIGNOFF PASS    SIGNOFF PASS
 Checks passed                               28              29
 Setup at SS, func                           +0.14 ps        +1.03 ps
 Hold at FF, func                            +4.46 ps        +4.47 ps

@@ -64,6 +64,11 @@ flat reference  both, flat       routed    -0.9       -0.00       +5.1       n/a
 signoff both    l1d_partition    signoff   +0.14      0           +4.5       n/a        0         8,634         signoff_934ba2e.rst
 signoff both    l1d_partition    signoff   +1.03      0           +4.5       n/a        0         8,655         signoff_934ba2e.rst
 signoff both    lorgues_l1d      signoff   +1.36      0           +8.1       n/a        0         19,056        signoff_934ba2e.rst
+release 1.0     l1d_partition    signoff   +0.14      0           +4.5       n/a        0         8,634         signoff_be472ef.rst
+release 1.0     l1d_partition    signoff   +1.03      0           +4.5       n/a        0         8,655         signoff_be472ef.rst
+release 1.0     lorgues_l1d      signoff   +1.36      0           +8.1       n/a        0         19,056        signoff_be472ef.rst
+release 1.0     lorgues_l1d      signoff   +1.46      0           +8.1       n/a        0         19,056        signoff_be472ef.rst
+release 1.0     both, flat       routed    -0.9       -0.00       +5.1       n/a        n/a       n/a           signoff_be472ef.rst
 ==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
 
 DRC is not counted before detailed routing. Run "flat routed" timed the
@@ -88,4 +93,8 @@ and run "flat reference" timed the layouts of run "signoff a0" with the
 port budgets counted from the top's own registers. The rows of run
 "signoff both" give the whole sign-offs of the A0 partition, the B0
 partition (second row) and the A0 top in ``make signoff`` from a clean
-clone of that commit, on the layouts of runs "signoff a0" and "b0 eco".
+clone of that commit, on the layouts of runs "signoff a0" and "b0 eco". The rows of run
+"release 1.0" give the whole sign-offs of the A0 partition, the B0
+partition, the A0 top and the B0 top, in that order, and the A0 flat
+timing, in ``make signoff`` from a clean clone of commit be472ef, on the
+same layouts.

@@ -40,7 +40,7 @@ on both A0 levels.
 2 Steps that ended
 ==================
 
-Summary lines as the target wrote them (``runs/make_signoff_934ba2e.txt``
+Summary lines as the target wrote them (``tools/logs/make_signoff_934ba2e.txt``
 holds the whole summary file as it stood):
 
 =============================  =======  ===========================================
@@ -48,7 +48,7 @@ Step                           Result   Last line
 =============================  =======  ===========================================
 flow                           PASS     both A0 levels to GDS (25 minutes)
 b0-flow                        PASS     B0 ECO, proved in its second patch round
-b0-equiv                       PASS     eqcheck: EQUIVALENT
+b0-equiv                       PASS     equivalence checker: equivalent
 signoff l1d_partition          PASS     SIGNOFF PASS, 28 passed
 signoff l1d_partition_b0       PASS     SIGNOFF PASS, 29 passed
 signoff lorgues_l1d            PASS     SIGNOFF PASS, 29 passed, levels included
