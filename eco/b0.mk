@@ -26,8 +26,7 @@ b0-sources: $(B0_DIR)/sim.f
 # ----------------------------------------------------------------------------
 # The bench on the B0 sources: the runs of make sim, logs under build/b0/sim
 # ----------------------------------------------------------------------------
-# with the remote bursts, which only the B0 bench has
-B0_SIM_LOGS    := $(addprefix $(B0_DIR)/sim/,$(addsuffix .log,$(SIM_RUNS) test=remote_burst))
+B0_SIM_LOGS    := $(addprefix $(B0_DIR)/sim/,$(addsuffix .log,$(SIM_RUNS)))
 
 sim-b0: $(B0_SIM_LOGS)
 	@grep -h -E "^FIGURE|^BENCH" $^

@@ -517,26 +517,32 @@ owner's stream. The scan shift and reset simulations, the equivalence check
 of the ECO netlist against the patched RTL, the mutant run and ``make
 model`` must pass as well.
 
-``+test=remote_burst`` joins the B0 runs and the bench of both B0 sign-off
-configurations. The mutant run of the B0 top in run "release 1.0"
-(commit be472ef) left mutant 15 alive: bit 51 of the entries of
-``u_part1.g_remote[2]``'s FIFO inverted at its register's output, the
-destination's upper bit of the FIFO's last place. No test had filled that
-place, and with the fault a held entry flips in each cycle, so it is seen
-only after an odd number of cycles. In the new test each requester sends
-three bursts of four remote reads to an owner that streams local hits, the
-fourth read one, two and three cycles after the third. A copy of the RTL
-that printed each pop from the last place showed every remote FIFO of the
-four partitions full, with the last entry moving up after one cycle in 12
-pops and after two in 12. The test passes on the B0 RTL and on the
-sign-off's mutated top with no mutant chosen, and fails with mutant 15
-chosen (``no response for 3022 cycles`` for a load of core 0), both under
-the project's simulator, on the files of that mutant run. The sign-off's
-mutant run of the B0 top at commit e365bd6 (``signoff run
-signoff/lorgues_l1d_b0.toml --only mutants``, same draw) caught mutant 15
-with ``+test=remote_burst`` and 100% of all mutants and 90% of the control
-ones, survivors 94 and 97 as in A0; its bench check on the B0 partition's
-configuration passed 16 of 16 runs, this one among them.
+In the B0 bench, ``+test=remote`` ends with remote bursts
+(``test_remote_burst``, also run alone as ``+test=remote_burst``). The
+mutant run of the B0 top in run "release 1.0" (commit be472ef) left mutant
+15 alive: bit 51 of the entries of ``u_part1.g_remote[2]``'s FIFO inverted
+at its register's output, the destination's upper bit of the FIFO's last
+place. No test had filled that place, and with the fault a held entry
+flips in each cycle, so it is seen only after an odd number of cycles. In
+the bursts each requester sends three bursts of four remote reads to an
+owner that streams local hits, the fourth read one, two and three cycles
+after the third. A copy of the RTL that printed each pop from the last
+place showed every remote FIFO of the four partitions full, with the last
+entry moving up after one cycle in 12 pops and after two in 12. Under the
+project's simulator, on the files of that mutant run, the bursts pass with
+no mutant chosen and fail with mutant 15 chosen (``no response for 3022
+cycles`` for a load of core 0), alone and at the end of ``+test=remote``.
+
+The bursts first ran as a thirteenth run of the sign-off bench (commit
+e365bd6). Its mutant run of the B0 top caught mutant 15, but the whole
+sign-off of the B0 partition then failed its design check (``bench/runs:
+13 runs (at most 12)``), so the bursts moved into ``+test=remote`` and the
+bench keeps its twelve runs. The sign-off's mutant run of the B0 top with
+the bursts in ``+test=remote`` (``signoff run signoff/lorgues_l1d_b0.toml
+--only mutants``, same draw) caught mutant 15 with ``+test=remote``, 100%
+of all mutants and 90% of the control ones, survivors 94 and 97 as in A0,
+and the design and bench checks of the B0 partition's configuration pass
+with it (``--only design,bench``).
 
 Only ``+test=starvation`` runs at ``BANKS`` = 2, with ``make
 sim-b0-two-banks`` (section 6.1), and it is the only run that reaches the

@@ -941,7 +941,22 @@ diff -ruN a/tb/lorgues_l1d_tb.sv b/tb/lorgues_l1d_tb.sv
    endtask
  
    // A read alone at its head loses each cycle of its wait to a local READ
-@@ -2615,6 +3308,7 @@
+@@ -2606,7 +3299,13 @@
+     case (test_name)
+       "workload":   test_workload();
+       "latency":    test_latency();
+-      "remote":     test_remote();
++      // B0: the remote bursts follow the remote hits, within the sign-off's
++      // count of bench runs
++      "remote":     begin
++                      test_remote();
++                      wait_quiet();
++                      test_remote_burst();
++                    end
+       "miss":       test_miss();
+       "store":      test_store();
+       "mixed":      test_mixed();
+@@ -2615,6 +3314,7 @@
        "reset":      test_reset();
        "races":      test_races();
        "starvation": test_starvation();

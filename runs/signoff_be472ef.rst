@@ -128,14 +128,19 @@ top leaves as well (README, mutants table), and 15, which is new. Mutant
 at its register's output, the destination's upper bit in the FIFO's last
 place. No test had filled that place, and since the fault makes a held
 entry flip in each cycle, it shows only after an odd number of cycles.
-Commit e365bd6, after this run, adds ``+test=remote_burst`` to the B0
-bench (``eco/b0_plan.rst``, section 6.3); with the files of this run's
-mutant run, under the project's simulator, the test passes with no mutant
-chosen and fails with mutant 15. The sign-off's mutant run of the B0 top
-at that commit (``--only mutants``, same draw) caught mutant 15 with the
-new test, 100% of all mutants and 90% of the control ones, and the bench
-check of the B0 partition's configuration passed 16 of 16 runs. The whole
-sign-offs of this record ran before that commit.
+After this run the B0 bench gained remote bursts at the end of
+``+test=remote`` (``eco/b0_plan.rst``, section 6.3). With the files of this
+run's mutant run, under the project's simulator, they pass with no mutant
+chosen and fail with mutant 15. A first version ran them as a thirteenth
+bench run (commit e365bd6): the sign-off's mutant run of the B0 top then
+caught mutant 15 (100% of all mutants, 90% of the control ones), but the
+whole sign-off of the B0 partition at that commit failed its design check
+on 13 bench runs, the most being 12 (29 checks passed, design failed).
+The whole sign-offs of this record ran before either change. The sign-off's
+mutant run of the B0 top with the bursts in ``+test=remote`` (``signoff run
+signoff/lorgues_l1d_b0.toml --only mutants``, same draw) caught mutant 15
+with ``+test=remote``, 100% of all mutants and 90% of the control ones,
+survivors 94 and 97 as in A0.
 
 The slack, power and IR figures rest on the SRAMs' typical-only views and
 are estimates, as the README says.
@@ -169,6 +174,8 @@ record.
 - The flat setup miss across both levels (A0 -0.9 ps, B0 -0.1 ps at SS),
   which stands in ``signoff/pending`` with three attempts
   (``runs/flat_attempts.rst``).
-- The B0 bench gained ``+test=remote_burst`` after this run (commit
-  e365bd6); no whole sign-off of a B0 configuration has run with it, only
-  the B0 top's mutants check and the B0 partition's bench check.
+- The B0 bench gained the remote bursts after this run; no whole sign-off
+  of a B0 configuration has passed with them: the B0 partition's at commit
+  e365bd6 failed its design check on 13 bench runs, which the bursts'
+  move into ``+test=remote`` answers (design and bench checks pass with
+  it), with no whole run since.

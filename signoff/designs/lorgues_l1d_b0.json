@@ -81,8 +81,7 @@
       "+test=reset",
       "+test=races",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=remote_burst"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
