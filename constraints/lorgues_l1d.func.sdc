@@ -108,12 +108,17 @@ set_output_delay {*}$hclk_edge -min 0   $scan_out_hclk
 # Resets
 # ----------------------------------------------------------------------------
 # rst_n and hresetn assert asynchronously and are released through
-# two-stage reset synchronizers: rst_n through the spine's and one beside
-# each core ready port, hresetn through its own. Only the synchronizers see
-# them, so the bound is one period of their clock and no hold check applies.
-# The bound names the synchronizers, the pins' only loads while test_mode
-# is low.
-set clk_reset_sync  [get_cells {u_clk_reset_sync.stage* u_core*_reset_sync.stage*}]
+# two-stage reset synchronizers: rst_n through the spine's, one beside each
+# core ready port and one beside the L2 link's ports, hresetn through its
+# own. Only the synchronizers see them, so the bound is one period of their
+# clock and no hold check applies. The bound names the synchronizers, the
+# pins' only loads while test_mode is low. The paths from rst_n through the
+# synchronizers' asynchronous clear to cK_req_ready, l2_link_reset,
+# l2_req_valid and l2_rsp_credit act only at the assertion of the reset,
+# which is asynchronous, and have no bound; the release reaches those ports
+# from the synchronizers' second stage, a clk register timed against the
+# port's output delay.
+set clk_reset_sync  [get_cells {u_clk_reset_sync.stage* u_core*_reset_sync.stage* u_link_reset_sync.stage*}]
 set hclk_reset_sync [get_cells u_hclk_reset_sync.stage*]
 set_max_delay $clk_period  -ignore_clock_latency -from [get_ports rst_n]   -to $clk_reset_sync
 set_false_path -hold -from [get_ports rst_n]

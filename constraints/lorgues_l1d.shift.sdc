@@ -106,9 +106,10 @@ set_output_delay {*}$hclk_edge -min 0    $scan_out_hclk
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# rst_n and hresetn assert asynchronously and are released through a
-# two-stage reset synchronizer each. Only the synchronizers see them, so the
-# bound is one period of their clock and no hold check applies.
+# rst_n and hresetn are held high during shift (integration notes, section
+# 6). With test_mode at 1 each synchronizer passes its pin to every reset
+# load, so these bounds and the hold exception reach every reset load; they
+# stand because neither pin changes while the chains shift.
 set_max_delay $clk_period  -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]

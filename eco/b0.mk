@@ -42,27 +42,30 @@ $(B0_DIR)/sim/%.log: $(B0_DIR)/sim.f FORCE | b0-rtl-patch
 	-@$(call run_sim,$(subst +, +,+$*),$@)
 
 # ----------------------------------------------------------------------------
-# The starvation test at BANKS = 2
+# The tests with bounds for BANKS = 2
 # ----------------------------------------------------------------------------
-# The top takes the partitions' default BANKS, which this copy sets to 2, so
-# that the arbiter's two-phase branch runs. Only +test=starvation has bounds
-# for two banks.
+# The top passes its BANKS to the partitions and to the spine, and this copy
+# sets its default to 2, so that the arbiter's two-phase branch runs and the
+# RSLOT waits for the owner's two-cycle remote read. The starvation test,
+# the latency test (remote hit 13 cycles, local hit 10) and the remote test
+# run with +banks=2, which the testbench holds to the build's BANKS.
 B0_TWO_BANKS   := $(B0_DIR)/two_banks
+TWO_BANKS_TESTS := starvation latency remote
 
 $(B0_TWO_BANKS)/sim.f: $(B0_SRC)/.patched
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@cp -r $(B0_SRC) $(@D)/src
-	@sed -i -E 's/^(  parameter int BANKS = )4$$/\12/' $(@D)/src/rtl/partition/l1d_partition.sv
-	@grep -q '^  parameter int BANKS = 2$$' $(@D)/src/rtl/partition/l1d_partition.sv || \
-	  { echo "FAIL the partition's BANKS default was not set to 2"; exit 1; }
+	@sed -i -E 's/^(  parameter int BANKS = )4$$/\12/' $(@D)/src/rtl/top/lorgues_l1d.sv
+	@grep -q '^  parameter int BANKS = 2$$' $(@D)/src/rtl/top/lorgues_l1d.sv || \
+	  { echo "FAIL the top's BANKS default was not set to 2"; exit 1; }
 	sed -E 's#^(rtl|tb)/#$(@D)/src/\1/#' $(@D)/src/tb/sim.f > $@
 
 sim-b0-two-banks: SIM_FILES := $(B0_TWO_BANKS)/sim.f
 sim-b0-two-banks: $(B0_TWO_BANKS)/sim.f | b0-rtl-patch
-	-@$(call run_sim,+test=starvation +banks=2,$(B0_TWO_BANKS)/starvation.log)
-	@grep -h -E "^FIGURE|^BENCH" $(B0_TWO_BANKS)/starvation.log
-	@grep -q "^BENCH PASS" $(B0_TWO_BANKS)/starvation.log
+	-@$(foreach t,$(TWO_BANKS_TESTS),$(call run_sim,+test=$(t) +banks=2,$(B0_TWO_BANKS)/$(t).log);)
+	@grep -h -E "^FIGURE|^BENCH" $(addprefix $(B0_TWO_BANKS)/,$(addsuffix .log,$(TWO_BANKS_TESTS)))
+	@! grep -L "^BENCH PASS" $(addprefix $(B0_TWO_BANKS)/,$(addsuffix .log,$(TWO_BANKS_TESTS))) | grep .
 
 .PHONY: sim-b0-two-banks
 

@@ -2,7 +2,9 @@
 # lorgues_l1d.mk : settings of the cluster top
 # ============================================================================
 
-# The partition is a black box: its views once written, its RTL ports before
+# The partition is a black box: its views once written, its RTL ports before.
+# Its RTL is read in both cases, so that the top can pass BANKS to it; once
+# the views are written the library cell takes the place of that text.
 PART_LIB                 := $(wildcard build/l1d_partition/views/l1d_partition_ss.lib)
 PART_LEF                 := $(wildcard build/l1d_partition/views/l1d_partition.lef)
 PART_LIB_FF              := $(wildcard build/l1d_partition/views/l1d_partition_ff.lib)
@@ -14,9 +16,9 @@ lorgues_l1d_RTL          := rtl/common/l1d_pkg.sv \
                             rtl/common/sync_2ff.sv \
                             rtl/common/reset_sync.sv \
                             rtl/common/sram_64x256.sv \
-                            $(if $(PART_LIB),,rtl/partition/l1d_partition.sv) \
+                            rtl/partition/l1d_partition.sv \
                             $(sort $(wildcard rtl/top/*.sv))
-lorgues_l1d_BLACKBOXES   := $(if $(PART_LIB),,l1d_partition)
+lorgues_l1d_BLACKBOXES   := l1d_partition
 lorgues_l1d_RESETS       := rst_n hresetn
 lorgues_l1d_BLOCK_LIBS   := $(PART_LIB)
 lorgues_l1d_BLOCK_LIBS_FF := $(PART_LIB_FF)

@@ -132,7 +132,7 @@ reason = "the configuration port takes every transfer as single and unprotected,
 
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[2*]", "ahb_hwdata[3*]"]
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the configuration registers hold 16 bits, so the upper half of the write data is not stored"
 
 [[allow]]
@@ -152,7 +152,7 @@ reason = "every configuration access completes with an OKAY response"
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "asserted at once and released through two-stage synchronizers on clk, the spine's and one beside each core ready gate"
+reason = "asserted at once and released through two-stage synchronizers on clk, the spine's, one beside each core ready gate and one beside the L2 link's ports"
 
 [[crossing]]
 scheme = "reset"

@@ -257,10 +257,11 @@ module l2_model
     rsp_valid  <= 1'b0;
 
     if (!active || link_reset !== 1'b0) begin
-      // a request register loaded before the reset may still show for one edge
       reset_cycles++;
-      if (active && link_reset === 1'b1 && req_valid === 1'b1 && reset_cycles > 1)
-        fail($sformatf("cycle %0d: L2 request while the link is in reset", cycle));
+      if (active && link_reset === 1'b1 && req_valid !== 1'b0)
+        fail($sformatf("cycle %0d: l2_req_valid is %b while the link is in reset", cycle, req_valid));
+      if (active && link_reset === 1'b1 && rsp_credit !== 1'b0)
+        fail($sformatf("cycle %0d: l2_rsp_credit is %b while the link is in reset", cycle, rsp_credit));
       if (active && link_reset !== 1'b1)
         fail($sformatf("cycle %0d: l2_link_reset is unknown", cycle));
       drop_link();

@@ -261,6 +261,7 @@ module lorgues_l1d_tb;
   longint         load_responses  [4];
   longint         store_acks      [4];
   longint         first_accept_after_reset;
+  int             bank_count;
   int             local_hit_bound;
   int             remote_hit_bound;
   int             remote_beats_bound;
@@ -415,6 +416,19 @@ module lorgues_l1d_tb;
       end
     end
   endfunction
+
+  // Specification, section 2.2, and interface, section 7.3: the link reset
+  // is high from the assertion of rst_n, and the cluster sends nothing while
+  // it is, so L2 sees no request and no credit at any edge at which rst_n is
+  // low. rst_n changes only a quarter period after a rising edge, so the
+  // values here are those of the next rising edge.
+  always @(negedge clk) begin
+    #(SAMPLE_DELAY);
+    if (judging && rst_n === 1'b0 &&
+        (l2_link_reset !== 1'b1 || l2_req_valid !== 1'b0 || l2_rsp_credit !== 1'b0))
+      fail($sformatf("cycle %0d: rst_n is low but l2_link_reset is %b, l2_req_valid %b and l2_rsp_credit %b",
+                     cycle, l2_link_reset, l2_req_valid, l2_rsp_credit));
+  end
 
   always @(negedge clk) begin
     #(SAMPLE_DELAY);
@@ -834,7 +848,8 @@ module lorgues_l1d_tb;
   endtask
 
   // The owner stores to another line of its own, in a bank that the remote
-  // read does not use, with the store taken 3 cycles before to 1 cycle after
+  // read does not use (with two banks, the remote load asks only for the
+  // two sectors of the other bank), with the store taken 3 cycles before to 1 cycle after
   // the remote load. As the remote command arrives, the STORE is then in its
   // write, between its read and write, in the command FIFO, on lc_ at the
   // same edge, or not yet sent. None of these holds the read (R15), so every
@@ -867,7 +882,8 @@ module lorgues_l1d_tb;
 
           start        = cycle + 2;
           prior        = u_l2.read_count(core, line);
-          serial       = load(core, line, 4'hF & ~(4'b0001 << sector), start + 3);
+          serial       = load(core, line, bank_count == 4 ? 4'hF & ~(4'b0001 << sector)
+                                                       : 4'hF & ~(4'b0011 << (sector & 2)), start + 3);
           store_serial = store(owner, stored, sector, random_strobe(), start + 3 + offset);
           wait_done(serial, "remote hit beside an owner store");
           wait_quiet();
@@ -2560,15 +2576,21 @@ module lorgues_l1d_tb;
       stall_cycles = 3000;
     void'($value$plusargs("max_errors=%d", max_errors));
 
-    // Required hit latencies without contention, at the planned BANKS = 4
+    // Hit latencies without contention: the required ones at the planned
+    // BANKS = 4, and at BANKS = 2, with +banks=2 on a build with two banks,
+    // the design's figures of specification section 5.1, one cycle more
+    if (!$value$plusargs("banks=%d", bank_count))
+      bank_count = 4;
+    if (bank_count != dut.BANKS)
+      fail($sformatf("+banks=%0d on a build with BANKS = %0d", bank_count, dut.BANKS));
     if (!$value$plusargs("local_hit_bound=%d", local_hit_bound))
-      local_hit_bound = 9;
+      local_hit_bound = bank_count == 4 ? 9 : 10;
     if (!$value$plusargs("remote_hit_bound=%d", remote_hit_bound))
-      remote_hit_bound = 12;
+      remote_hit_bound = bank_count == 4 ? 12 : 13;
 
     // A remote line one L2 beat late misses its RSLOT and is answered by its FILL
     if (!$value$plusargs("remote_beats_bound=%d", remote_beats_bound))
-      remote_beats_bound = 24;
+      remote_beats_bound = bank_count == 4 ? 24 : 26;
 
     random          = new(seed);
     reference_model = new();

@@ -5,7 +5,9 @@
 module dispatch
   import l1d_pkg::*;
 #(
-  parameter int CORE = 0
+  parameter int CORE  = 0,
+  // Sector banks of each partition, 4 or 2
+  parameter int BANKS = 4
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -408,7 +410,7 @@ module dispatch
   assign stack_take    = stack_ready && !fill_valid && !rslot_due && lc_avail_1;
   assign stream_free   = !rslot_due && !fill_valid && !stack_ready && lc_avail_1;
 
-  // A remote hit pays now for its RSLOT three cycles later.
+  // A remote hit pays now for its RSLOT, RSLOT_DELAY cycles later.
   assign remote_stream = (fill_take || stack_take) ? lc_avail_2 : lc_avail_1;
 
   // Remote command credits
@@ -703,8 +705,10 @@ module dispatch
   // ==========================================================================
   // The RSLOT enters the stream three edges after the verdict, so that it
   // reaches the partition's return stage in the cycle the remote line lands
-  // in the fill slot, after the crossbar's lane register.
-  localparam int RSLOT_DELAY = 3;
+  // in the fill slot, after the crossbar's lane register. With two banks the
+  // owner's remote read takes two bank cycles and its line lands one edge
+  // later, and so does the RSLOT.
+  localparam int RSLOT_DELAY = (BANKS == 2) ? 4 : 3;
 
   logic               rslot_q         [RSLOT_DELAY];
   logic [SLOT_W-1:0]  rslot_q_slot    [RSLOT_DELAY];

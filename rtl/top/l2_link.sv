@@ -7,6 +7,8 @@ module l2_link
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  // Low at once with rst_n, from the link's own reset synchronizer
+  input  logic                         link_rst_n,
 
   // Miss queue heads, core K in bits [K*W +: W]
   input  logic [CORES-1:0]             mq_valid,
@@ -64,9 +66,16 @@ module l2_link
   // ==========================================================================
   // Link reset
   // ==========================================================================
+  // The registers take the synchronized reset at the first clk edge after
+  // rst_n falls, so the link reset, the request valid and the response
+  // credit are gated with the link's own synchronizer, whose output falls as
+  // soon as rst_n does: L2 sees the link in reset, and no transfer, at every
+  // edge at which rst_n is low.
   logic link_reset;
   logic buffer_empty;
   logic response_valid;
+  logic request_valid;
+  logic response_credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,7 +86,9 @@ module l2_link
     end
   end
 
-  assign l2_link_reset = link_reset;
+  assign l2_link_reset = link_reset || !link_rst_n;
+  assign l2_req_valid  = request_valid && link_rst_n;
+  assign l2_rsp_credit = response_credit && link_rst_n;
   assign link_ready    = !link_reset;
 
   // ==========================================================================
@@ -182,15 +193,15 @@ module l2_link
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_req_valid   <= 1'b0;
+      request_valid  <= 1'b0;
       l2_req_write   <= 1'b0;
       l2_req_sectors <= '0;
       l2_req_tag     <= '0;
       stack_valid    <= '0;
     end
     else begin
-      l2_req_valid <= send;
-      stack_valid  <= mq_pop & mq_write;
+      request_valid <= send;
+      stack_valid   <= mq_pop & mq_write;
       if (send) begin
         l2_req_write   <= chosen_write;
         l2_req_sectors <= chosen_sectors;
@@ -315,10 +326,10 @@ module l2_link
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_rsp_credit <= 1'b0;
+      response_credit <= 1'b0;
     end
     else begin
-      l2_rsp_credit <= give_credit;
+      response_credit <= give_credit;
     end
   end
 

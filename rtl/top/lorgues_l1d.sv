@@ -2,7 +2,10 @@
 // lorgues_l1d.sv : cluster L1 data cache top, spine and four partitions
 // ============================================================================
 
-module lorgues_l1d (
+module lorgues_l1d #(
+  // Sector banks of each partition, 4 or 2, as the partitions were built
+  parameter int BANKS = 4
+) (
   // Core 0 request
   input  logic          c0_req_valid,
   output logic          c0_req_ready,
@@ -179,6 +182,20 @@ module lorgues_l1d (
   assign c2_req_ready = part_req_ready[2] && ready_rst_n[2];
   assign c3_req_ready = part_req_ready[3] && ready_rst_n[3];
 
+  // L2 link
+  // The link reset, the request valid and the response credit leave from
+  // registers that take the reset one edge late, so l2_link gates them with
+  // a reset of its own that asserts at once, from a synchronizer beside the
+  // link's ports, clear of the spine's reset tree.
+  logic link_rst_n;
+
+  reset_sync u_link_reset_sync (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .rst_in_n  (rst_n),
+    .rst_out_n (link_rst_n)
+  );
+
   // ==========================================================================
   // Spine nets, core K in bits [K*W +: W]
   // ==========================================================================
@@ -301,7 +318,9 @@ module lorgues_l1d (
   // ==========================================================================
   // Spine
   // ==========================================================================
-  spine_core u_spine (
+  spine_core #(
+    .BANKS (BANKS)
+  ) u_spine (
     .clk              (clk),
     .rst_n            (rst_sync_n),
     .test_enable      (test_enable),
@@ -357,6 +376,7 @@ module lorgues_l1d (
   l2_link u_l2_link (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .link_rst_n     (link_rst_n),
     .mq_valid       (mq_valid),
     .mq_write       (mq_write),
     .mq_addr        (mq_addr),
@@ -420,7 +440,9 @@ module lorgues_l1d (
   // ==========================================================================
   // Partitions
   // ==========================================================================
-  l1d_partition u_part0 (
+  l1d_partition #(
+    .BANKS (BANKS)
+  ) u_part0 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
@@ -477,7 +499,9 @@ module lorgues_l1d (
     .fc_returned    (p_fc_returned[0])
   );
 
-  l1d_partition u_part1 (
+  l1d_partition #(
+    .BANKS (BANKS)
+  ) u_part1 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
@@ -534,7 +558,9 @@ module lorgues_l1d (
     .fc_returned    (p_fc_returned[1])
   );
 
-  l1d_partition u_part2 (
+  l1d_partition #(
+    .BANKS (BANKS)
+  ) u_part2 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
@@ -591,7 +617,9 @@ module lorgues_l1d (
     .fc_returned    (p_fc_returned[2])
   );
 
-  l1d_partition u_part3 (
+  l1d_partition #(
+    .BANKS (BANKS)
+  ) u_part3 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),

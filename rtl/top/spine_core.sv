@@ -4,7 +4,10 @@
 
 module spine_core
   import l1d_pkg::*;
-(
+#(
+  // Sector banks of each partition, 4 or 2
+  parameter int BANKS = 4
+) (
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              test_enable,
@@ -287,7 +290,8 @@ module spine_core
     );
 
     dispatch #(
-      .CORE (k)
+      .CORE  (k),
+      .BANKS (BANKS)
     ) u_dispatch (
       .clk               (clk),
       .rst_n             (rst_n),
