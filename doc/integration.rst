@@ -20,6 +20,10 @@ Port          Provide                Notes
                                      against it at the block's pins.
 ``hclk``      400 MHz                Fabric clock, asynchronous to ``clk``. It must run
                                      for the configuration registers to take effect.
+                                     It may stop once ``hresetn`` has been held low for
+                                     four of its cycles. While it is stopped, the ``clk``
+                                     side goes on with the configuration that it holds,
+                                     and the registers take effect once it runs again.
 ``rst_n``     active low             Asserted at any time, released at any time. It is
                                      synchronized inside.
 ``hresetn``   active low             As ``rst_n``, for the ``hclk`` domain.
@@ -72,8 +76,10 @@ Ports                            Clock     Input delay     Output delay
 
 The block's clock insertion delay on ``clk`` is given in its timing views,
 and is to be measured at the top's clock tree synthesis. The paths from
-``rst_n`` to ``cK_req_ready`` and ``l2_link_reset`` are asynchronous at
-assertion and are not timed.
+``rst_n`` to ``cK_req_ready``, ``l2_link_reset``, ``l2_req_valid`` and
+``l2_rsp_credit`` are asynchronous at assertion and are not timed; their
+release leaves from a reset synchronizer's register and is timed with the
+port's output delay.
 
 The pins lie on the sides listed in the following table. Their exact
 positions are in the LEF view.
@@ -94,8 +100,8 @@ The block is brought up in the following order.
 
 1. Start ``clk`` and ``hclk``.
 2. Assert ``rst_n`` and ``hresetn`` for at least four cycles of each clock.
-   ``cK_req_ready`` falls and ``l2_link_reset`` rises as soon as ``rst_n``
-   is asserted.
+   ``cK_req_ready``, ``l2_req_valid`` and ``l2_rsp_credit`` fall and
+   ``l2_link_reset`` rises as soon as ``rst_n`` is asserted.
 3. Release both resets, in either order.
 4. ``cK_req_ready`` rises at the fourth or fifth ``clk`` edge after the
    release of ``rst_n`` (two synchronizer stages, the partition's reset
@@ -154,7 +160,7 @@ L2 must meet the following conditions.
 
 The block has full scan with 20 chains, listed in the following table. In
 test, ``test_mode`` is high, ``scan_en`` is high during shift, and
-``rst_n`` and ``hresetn`` are held high. The six reset synchronizers are
+``rst_n`` and ``hresetn`` are held high. The seven reset synchronizers are
 not on any chain.
 
 ================  ========  =================================================

@@ -113,7 +113,8 @@ Port               Dir  Width  Function
 2 Ports of l1d_partition
 ========================
 
-The partition has the parameter ``BANKS`` (default 4). Its clock, reset and
+The partition has the parameter ``BANKS`` (default 4), which the top sets
+from its own ``BANKS`` (default 4). Its clock, reset and
 test ports are ``clk``, ``rst_n`` (synchronous, from the top's
 synchronizer), ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and
 ``scan_out[3:0]``. The partition registers ``rst_n`` at its pin, so it enters
@@ -382,7 +383,9 @@ The cluster sends a request only while it holds a request credit, one per
 request, and holds none after reset. L2 gives credits with
 ``l2_req_credit`` pulses, with at most eight outstanding. Requests leave in
 dispatch order over all four cores, and requests dispatched in the same
-cycle by core number (R7). The ``l2_req_`` ports come from flip-flops.
+cycle by core number (R7). The ``l2_req_`` ports come from flip-flops;
+``l2_req_valid`` is gated with the link's reset synchronizer, so that it
+is low from the assertion of ``rst_n``.
 ``l2_req_valid``, ``l2_req_write``, ``l2_req_sectors`` and ``l2_req_tag``
 are reset; ``l2_req_addr``, ``l2_req_wdata`` and ``l2_req_wstrb`` are not,
 and are unknown until the first request.
@@ -416,7 +419,8 @@ behind a write to the same bytes returns the written data.
 ``l2_link_reset`` rises in the cycle in which ``rst_n`` is asserted, and
 falls at the first ``clk`` edge after the top's synchronized reset is
 released. The reset has emptied the response buffer by then. While it is
-high the cluster sends nothing and ignores ``l2_rsp_valid`` and
+high the cluster sends nothing, with ``l2_req_valid`` and
+``l2_rsp_credit`` low from the assertion of ``rst_n``, and ignores ``l2_rsp_valid`` and
 ``l2_req_credit``, and L2 must drop all responses that it owes and take its
 request credits as returned. The link then starts as listed in the
 following table.
@@ -440,8 +444,9 @@ asks the ``hclk`` side for the register values, which arrive as a change.
 Each change crosses by a four-phase request and acknowledgement handshake
 through two-stage synchronizers, which is correct only while ``clk`` is
 faster than ``hclk``. ``STATUS`` [0] is 1 from the write that starts a
-change until the ``clk`` side reports it applied, and from the end of a
-``clk`` reset until the fetched registers have been applied. After
+change until the ``clk`` side reports it applied. After a ``clk`` reset,
+``STATUS`` [0] reads 1 from at most three ``clk`` cycles and three ``hclk``
+cycles after ``rst_n`` rises until the fetched registers have been applied. After
 ``hresetn`` is released, the defaults are sent as a change.
 
 9 Requests that meet
@@ -676,8 +681,8 @@ Reset                     Outcome
                           lost. All lines become invalid. L2 drops the responses
                           it owes. The AHB registers keep their values and apply
                           as a change once the ``clk`` side is out of reset.
-                          ``STATUS`` [0] is 1 from the end of the reset until
-                          they have been applied.
+                          ``STATUS`` [0] is 1 until they have been applied
+                          (section 8).
 ``hresetn`` alone         Core traffic goes on with the configuration in force. No
                           AHB transfer is taken during the reset. After it the
                           defaults apply as a change, which holds the core ports

@@ -88,8 +88,9 @@ correct only for ``clk`` faster than ``hclk``, as in the table.
 
 Each clock has its own active-low reset input, ``rst_n`` for ``clk`` and
 ``hresetn`` for ``hclk``. Each is asserted asynchronously and released
-through a two-stage reset synchronizer in the top. ``rst_n`` also has four
-more synchronizers, one for each core's ready port (below). These six
+through a two-stage reset synchronizer in the top. ``rst_n`` also has five
+more synchronizers, one for each core's ready port and one for the L2
+link's ports (below). These seven
 synchronizers are the only flip-flops with an asynchronous reset, and they
 are left out of scan. While ``test_mode`` is 1 they pass their reset pin
 straight through, so that scan test controls the reset. The bypass is the
@@ -117,22 +118,29 @@ A reset of ``clk`` alone has the following effects.
   partition has left reset.
 - ``l2_link_reset`` rises in the cycle in which ``rst_n`` is asserted and
   falls at the first ``clk`` edge after the synchronized reset is released.
-  The reset empties the response buffer. While the link reset is high, L2
+  ``l2_req_valid`` and ``l2_rsp_credit`` are low from the same moment, so
+  that L2 sees no transfer at any edge at which ``rst_n`` is low. The link
+  reset, request valid and response credit registers of ``l2_link`` take
+  the synchronized reset only at the next ``clk`` edge, so the top gates
+  them with the output of the link's own reset synchronizer, which stands
+  beside the link's ports. The reset empties the response buffer. While the link reset is high, L2
   drops the responses it owes and clears its credit counts toward the
   cluster, and the cluster ignores ``l2_rsp_valid`` and ``l2_req_credit``.
   No tag of a request made before the reset can then match a later one.
 - The AHB registers keep their values. The ``clk`` side starts from the
   defaults and asks for the registers again when its reset ends, and they
-  are applied as a configuration change (R9). ``STATUS`` [0] is 1 until
-  they have been applied. AHB transfers during the reset complete. A write
+  are applied as a configuration change (R9). ``STATUS`` [0] reads 1 until
+  they have been applied, from the time that the interface, section 8,
+  gives. AHB transfers during the reset complete. A write
   that changes a register sets ``STATUS`` [0], and the writes after it wait
   until the ``clk`` side has left reset and applied the change.
 
 A reset of ``hclk`` alone has the following effects.
 
 - The AHB registers return to their defaults (all ways enabled, sharing
-  on). Transfers are ignored and ``ahb_hreadyout`` is high until the slave
-  leaves reset through its synchronizer. It takes transfers from the third
+  on). Transfers are ignored from the first ``hclk`` edge after ``hresetn``
+  falls, and ``ahb_hreadyout``, which keeps its value to that edge, is high
+  from then until the slave leaves reset through its synchronizer. It takes transfers from the third
   ``hclk`` edge after ``hresetn`` is released.
 - The ``clk`` side goes on serving requests with the configuration it holds.
   Once ``hresetn`` is released the defaults are sent to it as a
@@ -231,7 +239,9 @@ Unit               Count      Function
 --------------------
 
 ``BANKS`` is the number of sector banks per partition. It is a parameter of
-``l1d_partition`` with the default 4, and the top never overrides it. At 4
+``lorgues_l1d`` and of ``l1d_partition``, each with the default 4. The top
+passes its value to the four partitions and to the spine, whose RSLOT
+delay line follows it (section 5.3). At 4
 each bank holds one sector. At 2 each bank holds two sectors in four SRAMs,
 addressed by {set, way, sector bit}. Every bank command and every remote
 read then takes two bank cycles, and each response leaves one cycle later.
@@ -349,6 +359,7 @@ Access                           Design    Required     Margin
 local hit, ``BANKS`` = 4         9         at most 9    0
 remote hit, ``BANKS`` = 4        12        at most 12   0
 local hit, ``BANKS`` = 2         10        at most 9    misses by 1
+remote hit, ``BANKS`` = 2        13        at most 12   misses by 1
 ===============================  ========  ===========  ===========
 
 The remote hit spends its one cycle of margin on the crossbar's registered
@@ -480,7 +491,10 @@ A verdict that needs the slot when a higher source takes it replays. A fill
 or a store acknowledgement therefore waits at most for the commands already
 issued, never for a stream of later local hits. A remote hit pays the
 ``lc_`` credit of its RSLOT at its verdict, so the RSLOT always issues
-exactly three edges after the verdict (edge 7). It reaches the requester's
+exactly three edges after the verdict (edge 7). At ``BANKS`` = 2 the
+owner's remote read takes two bank cycles and its line lands one edge
+later, so the RSLOT issues four edges after the verdict, and every edge
+below is one later. It reaches the requester's
 data stage at edge 10, in the cycle in which the line stands in the lane
 register of ``fill_stage``. The data stage counts a sector in the lane
 register as present in its slot and takes its data from there, and the
@@ -524,9 +538,9 @@ is disabled.
 
 The pseudo-LRU state is three bits per core and set, 0 after reset. Bit 0
 selects the half of the ways to replace (0 for ways 0 and 1), and bit 1
-selects the way within ways 0 and 1, bit 2 the way within ways 2 and 3.
-A use of a way points the bits away from it. The state is updated by a
-READ, by a local STORE and by a victim choice.
+selects the way within ways 0 and 1, bit 2 the way within ways 2 and 3,
+0 for the lower way. A use of a way points the bits away from it. The
+state is updated only by a READ, a local STORE and a victim choice.
 
 A poison that lands after stage 1 turns the FILL into a RETURN. The victim
 has then already been cleared, so its line is lost from the cache, though
