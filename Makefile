@@ -18,7 +18,7 @@ include tools/sim.mk
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
         scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims routed \
         ir-sum ir-sum-bad flat-routed flat-routed-b0 flat-routed-bad views \
-        b0-flow b0-equiv b0-routed b0-ci eco-cells eco-cells-bad
+        b0-flow b0-equiv b0-routed b0-ci b0-two-banks-ci eco-cells eco-cells-bad
 
 all: ci
 
@@ -236,7 +236,12 @@ eco-cells-bad: FORCE
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench mutants early checks equiv layout-sims routed flat-routed flat-routed-bad b0-equiv b0-ci
+ci: bench mutants early checks equiv layout-sims routed flat-routed flat-routed-bad b0-equiv b0-ci b0-two-banks-ci
+
+# The tests at BANKS = 2 on the B0 sources, once the B0 flow has written
+# them, so that two makes never build that copy at once
+b0-two-banks-ci: b0-ci
+	$(MAKE) sim-b0-two-banks
 
 # ----------------------------------------------------------------------------
 # Sign-off
