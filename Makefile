@@ -17,7 +17,7 @@ include tools/sim.mk
 
 .PHONY: FORCE all sim bench mutants coverage flow partition-flow top-flow early checks equiv ci signoff model clean \
         scan-sim reset-sim scan-sim-bad reset-sim-bad checks-bad layout-sims routed \
-        ir-sum ir-sum-bad flat-routed flat-routed-b0 flat-routed-bad views \
+        ir-sum ir-sum-bad flat-routed flat-routed-b0 flat-routed-bad flat-results flat-results-bad views \
         b0-flow b0-equiv b0-routed b0-ci b0-two-banks-ci eco-cells eco-cells-bad
 
 all: ci
@@ -154,21 +154,38 @@ ROUTED_LEVELS  := $(LEVELS)
 routed: flow
 	$(foreach l,$(ROUTED_LEVELS),$(SIGNOFF) run signoff/$(l).toml --only routing,slack --out build/signoff/$(l).routed &&) true
 
-# Flat timing of the routed levels in both modes at SS and FF, with the
-# clocks of both levels' port registers; a miss passes only while
-# signoff/pending lists it
+# Flat timing of the routed levels in both modes at SS, FF and TT, with the
+# clocks of both levels' port registers. The six sessions run first, then
+# setup, hold and the port register clocks are gated apart, and a miss
+# passes only while signoff/pending lists its own key.
 flat-routed: flow
-	@$(GATE) lorgues_l1d-flat-routed $(MAKE) -k -f flow/Makefile lorgues_l1d-flat-routed
+	-@$(MAKE) -k -f flow/Makefile lorgues_l1d-flat-routed
+	@$(MAKE) flat-results
+
+# The same with the B0 partition inside the A0 top
+flat-routed-b0: b0-flow
+	-@$(MAKE) -k -f flow/Makefile lorgues_l1d-flat-routed \
+	  FLAT_PART_DIR=build/b0/l1d_partition FLAT_ROUTED_DIR=build/b0/lorgues_l1d/flat_routed
+	@$(MAKE) flat-results FLAT_KEY=lorgues_l1d_b0 FLAT_RESULTS_DIR=build/b0/lorgues_l1d/flat_routed
+
+# The sessions' reports in FLAT_RESULTS_DIR, one gate a result under
+# FLAT_KEY-flat-setup, -hold and -port-clocks. All three gates run before
+# the target fails.
+FLAT_KEY       ?= lorgues_l1d
+FLAT_RESULTS_DIR ?= build/lorgues_l1d/flat_routed
+
+flat-results: FORCE
+	@failed=""; \
+	for result in setup hold port_clocks; do \
+	  $(GATE) $(FLAT_KEY)-flat-$$(echo $$result | tr _ -) tclsh scripts/flat_results.tcl $(FLAT_RESULTS_DIR) $$result || \
+	    failed="$$failed $$result"; \
+	done; \
+	[ -z "$$failed" ] || { echo "FAIL $(FLAT_KEY) flat results:$$failed"; exit 1; }
 
 # The port clock report fails on a top whose first partition takes its
 # clock from the port, ahead of the top's tree, and the timing report on
 # a clock period cut to 600 ps
-# The same with the B0 partition inside the A0 top
-flat-routed-b0: b0-flow
-	@$(GATE) lorgues_l1d_b0-flat-routed $(MAKE) -k -f flow/Makefile lorgues_l1d-flat-routed \
-	  FLAT_PART_DIR=build/b0/l1d_partition FLAT_ROUTED_DIR=build/b0/lorgues_l1d/flat_routed
-
-flat-routed-bad: flow
+flat-routed-bad: flow flat-results-bad
 	@netlist=$$(tests/cases/bad_port_clocks.sh) && \
 	  scripts/expect_fail.sh '^worst on clk +-[0-9]{3}\.[0-9] ps .* at u_part0/' build/checks/port_clocks.log \
 	    $(MAKE) -f flow/Makefile build/checks/flat_routed/ss_func_summary.txt \
@@ -177,6 +194,20 @@ flat-routed-bad: flow
 	  scripts/expect_fail.sh '^FAIL flat_timing setup -[0-9]+\.[0-9] ps' build/checks/flat_period.log \
 	    $(MAKE) -f flow/Makefile build/checks/flat_period/ss_func_summary.txt \
 	      FLAT_ROUTED_DIR=build/checks/flat_period FLAT_SDC_FILE=$$sdc
+
+# The gates fail on a hold miss at FF that signoff/pending doesn't list,
+# beside the listed setup miss, and the results on a session's report that
+# is missing, cut short or left by an earlier run
+flat-results-bad: FORCE
+	@set -- $$(tests/cases/bad_flat_results.sh) && \
+	  scripts/expect_fail.sh '^GATE FAIL lorgues_l1d-flat-hold failed' build/checks/flat_results_hold.log \
+	    $(MAKE) --no-print-directory flat-results FLAT_KEY=lorgues_l1d FLAT_RESULTS_DIR=$$1 && \
+	  scripts/expect_fail.sh '^FAIL flat_results setup cannot read .*/tt_shift_timing_check.txt$$' build/checks/flat_results_missing.log \
+	    tclsh scripts/flat_results.tcl $$2 setup && \
+	  scripts/expect_fail.sh '^FAIL flat_results hold cannot parse .*/ff_func_timing_check.txt$$' build/checks/flat_results_short.log \
+	    tclsh scripts/flat_results.tcl $$3 hold && \
+	  scripts/expect_fail.sh '^FAIL flat_results port_clocks cannot read .* is not in .*/ss_shift.log' build/checks/flat_results_stale.log \
+	    tclsh scripts/flat_results.tcl $$4 port_clocks
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -256,9 +287,10 @@ b0-two-banks-ci: b0-ci
 # kernel for want of memory. Last, every own script on the routed levels of
 # A0, then of B0, the ECO's cell count, and the hand-off views of both
 # steppings. Each step keeps its log under build/signoff/steps, and its
-# result and last line go to the summary. The target fails at the end if a
-# step failed. The thread counts are fixed: 4 for a partition and 11 for a
-# top.
+# result and last line go to the summary. A step that passes on a miss that
+# signoff/pending lists is shown as MISS, and the summary ends with those
+# steps. The target fails at the end if a step failed. The thread counts
+# are fixed: 4 for a partition and 11 for a top.
 SIGNOFF_JOBS_l1d_partition := 4
 SIGNOFF_JOBS_lorgues_l1d   := 11
 SIGNOFF_STEPS  := build/signoff/steps
@@ -269,15 +301,21 @@ B0_NETLISTS     = NETLIST_l1d_partition=build/b0/l1d_partition/final.v NETLIST_l
 B0_REPORTS      = $(foreach l,$(LEVELS),build/signoff/$(l)_b0/report.json)
 
 # $(call signoff_step,NAME,COMMAND)
+# A MISS shows its first GATE MISS line, since a later gate's line may be
+# the last one
 signoff_step   = { $(2); } > $(SIGNOFF_STEPS)/$(1).log 2>&1; status=$$?; \
-                 printf '%-28s %-5s %s\n' $(1) $$([ $$status -eq 0 ] && echo PASS || echo FAIL) \
-                   "$$(grep -v '^make' $(SIGNOFF_STEPS)/$(1).log | tail -n 1)" | tee -a $(SIGNOFF_SUMMARY); \
+                 result=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
+                 line="$$(grep -v '^make' $(SIGNOFF_STEPS)/$(1).log | tail -n 1)"; \
+                 if [ $$status -eq 0 ] && grep -q '^GATE MISS' $(SIGNOFF_STEPS)/$(1).log; then \
+                   result=MISS; line="$$(grep -m 1 '^GATE MISS' $(SIGNOFF_STEPS)/$(1).log)"; missed="$$missed $(1)"; \
+                 fi; \
+                 printf '%-28s %-5s %s\n' $(1) $$result "$$line" | tee -a $(SIGNOFF_SUMMARY); \
                  [ $$status -eq 0 ] || failed="$$failed $(1)"
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_SUMMARY) && mkdir -p $(SIGNOFF_STEPS)
 	@echo "sign-off of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee $(SIGNOFF_SUMMARY); \
-	failed=""; \
+	failed=""; missed=""; \
 	$(call signoff_step,flow,$(MAKE) flow); \
 	{ failed=""; \
 	  $(call signoff_step,signoff-l1d_partition,$(SIGNOFF) run signoff/l1d_partition.toml --record -j $(SIGNOFF_JOBS_l1d_partition)); \
@@ -307,6 +345,7 @@ signoff:
 	$(call signoff_step,views,$(MAKE) views); \
 	$(call signoff_step,views-b0,$(MAKE) views STEPPING=b0); \
 	echo "ended $$(date -u '+%Y-%m-%d %H:%M UTC')" | tee -a $(SIGNOFF_SUMMARY); \
+	[ -z "$$missed" ] || echo "misses (listed in signoff/pending, not signed off):$$missed" | tee -a $(SIGNOFF_SUMMARY); \
 	[ -z "$$failed" ] || { echo "failed:$$failed" | tee -a $(SIGNOFF_SUMMARY); exit 1; }
 
 # ----------------------------------------------------------------------------
