@@ -57,7 +57,7 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   FLOW_SDC=$$($(1)_FLOW_SDC) SRAMS="$$($(1)_MACROS)" \
                   CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CLOCK_LAYER=$(CLOCK_LAYER) \
                   CLOCK_DELAY_CELLS="$(CLOCK_DELAY_CELLS)" BLOCK_LATENCY="$$($(1)_BLOCK_LATENCY)" \
-                  SRAM_CLOCK_BUFFER=$$($(1)_SRAM_CLOCK_BUFFER) SRAM_CLOCK_CHOICES=$$(or $$($(1)_SRAM_CLOCK_CHOICES),1) ROOM_SCRIPT=$$($(1)_ROOM) \
+                  SRAM_CLOCK_BUFFER=$$($(1)_SRAM_CLOCK_BUFFER) SRAM_CLOCK_CHOICES=$$(or $$($(1)_SRAM_CLOCK_CHOICES),1) ROOM_SCRIPT=$$($(1)_ROOM) PORT_BUFFER_REACH=$$($(1)_PORT_BUFFER_REACH) \
                   DELAYED_CLOCKS="$$($(1)_DELAYED_CLOCKS)" \
                   CTS_ARGS="$(CTS_ARGS)" PNR_STAGE_SETTINGS=$(PNR_STAGE_SETTINGS) PNR_ROUTE_REPAIR=$$(or $$($(1)_PNR_ROUTE_REPAIR),$(PNR_ROUTE_REPAIR)) PNR_ROUTE_TRIAL=$(PNR_ROUTE_TRIAL) \
                   CTS_MAX_SKEW=$$(or $$($(1)_MAX_SKEW),$(CTS_MAX_SKEW)) \
@@ -102,7 +102,8 @@ $$($(1)_DIR)/grid.odb: $$($(1)_DIR)/scan.odb $$($(1)_GRID) $(SCRIPTS)/grid.tcl $
 	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/grid.tcl,$$(@D)/logs/grid.log) > /dev/null
 
 $$($(1)_DIR)/placed.odb: $$($(1)_DIR)/grid.odb $$($(1)_SDC) $(SCRIPTS)/place.tcl $(SCRIPTS)/stitch.tcl \
-                          $$($(1)_PLACE) $$($(1)_PNR_SETTINGS) $$($(1)_ROOM) $$(if $$($(1)_ROOM),$(SCRIPTS)/arbiter_room.tcl)
+                          $$($(1)_PLACE) $$($(1)_PNR_SETTINGS) $$($(1)_ROOM) $$(if $$($(1)_ROOM),$(SCRIPTS)/arbiter_room.tcl) \
+                          $$(if $$($(1)_PORT_BUFFER_REACH),$(SCRIPTS)/port_buffers.tcl)
 	@echo "$$@"
 	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/place.tcl,$$(@D)/logs/place.log) > /dev/null
 
@@ -133,11 +134,15 @@ $$($(1)_FLOW_SDC): $$($(1)_SDC)
 	sed -E '/set_case_analysis .*(scan_en|test_mode)/d' $$< > $$@
 
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/placed.odb $$($(1)_FLOW_SDC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_leaves.tcl \
-                       $$($(1)_PNR_SETTINGS) $(PNR_STAGE_SETTINGS) $$($(1)_PNR_POST_PLACE_SETTINGS)
+                       $$($(1)_PNR_SETTINGS) $(PNR_STAGE_SETTINGS) $$($(1)_PNR_POST_PLACE_SETTINGS) \
+                       $$(wordlist 2,2,$$($(1)_BLOCK_LATENCY)) \
+                       $$(if $$($(1)_BLOCK_LATENCY),$(SCRIPTS)/block_clocks.tcl flow/platform.mk) \
+                       $$(if $$($(1)_PORT_BUFFER_REACH),$(SCRIPTS)/port_buffers.tcl)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/cts.tcl,$$(@D)/logs/cts.log) > /dev/null
 
-$$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(SCRIPTS)/groute.tcl $(PNR_STAGE_SETTINGS) $$($(1)_PNR_POST_PLACE_SETTINGS)
+$$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(SCRIPTS)/groute.tcl $(PNR_STAGE_SETTINGS) $$($(1)_PNR_POST_PLACE_SETTINGS) \
+                          $$(if $$($(1)_PORT_BUFFER_REACH),$(SCRIPTS)/port_buffers.tcl)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/groute.tcl,$$(@D)/logs/groute.log) > /dev/null
 

@@ -49,6 +49,12 @@ lorgues_l1d_LAYERS       := M2-M7
 lorgues_l1d_DENSITY      := 0.50
 lorgues_l1d_ROUTABILITY  := 1
 
+# Port buffers that repair places further than this from their ports, in
+# um, go back to them (flow/scripts/port_buffers.tcl); the edge strips are
+# 12 um deep, and buffer and port stood at most 27 um apart but for ten
+# ports that repair had taken over
+lorgues_l1d_PORT_BUFFER_REACH := 40
+
 # Scan chains the top stitches itself, as index and clock port; the others
 # pass through the partitions
 lorgues_l1d_SCAN_CHAINS  := 16 clk 17 clk 18 clk 19 hclk

@@ -80,13 +80,75 @@ proc block_gap {target pin clock corner inner} {
   expr {$target - [clock_pin_arrival $pin $clock $corner] - $inner}
 }
 
-# Brings each block instance's registers to the top's mean arrival with
-# buffers in front of its clock pin, and returns the nets whose pins
-# changed. The buffers' masters come from cells, about 15 to 35 ps at SS
-# with a block's pin as load: one master alone (23 ps for BUFx4f) left two
-# partitions 14 ps late in run "top margin". A buffer already in front of
-# the pin is sized again or taken out, since its wires were estimates
-# before routing, and more go in while one brings the registers nearer.
+# The tree builder feeds each block's clock pin from a buffer of its own,
+# beside the subtrees of the registers on the same net, and balances it
+# against the latency that the block's view gives. It clocked the blocks
+# late: in run "link reset" u_part0 and u_part2 came 16 and 11 ps after
+# the registers' mean at the tree and 18 ps after it once routed, and in
+# run "port buffers" routing left the latest block 27 ps late, so that the
+# others had to be brought to it. A buffer of cell in front of the other
+# loads of each net that feeds a block's buffer delays the registers and
+# SRAMs below it, so that the blocks come early, for their delay buffers
+# to bring them back to the mean. Returns the nets so delayed.
+proc delay_register_subtrees {latencies clock_pin cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+
+  # Each block's own buffer, and the net that feeds it
+  set feeders {}
+  set nets    {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $latencies [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm $clock_pin] getNet]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] != 2} {
+      error "[$inst getName]/$clock_pin has no tree buffer of its own"
+    }
+    lappend feeders $driver
+    lappend nets [[$driver findITerm A] getNet]
+  }
+
+  set delayed {}
+  foreach net [lsort -unique $nets] {
+    set pins {}
+    set x 0
+    set y 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || [$term getInst] in $feeders} {
+        continue
+      }
+      lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      lassign [$term getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set location [list [expr {$x / double([llength $pins]) / $dbu}] [expr {$y / double([llength $pins]) / $dbu}]]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+      -buffer_name register_clock_delay -net_name register_clock_delay
+    puts "[llength $pins] loads of [$net getName] behind a $cell"
+    lappend delayed [$net getName]
+  }
+  return $delayed
+}
+
+# Brings each block instance's registers to the top's mean arrival, or to
+# the latest block's, with buffers in front of its clock pin, and returns
+# the nets whose pins changed. The buffers' masters come from cells, about
+# 15 to 35 ps at SS with a block's pin as load: one master alone (23 ps for
+# BUFx4f) left two partitions 14 ps late in run "top margin". A buffer
+# already in front of the pin is sized again or taken out, since its wires
+# were estimates before routing, and more go in while one brings the
+# registers nearer.
 proc balance_block_clocks {latencies clock_pin clock corner cells {most 12}} {
   set block  [ord::get_db_block]
   set dbu    [$block getDefUnits]
@@ -101,6 +163,24 @@ proc balance_block_clocks {latencies clock_pin clock corner cells {most 12}} {
     if {[dict exists $latencies [[$inst getMaster] getName]]} {
       lappend blocks $inst
     }
+  }
+
+  # A block that comes late with no delay buffer in front of it cannot be
+  # brought earlier, so the others are brought to it: the lanes between
+  # blocks then see no skew, and the top's registers see all blocks equally
+  # late. Routing left u_part0 and u_part2 18 ps late in run "link reset",
+  # and lanes from them into the other two blocks missed setup by 35 ps.
+  set late 0.0
+  foreach inst $blocks {
+    if {[delay_buffer [$inst findITerm $clock_pin]] eq ""} {
+      set gap [block_gap $target [get_pins [$inst getName]/$clock_pin] $clock $corner \
+                 [dict get $latencies [[$inst getMaster] getName]]]
+      set late [expr {min($late, $gap)}]
+    }
+  }
+  if {$late < 0} {
+    set target [expr {$target - $late}]
+    puts [format "the blocks brought to %.1f ps after the mean, as the latest" [expr {-$late}]]
   }
 
   foreach inst $blocks {
@@ -156,7 +236,7 @@ proc balance_block_clocks {latencies clock_pin clock corner cells {most 12}} {
         }
       }
     }
-    puts [format "%s: registers %.1f ps before the mean, %.1f ps before this round" $name $gap $before]
+    puts [format "%s: registers %.1f ps before the target, %.1f ps before this round" $name $gap $before]
   }
   return [lsort -unique $touched]
 }

@@ -76,6 +76,21 @@ if {$::env(DELAYED_CLOCKS) ne ""} {
   }
 }
 
+# The registers beside the hardened blocks' clock buffers one buffer later,
+# and delay buffers in front of the blocks' clock pins, up to the mean
+# arrival of the registers or to the latest block
+# (flow/scripts/block_clocks.tcl), so that the repairs below see the
+# blocks' clocks as routing will leave them; routing sizes them again
+if {$::env(BLOCK_LATENCY) ne ""} {
+  source flow/scripts/block_clocks.tcl
+  set latencies [read_block_latencies $::env(BLOCK_LATENCY)]
+  delay_register_subtrees $latencies clk $::env(CTS_BUFFERS)
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  balance_block_clocks $latencies clk clk [lindex $::env(TIMING_CORNERS) 0] $::env(CLOCK_DELAY_CELLS)
+}
+
 # The port budgets count from the register nearest the mean arrival, which
 # the constraints find once the tree has parasitics
 estimate_parasitics -placement
@@ -86,6 +101,10 @@ report_clock_skew -digits 1
 # ----------------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------------
+if {$::env(PORT_BUFFER_REACH) ne ""} {
+  source flow/scripts/port_buffers.tcl
+  buffers_to_ports $::env(PORT_BUFFER_REACH)
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -45,6 +45,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
+if {$::env(PORT_BUFFER_REACH) ne ""} {
+  source flow/scripts/port_buffers.tcl
+  buffers_to_ports $::env(PORT_BUFFER_REACH)
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

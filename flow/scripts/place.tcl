@@ -74,6 +74,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 
+# Port buffers that repair placed by their loads, back at their ports
+# (flow/scripts/port_buffers.tcl), where a level asks for it
+if {$::env(PORT_BUFFER_REACH) ne ""} {
+  source flow/scripts/port_buffers.tcl
+  buffers_to_ports $::env(PORT_BUFFER_REACH)
+  repair_design
+}
+
 detailed_placement
 improve_placement
 check_placement -verbose
