@@ -113,8 +113,9 @@ Port               Dir  Width  Function
 2 Ports of l1d_partition
 ========================
 
-The partition has the parameter ``BANKS`` (default 4), which the top sets
-from its own ``BANKS`` (default 4). Its clock, reset and
+The partition has the parameter ``BANKS`` (default 4), which must equal the
+top's ``BANKS`` (default 4); the top does not pass it, since the partition
+is a hardened block. Its clock, reset and
 test ports are ``clk``, ``rst_n`` (synchronous, from the top's
 synchronizer), ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and
 ``scan_out[3:0]``. The partition registers ``rst_n`` at its pin, so it enters

@@ -44,11 +44,12 @@ $(B0_DIR)/sim/%.log: $(B0_DIR)/sim.f FORCE | b0-rtl-patch
 # ----------------------------------------------------------------------------
 # The tests with bounds for BANKS = 2
 # ----------------------------------------------------------------------------
-# The top passes its BANKS to the partitions and to the spine, and this copy
-# sets its default to 2, so that the arbiter's two-phase branch runs and the
-# RSLOT waits for the owner's two-cycle remote read. The starvation test,
-# the latency test (remote hit 13 cycles, local hit 10) and the remote test
-# run with +banks=2, which the testbench holds to the build's BANKS.
+# The top passes its BANKS to the spine, and the partitions have their own,
+# which must equal it. This copy sets both defaults to 2, so that the
+# arbiter's two-phase branch runs and the RSLOT waits for the owner's
+# two-cycle remote read, and the testbench's BANKS with them. The starvation
+# test, the latency test (remote hit 13 cycles, local hit 10) and the remote
+# test run with +banks=2, which the testbench holds to its BANKS.
 B0_TWO_BANKS   := $(B0_DIR)/two_banks
 TWO_BANKS_TESTS := starvation latency remote
 
@@ -56,9 +57,12 @@ $(B0_TWO_BANKS)/sim.f: $(B0_SRC)/.patched
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@cp -r $(B0_SRC) $(@D)/src
-	@sed -i -E 's/^(  parameter int BANKS = )4$$/\12/' $(@D)/src/rtl/top/lorgues_l1d.sv
-	@grep -q '^  parameter int BANKS = 2$$' $(@D)/src/rtl/top/lorgues_l1d.sv || \
-	  { echo "FAIL the top's BANKS default was not set to 2"; exit 1; }
+	@for file in $(@D)/src/rtl/top/lorgues_l1d.sv $(@D)/src/rtl/partition/l1d_partition.sv \
+	             $(@D)/src/tb/l1d_reference.sv; do \
+	  sed -i -E 's/^  (parameter|localparam) int BANKS = 4(;?)$$/  \1 int BANKS = 2\2/' $$file; \
+	  grep -q -E '^  (parameter|localparam) int BANKS = 2;?$$' $$file || \
+	    { echo "FAIL the BANKS of $$file was not set to 2"; exit 1; }; \
+	done
 	sed -E 's#^(rtl|tb)/#$(@D)/src/\1/#' $(@D)/src/tb/sim.f > $@
 
 sim-b0-two-banks: SIM_FILES := $(B0_TWO_BANKS)/sim.f

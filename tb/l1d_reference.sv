@@ -19,6 +19,13 @@ package l1d_reference_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Sector banks of each partition in the build under test. The bench may
+  // not reach inside the design for its parameter, so the build that sets
+  // the design's BANKS to 2 sets this one with it (make sim-b0-two-banks).
+  // ---------------------------------------------------------------------------
+  localparam int BANKS = 4;
+
+  // ---------------------------------------------------------------------------
   // Order in which the L2 model returns ready beats
   // ---------------------------------------------------------------------------
   localparam int L2_ORDER_ARRIVAL      = 0;

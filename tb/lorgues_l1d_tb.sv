@@ -2581,8 +2581,8 @@ module lorgues_l1d_tb;
     // the design's figures of specification section 5.1, one cycle more
     if (!$value$plusargs("banks=%d", bank_count))
       bank_count = 4;
-    if (bank_count != dut.BANKS)
-      fail($sformatf("+banks=%0d on a build with BANKS = %0d", bank_count, dut.BANKS));
+    if (bank_count != BANKS)
+      fail($sformatf("+banks=%0d on a build with BANKS = %0d", bank_count, BANKS));
     if (!$value$plusargs("local_hit_bound=%d", local_hit_bound))
       local_hit_bound = bank_count == 4 ? 9 : 10;
     if (!$value$plusargs("remote_hit_bound=%d", remote_hit_bound))

@@ -3,7 +3,10 @@
 // ============================================================================
 
 module lorgues_l1d #(
-  // Sector banks of each partition, 4 or 2, as the partitions were built
+  // Sector banks of each partition, 4 or 2, as the partitions were built:
+  // they are hardened blocks, whose netlist takes no parameter, so this
+  // value is not passed to them and must equal their own BANKS. The spine's
+  // RSLOT delay line follows it.
   parameter int BANKS = 4
 ) (
   // Core 0 request
@@ -440,9 +443,7 @@ module lorgues_l1d #(
   // ==========================================================================
   // Partitions
   // ==========================================================================
-  l1d_partition #(
-    .BANKS (BANKS)
-  ) u_part0 (
+  l1d_partition u_part0 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
@@ -499,9 +500,7 @@ module lorgues_l1d #(
     .fc_returned    (p_fc_returned[0])
   );
 
-  l1d_partition #(
-    .BANKS (BANKS)
-  ) u_part1 (
+  l1d_partition u_part1 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
@@ -558,9 +557,7 @@ module lorgues_l1d #(
     .fc_returned    (p_fc_returned[1])
   );
 
-  l1d_partition #(
-    .BANKS (BANKS)
-  ) u_part2 (
+  l1d_partition u_part2 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
@@ -617,9 +614,7 @@ module lorgues_l1d #(
     .fc_returned    (p_fc_returned[2])
   );
 
-  l1d_partition #(
-    .BANKS (BANKS)
-  ) u_part3 (
+  l1d_partition u_part3 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
