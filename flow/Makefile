@@ -65,11 +65,14 @@ $(1)_ENV        = DESIGN=$(1) BUILD_DIR=$$($(1)_DIR) \
                   HOLD_MARGIN=$$(or $$($(1)_HOLD_MARGIN),$(HOLD_MARGIN))
 
 # Stages behind the tree repair at the slow and the fast corner together,
-# each with its own view of a hardened block
+# each with its own view of a hardened block, and where a level names the
+# B0 stepping's slow view of its block, at a third corner with that view
 $(1)_SRAM_LIBS  = $$(foreach m,$$($(1)_MACROS),$$(call SRAM_LIB,$$(m)))
-$(1)_CORNER_ENV = TIMING_CORNERS="ss ff" LIB_FILES_SS="$$(call kit_libs,SS)" LIB_FILES_FF="$$(call kit_libs,FF)" \
+$(1)_CORNER_ENV = TIMING_CORNERS="ss ff$$(if $$($(1)_BLOCK_LIBS_B0), ssb0)" \
+                  LIB_FILES_SS="$$(call kit_libs,SS)" LIB_FILES_FF="$$(call kit_libs,FF)" LIB_FILES_SSB0="$$(call kit_libs,SS)" \
                   MACRO_LIB_FILES_SS="$$($(1)_SRAM_LIBS) $$($(1)_BLOCK_LIBS)" \
-                  MACRO_LIB_FILES_FF="$$($(1)_SRAM_LIBS) $$(or $$($(1)_BLOCK_LIBS_FF),$$($(1)_BLOCK_LIBS))"
+                  MACRO_LIB_FILES_FF="$$($(1)_SRAM_LIBS) $$(or $$($(1)_BLOCK_LIBS_FF),$$($(1)_BLOCK_LIBS))" \
+                  MACRO_LIB_FILES_SSB0="$$($(1)_SRAM_LIBS) $$($(1)_BLOCK_LIBS_B0)"
 
 # The list of sources is a prerequisite too, rewritten only when it changes.
 # Each make writes its own copy and renames it into place, since two makes
@@ -137,19 +140,19 @@ $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/placed.odb $$($(1)_FLOW_SDC) $(SCRIPTS)/cts.t
                        $$($(1)_PNR_SETTINGS) $(PNR_STAGE_SETTINGS) $$($(1)_PNR_POST_PLACE_SETTINGS) \
                        $$(wordlist 2,2,$$($(1)_BLOCK_LATENCY)) \
                        $$(if $$($(1)_BLOCK_LATENCY),$(SCRIPTS)/block_clocks.tcl flow/platform.mk) \
-                       $$(if $$($(1)_PORT_BUFFER_REACH),$(SCRIPTS)/port_buffers.tcl)
+                       $$(if $$($(1)_PORT_BUFFER_REACH),$(SCRIPTS)/port_buffers.tcl) $$($(1)_BLOCK_LIBS_B0)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/cts.tcl,$$(@D)/logs/cts.log) > /dev/null
 
 $$($(1)_DIR)/groute.odb: $$($(1)_DIR)/cts.odb $(SCRIPTS)/groute.tcl $(PNR_STAGE_SETTINGS) $$($(1)_PNR_POST_PLACE_SETTINGS) \
-                          $$(if $$($(1)_PORT_BUFFER_REACH),$(SCRIPTS)/port_buffers.tcl)
+                          $$(if $$($(1)_PORT_BUFFER_REACH),$(SCRIPTS)/port_buffers.tcl) $$($(1)_BLOCK_LIBS_B0)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr,$(SCRIPTS)/groute.tcl,$$(@D)/logs/groute.log) > /dev/null
 
-$$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/block_clocks.tcl $(PNR_ROUTE_REPAIR) \
+$$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(PNR_ROUTE_REPAIR) \
                           $$($(1)_PNR_ROUTE_REPAIR) \
                           $$($(1)_PNR_POST_PLACE_SETTINGS) $$(wordlist 2,2,$$($(1)_BLOCK_LATENCY)) \
-                          $$(if $$($(1)_BLOCK_LATENCY),flow/platform.mk)
+                          $$(if $$($(1)_BLOCK_LATENCY),$(SCRIPTS)/block_clocks.tcl flow/platform.mk) $$($(1)_BLOCK_LIBS_B0)
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr_route,$(SCRIPTS)/route.tcl,$$(@D)/logs/route.log) > /dev/null
 

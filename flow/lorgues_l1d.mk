@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The partition is a black box: its views once written, its RTL ports before.
-# Its RTL is read in both cases, so that the top can pass BANKS to it; once
-# the views are written the library cell takes the place of that text.
+# Its RTL is read in both cases, so that the list of sources stays the same;
+# once the views are written the library cell takes the place of that text.
 PART_LIB                 := $(wildcard build/l1d_partition/views/l1d_partition_ss.lib)
 PART_LEF                 := $(wildcard build/l1d_partition/views/l1d_partition.lef)
 PART_LIB_FF              := $(wildcard build/l1d_partition/views/l1d_partition_ff.lib)
@@ -23,6 +23,14 @@ lorgues_l1d_RESETS       := rst_n hresetn
 lorgues_l1d_BLOCK_LIBS   := $(PART_LIB)
 lorgues_l1d_BLOCK_LIBS_FF := $(PART_LIB_FF)
 lorgues_l1d_BLOCK_LIBS_TT := $(PART_LIB_TT)
+
+# B0 changes the partition alone and keeps the top's layout, so the stages
+# from the tree on also time the slow corner with the B0 partition's view.
+# Timed against the A0 view alone, the top's path from a dispatcher's
+# lc_valid into u_part3 took more than the partition's budget of 60%, and
+# the B0 partition, whose ECO gates lengthen that input's path within its
+# budget, then missed setup by 14.2 ps timed flat (run "register delay").
+lorgues_l1d_BLOCK_LIBS_B0 := build/b0/l1d_partition/views/l1d_partition_ss.lib
 lorgues_l1d_BLOCK_LEFS   := $(PART_LEF)
 lorgues_l1d_BLOCK_GDS    := $(if $(PART_LEF),build/l1d_partition/final.gds)
 lorgues_l1d_BLOCK_LATENCY := $(if $(PART_LATENCY),l1d_partition $(PART_LATENCY))

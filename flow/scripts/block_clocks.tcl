@@ -141,48 +141,14 @@ proc delay_register_subtrees {latencies clock_pin cell} {
   return $delayed
 }
 
-# Brings each block instance's registers to the top's mean arrival, or to
-# the latest block's, with buffers in front of its clock pin, and returns
-# the nets whose pins changed. The buffers' masters come from cells, about
-# 15 to 35 ps at SS with a block's pin as load: one master alone (23 ps for
-# BUFx4f) left two partitions 14 ps late in run "top margin". A buffer
-# already in front of the pin is sized again or taken out, since its wires
-# were estimates before routing, and more go in while one brings the
-# registers nearer.
-proc balance_block_clocks {latencies clock_pin clock corner cells {most 12}} {
-  set block  [ord::get_db_block]
-  set dbu    [$block getDefUnits]
-  set target [mean_clock_arrival $clock $corner]
-  set touched {}
-  puts [format "mean arrival of %s at %s: %.1f ps" $clock $corner $target]
-
-  # The blocks are listed first, since a delay buffer taken out below would
-  # still stand in a list of every instance
-  set blocks {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $latencies [[$inst getMaster] getName]]} {
-      lappend blocks $inst
-    }
-  }
-
-  # A block that comes late with no delay buffer in front of it cannot be
-  # brought earlier, so the others are brought to it: the lanes between
-  # blocks then see no skew, and the top's registers see all blocks equally
-  # late. Routing left u_part0 and u_part2 18 ps late in run "link reset",
-  # and lanes from them into the other two blocks missed setup by 35 ps.
-  set late 0.0
-  foreach inst $blocks {
-    if {[delay_buffer [$inst findITerm $clock_pin]] eq ""} {
-      set gap [block_gap $target [get_pins [$inst getName]/$clock_pin] $clock $corner \
-                 [dict get $latencies [[$inst getMaster] getName]]]
-      set late [expr {min($late, $gap)}]
-    }
-  }
-  if {$late < 0} {
-    set target [expr {$target - $late}]
-    puts [format "the blocks brought to %.1f ps after the mean, as the latest" [expr {-$late}]]
-  }
-
+# One pass of balance_block_clocks: each block brought to target, the nets
+# whose pins changed added to the caller's list touched_var; returns a dict
+# of each block's gap left
+proc balance_block_pass {blocks latencies clock_pin clock corner cells most target touched_var} {
+  upvar 1 $touched_var touched
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set gaps  {}
   foreach inst $blocks {
     set master [[$inst getMaster] getName]
     set name   [$inst getName]
@@ -237,6 +203,64 @@ proc balance_block_clocks {latencies clock_pin clock corner cells {most 12}} {
       }
     }
     puts [format "%s: registers %.1f ps before the target, %.1f ps before this round" $name $gap $before]
+    dict set gaps $name $gap
+  }
+  return $gaps
+}
+
+
+# Brings each block instance's registers to the top's mean arrival, or to
+# the latest block's, with buffers in front of its clock pin, and returns
+# the nets whose pins changed. The buffers' masters come from cells, about
+# 15 to 35 ps at SS with a block's pin as load: one master alone (23 ps for
+# BUFx4f) left two partitions 14 ps late in run "top margin". A buffer
+# already in front of the pin is sized again or taken out, since its wires
+# were estimates before routing, and more go in while one brings the
+# registers nearer.
+proc balance_block_clocks {latencies clock_pin clock corner cells {most 12}} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDefUnits]
+  set target [mean_clock_arrival $clock $corner]
+  set touched {}
+  puts [format "mean arrival of %s at %s: %.1f ps" $clock $corner $target]
+
+  # The blocks are listed first, since a delay buffer taken out below would
+  # still stand in a list of every instance
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $latencies [[$inst getMaster] getName]]} {
+      lappend blocks $inst
+    }
+  }
+
+  # A block that comes late with no delay buffer in front of it cannot be
+  # brought earlier, so the others are brought to it: the lanes between
+  # blocks then see no skew, and the top's registers see all blocks equally
+  # late. Routing left u_part0 and u_part2 18 ps late in run "link reset",
+  # and lanes from them into the other two blocks missed setup by 35 ps.
+  set late 0.0
+  foreach inst $blocks {
+    if {[delay_buffer [$inst findITerm $clock_pin]] eq ""} {
+      set gap [block_gap $target [get_pins [$inst getName]/$clock_pin] $clock $corner \
+                 [dict get $latencies [[$inst getMaster] getName]]]
+      set late [expr {min($late, $gap)}]
+    }
+  }
+  if {$late < 0} {
+    set target [expr {$target - $late}]
+    puts [format "the blocks brought to %.1f ps after the mean, as the latest" [expr {-$late}]]
+  }
+
+  # A block that a buffer in front of it leaves late, since buffers come in
+  # steps of 15 ps or so, is the latest too: the others are brought to it
+  # in a second pass. In run "b0 view" u_part3 stayed 9.6 ps late beside
+  # u_part2 7.9 ps early, and the lanes between them missed setup.
+  set gaps [balance_block_pass $blocks $latencies $clock_pin $clock $corner $cells $most $target touched]
+  set latest [tcl::mathfunc::min {*}[dict values $gaps]]
+  if {$latest < -2.0} {
+    set target [expr {$target - $latest}]
+    puts [format "the blocks brought %.1f ps later, to the latest" [expr {-$latest}]]
+    balance_block_pass $blocks $latencies $clock_pin $clock $corner $cells $most $target touched
   }
   return [lsort -unique $touched]
 }
