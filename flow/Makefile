@@ -28,6 +28,8 @@ SCRIPTS        := flow/scripts
 CTS_MAX_SKEW   := 30
 SETUP_MARGIN   := 0
 HOLD_MARGIN    := 10
+# Hold in ps below which a round of threshold swaps is undone
+VT_HOLD_FLOOR  := 5
 
 # ----------------------------------------------------------------------------
 # Stages of one design
@@ -156,9 +158,24 @@ $$($(1)_DIR)/routed.odb: $$($(1)_DIR)/groute.odb $(SCRIPTS)/route.tcl $(PNR_ROUT
 	@echo "$$@"
 	@$$($(1)_ENV) $$($(1)_CORNER_ENV) $$(call run_pnr_route,$(SCRIPTS)/route.tcl,$$(@D)/logs/route.log) > /dev/null
 
-$$($(1)_DIR)/final.odb: $$($(1)_DIR)/routed.odb $(SCRIPTS)/final.tcl
+# Where a level sets a setup target for them, threshold swaps on the routed
+# database mend its last setup misses (flow/scripts/vt_swap.tcl), timed at
+# the stages' corners on the routed database's extracted parasitics; the
+# final database is then written from the swapped one
+$$($(1)_DIR)/routed.spef: $$($(1)_DIR)/routed.odb $(SCRIPTS)/extract.tcl
 	@echo "$$@"
-	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/final.tcl,$$(@D)/logs/final.log) > /dev/null
+	@$$($(1)_ENV) $$(call run_pnr,$(SCRIPTS)/extract.tcl,$$(@D)/logs/extract.log) > /dev/null
+
+$$($(1)_DIR)/swapped.odb: $$($(1)_DIR)/routed.odb $$($(1)_DIR)/routed.spef $(SCRIPTS)/vt_swap.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) $$($(1)_CORNER_ENV) PARASITICS=$$($(1)_DIR)/routed.spef SETUP_TARGET=$$($(1)_VT_SWAP_TARGET) \
+	  HOLD_FLOOR=$(VT_HOLD_FLOOR) $$(call run_pnr,$(SCRIPTS)/vt_swap.tcl,$$(@D)/logs/vt_swap.log) > /dev/null
+
+$(1)_FINAL_SOURCE = $$(if $$($(1)_VT_SWAP_TARGET),swapped,routed)
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/$$($(1)_FINAL_SOURCE).odb $(SCRIPTS)/final.tcl
+	@echo "$$@"
+	@$$($(1)_ENV) FINAL_SOURCE=$$($(1)_FINAL_SOURCE) $$(call run_pnr,$(SCRIPTS)/final.tcl,$$(@D)/logs/final.log) > /dev/null
 
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR)/final.odb ;
 

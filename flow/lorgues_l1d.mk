@@ -63,6 +63,12 @@ lorgues_l1d_ROUTABILITY  := 1
 # ports that repair had taken over
 lorgues_l1d_PORT_BUFFER_REACH := 40
 
+# Setup target in ps of the threshold swaps on the routed top
+# (flow/scripts/vt_swap.tcl). Run "two pass" ended 2.0 ps short at SS in
+# the final report after the router's own repair, which had read +0.1 ps
+# on its own extraction; 105 swaps met setup on the final extraction.
+lorgues_l1d_VT_SWAP_TARGET := 3
+
 # Scan chains the top stitches itself, as index and clock port; the others
 # pass through the partitions
 lorgues_l1d_SCAN_CHAINS  := 16 clk 17 clk 18 clk 19 hclk

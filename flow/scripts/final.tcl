@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/scripts/load.tcl
-load_design routed
+load_design $::env(FINAL_SOURCE)
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches
