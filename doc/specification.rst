@@ -239,9 +239,10 @@ Unit               Count      Function
 --------------------
 
 ``BANKS`` is the number of sector banks per partition. It is a parameter of
-``lorgues_l1d`` and of ``l1d_partition``, each with the default 4. The top
-passes its value to the four partitions and to the spine, whose RSLOT
-delay line follows it (section 5.3). At 4
+``lorgues_l1d`` and of ``l1d_partition``, each with the default 4, and the
+two must be equal. The top passes its value to the spine, whose RSLOT delay
+line follows it (section 5.3), and not to the partitions, which are
+hardened blocks whose netlist takes no parameter. At 4
 each bank holds one sector. At 2 each bank holds two sectors in four SRAMs,
 addressed by {set, way, sector bit}. Every bank command and every remote
 read then takes two bank cycles, and each response leaves one cycle later.
@@ -1374,8 +1375,14 @@ that a forced grant takes from the local stream is contention (section 6.2).
 14 RTL freeze
 =============
 
-The RTL of both levels is frozen at commit b7542bb, the last change to
+The RTL of both levels was frozen at commit b7542bb, the last change to
 ``rtl/`` before the first full pass of both levels to GDS and sign-off.
 A later change to ``rtl/`` must give in its commit message the report, the
-review row or the failing test that calls for it. The B0 stepping of
+review row or the failing test that calls for it. The partition's RTL is
+unchanged since. The top's RTL is frozen at commit 03372fe. Commit e010039
+takes ``l2_link_reset``, ``l2_req_valid`` and ``l2_rsp_credit`` to the link
+reset from the assertion of ``rst_n`` (section 2.2) and gives the RSLOT its
+delay at ``BANKS`` = 2 (section 5.3), each with the test that failed before
+it; commit 03372fe stops passing ``BANKS`` to the hardened partitions
+(section 3.3), whose netlist takes no parameter. The B0 stepping of
 section 6.2 is such a change, made as an ECO on the routed A0 partition.
