@@ -66,8 +66,10 @@ lorgues_l1d_PORT_BUFFER_REACH := 40
 # Setup target in ps of the threshold swaps on the routed top
 # (flow/scripts/vt_swap.tcl). Run "two pass" ended 2.0 ps short at SS in
 # the final report after the router's own repair, which had read +0.1 ps
-# on its own extraction; 105 swaps met setup on the final extraction.
-lorgues_l1d_VT_SWAP_TARGET := 3
+# on its own extraction. Swaps up to 0 ps (run "two pass swap") left 3
+# crossbar lane ends 2.0 ps short at sign-off, whose extraction reads
+# those lanes about 2 ps slower than the flow's.
+lorgues_l1d_VT_SWAP_TARGET := 6
 
 # Scan chains the top stitches itself, as index and clock port; the others
 # pass through the partitions

@@ -63,7 +63,7 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   set cells {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                      -slack_max [sta::time_ui_sta $target]] {
+                      -slack_max $target] {
     foreach point [get_property $path_end points] {
       set pin  [get_property $point pin]
       set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
