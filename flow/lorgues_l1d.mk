@@ -67,9 +67,11 @@ lorgues_l1d_PORT_BUFFER_REACH := 40
 # (flow/scripts/vt_swap.tcl). Run "two pass" ended 2.0 ps short at SS in
 # the final report after the router's own repair, which had read +0.1 ps
 # on its own extraction. Swaps up to 0 ps (run "two pass swap") left 3
-# crossbar lane ends 2.0 ps short at sign-off, whose extraction reads
-# those lanes about 2 ps slower than the flow's.
-lorgues_l1d_VT_SWAP_TARGET := 6
+# crossbar lane ends 2.0 ps short at sign-off, and swaps up to 6 ps (run
+# "swap six") one lane end 0.09 ps short, from u_part1/ro_data[404] into
+# u_part0, which the flow read at +7.0 ps: sign-off's extraction put 8 ps
+# more on that lane's long last wires.
+lorgues_l1d_VT_SWAP_TARGET := 12
 
 # Scan chains the top stitches itself, as index and clock port; the others
 # pass through the partitions

@@ -62,7 +62,7 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
   set cells {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                       -slack_max $target] {
     foreach point [get_property $path_end points] {
       set pin  [get_property $point pin]
