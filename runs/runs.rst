@@ -69,6 +69,19 @@ release 1.0     l1d_partition    signoff   +1.03      0           +4.5       n/a
 release 1.0     lorgues_l1d      signoff   +1.36      0           +8.1       n/a        0         19,056        signoff_be472ef.rst
 release 1.0     lorgues_l1d      signoff   +1.46      0           +8.1       n/a        0         19,056        signoff_be472ef.rst
 release 1.0     both, flat       routed    -0.9       -0.00       +5.1       n/a        n/a       n/a           signoff_be472ef.rst
+link reset      lorgues_l1d      final     -43.8      -7.20       n/a        n/a        n/a       n/a           top_link_reset.rst
+block target    lorgues_l1d      routed    -1.9       -0.00       -2.7       n/a        0         n/a           top_link_reset.rst
+port buffers    lorgues_l1d      final     -6.8       -0.01       -4.7       n/a        0         19,231        top_link_reset.rst
+register delay  lorgues_l1d      final     +0.1       0           +3.0       n/a        0         19,135        top_link_reset.rst
+b0 view         lorgues_l1d      final     -2.2       -0.01       +10.2      n/a        0         n/a           top_link_reset.rst
+two pass        lorgues_l1d      final     -2.0       -0.03       +10.1      2          0         18,868        top_link_reset.rst
+two pass swap   lorgues_l1d      signoff   -1.95      -0.00       n/a        2          0         18,868        top_link_reset.rst
+swap six        lorgues_l1d      signoff   -0.09      -0.00       n/a        2          0         18,868        top_link_reset.rst
+swap twelve     lorgues_l1d      final     +0.6       0           +10.1      2          0         18,868        top_link_reset.rst
+swap twelve     both, flat       routed    +1.3       0           +5.1       n/a        n/a       n/a           top_link_reset.rst
+reset signoff   l1d_partition    signoff   +0.14      0           +4.5       0          0         8,634         top_link_reset.rst
+reset signoff   l1d_partition    signoff   +1.03      0           +4.5       n/a        0         8,655         top_link_reset.rst
+reset signoff   lorgues_l1d      signoff   +2.1       0           +9.3       2          0         18,868        top_link_reset.rst
 ==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
 
 DRC is not counted before detailed routing. Run "flat routed" timed the
@@ -98,3 +111,11 @@ clone of that commit, on the layouts of runs "signoff a0" and "b0 eco". The rows
 partition, the A0 top and the B0 top, in that order, and the A0 flat
 timing, in ``make signoff`` from a clean clone of commit be472ef, on the
 same layouts.
+The rows of run "link reset" give the final report of the top's flow at
+commit 3245546 with the repaired RTL; those of run "block target" the
+route stage's last repair round, as it ran in a trial folder. The rows of
+runs "two pass swap" and "swap six" give the setup of the A0 top's whole
+sign-off, stopped after its slack check. The rows of run "reset signoff"
+give the whole sign-offs of the A0 partition, the B0 partition (second
+row), both at commit 03372fe, and of the A0 top at commit 0e94464, on the
+layouts of runs "part keep", "b0 eco" and "swap twelve".
