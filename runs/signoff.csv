@@ -47,19 +47,19 @@ lorgues_l1d,bench_remote_hit_beside_owner_traffic_cycles,12
 lorgues_l1d,bench_remote_hit_cycles,12
 lorgues_l1d,bench_store_stream_hit_loads_per_core_cycle,1
 lorgues_l1d,bench_store_stream_stores_per_cycle,0.335
-lorgues_l1d,cell_area_um2,19055.7
+lorgues_l1d,cell_area_um2,18868.5
 lorgues_l1d,core_area_um2,214759
 lorgues_l1d,die_area_um2,214759
-lorgues_l1d,excepted_endpoints,5478
+lorgues_l1d,excepted_endpoints,5492
 lorgues_l1d,exceptions,24
-lorgues_l1d,hold_slack_ns,0.00812
+lorgues_l1d,hold_slack_ns,0.009275
 lorgues_l1d,max_delays_ns,13.2407
 lorgues_l1d,period_ns,0.7407
-lorgues_l1d,power_mw,512.606
-lorgues_l1d,setup_slack_ns,0.00136
-lorgues_l1d,synth_cells,84204
-lorgues_l1d,timed_endpoints,106772
-lorgues_l1d,wire_length_um,3.53044e+06
+lorgues_l1d,power_mw,512.593
+lorgues_l1d,setup_slack_ns,0.002108
+lorgues_l1d,synth_cells,83505
+lorgues_l1d,timed_endpoints,106760
+lorgues_l1d,wire_length_um,3.43011e+06
 lorgues_l1d_b0,bench_hit_loads_per_core_cycle,1
 lorgues_l1d_b0,bench_local_hit_cycles,9
 lorgues_l1d_b0,bench_remote_hit_beside_fill_beats_cycles,24

@@ -145,15 +145,13 @@ Configuration               Commit      Time (UTC)       Verdict
 ==========================  ==========  ===============  ==========================
 ``l1d_partition``           03372fe     02:33 to 03:11   SIGNOFF PASS, 28 checks
 ``l1d_partition_b0``        03372fe     02:33 to 03:14   SIGNOFF PASS, 29 checks
-``lorgues_l1d``             0e94464     04:30, running   26 passed, 3 N/A, routing
-                                        at 06:03         check not ended
+``lorgues_l1d``             0e94464     04:30 to 06:05   SIGNOFF PASS, 29 checks
 ``lorgues_l1d_b0``          none        none             not run
 ==========================  ==========  ===============  ==========================
 
-The A0 top's run had passed 26 checks, with frozen, rebuilt and antenna
-not applicable, when this record was written at 06:03; its routing check
-was still checking tiles again, and levels, goals, faults and record had
-not reported. Its slack check passed on all 42 items: setup +2.1 ps at SS
+The A0 top's run passed 29 checks, with frozen, antenna, rebuilt, faults
+and record not applicable; its routing check re-checked two tiles in
+smaller windows several times, which took it to 95 minutes. Its slack check passed on all 42 items: setup +2.1 ps at SS
 and +106.1 ps at FF, hold +30.5 ps at SS and +9.3 ps at FF in functional
 mode. Its mutants check caught 30 of 30 and 18 of 20 control mutants, the
 survivors 94 and 97 of the README's table. Static IR drop read 0.89% on
@@ -183,6 +181,6 @@ the functional ones.
 
 The routed top is pictured in ``runs/images/top_link_reset_routed.png``.
 
-``runs/signoff.csv`` still holds the tops' figures of run "release 1.0":
-the partitions' runs recorded figures equal to it, and the A0 top's run
-had not reached its record when this record was written.
+``runs/signoff.csv`` holds the A0 top's figures of this run (83,505
+synthesized cells, 512.6 mW); the partitions' runs recorded figures equal to
+those already there.
