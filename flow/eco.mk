@@ -90,7 +90,7 @@ $(B0_PART_DIR)/routed.odb: $(B0_PART_DIR)/repaired.odb $(SCRIPTS)/eco_route.tcl
 
 $(B0_PART_DIR)/final.odb: $(B0_PART_DIR)/routed.odb $(SCRIPTS)/final.tcl
 	@echo "$@"
-	@$(B0_PART_ENV) $(call run_pnr,$(SCRIPTS)/final.tcl,$(B0_PART_DIR)/logs/final.log) > /dev/null
+	@$(B0_PART_ENV) FINAL_SOURCE=routed $(call run_pnr,$(SCRIPTS)/final.tcl,$(B0_PART_DIR)/logs/final.log) > /dev/null
 
 $(B0_PART_DIR)/final.def $(B0_PART_DIR)/final.v $(B0_PART_DIR)/final.spef: $(B0_PART_DIR)/final.odb ;
 
