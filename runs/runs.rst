@@ -82,6 +82,10 @@ swap twelve     both, flat       routed    +1.3       0           +5.1       n/a
 reset signoff   l1d_partition    signoff   +0.14      0           +4.5       0          0         8,634         top_link_reset.rst
 reset signoff   l1d_partition    signoff   +1.03      0           +4.5       n/a        0         8,655         top_link_reset.rst
 reset signoff   lorgues_l1d      signoff   +2.1       0           +9.3       2          0         18,868        top_link_reset.rst
+clean signoff   l1d_partition    signoff   +0.14      0           +4.5       0          0         8,634         top_link_reset.rst
+clean signoff   l1d_partition    signoff   +1.03      0           +4.5       n/a        0         8,655         top_link_reset.rst
+clean signoff   lorgues_l1d      signoff   +2.1       0           +9.3       2          0         18,868        top_link_reset.rst
+clean signoff   lorgues_l1d      signoff   +2.1       0           +9.3       2          0         18,868        top_link_reset.rst
 ==============  ===============  ========  =========  ==========  =========  =========  ========  ============  ==================
 
 DRC is not counted before detailed routing. Run "flat routed" timed the
@@ -118,4 +122,8 @@ runs "two pass swap" and "swap six" give the setup of the A0 top's whole
 sign-off, stopped after its slack check. The rows of run "reset signoff"
 give the whole sign-offs of the A0 partition, the B0 partition (second
 row), both at commit 03372fe, and of the A0 top at commit 0e94464, on the
-layouts of runs "part keep", "b0 eco" and "swap twelve".
+layouts of runs "part keep", "b0 eco" and "swap twelve". The rows of run
+"clean signoff" give the whole sign-offs of the A0 partition, the B0
+partition, the A0 top and the B0 top, in that order, in ``make signoff``
+at commit db75c76, in a clean clone whose CI run had built those same
+layouts byte for byte.

@@ -68,16 +68,16 @@ lorgues_l1d_b0,bench_remote_hit_beside_owner_traffic_cycles,12
 lorgues_l1d_b0,bench_remote_hit_cycles,12
 lorgues_l1d_b0,bench_store_stream_hit_loads_per_core_cycle,1
 lorgues_l1d_b0,bench_store_stream_stores_per_cycle,0.335
-lorgues_l1d_b0,cell_area_um2,19055.7
+lorgues_l1d_b0,cell_area_um2,18868.5
 lorgues_l1d_b0,core_area_um2,214759
 lorgues_l1d_b0,die_area_um2,214759
-lorgues_l1d_b0,excepted_endpoints,5478
+lorgues_l1d_b0,excepted_endpoints,5492
 lorgues_l1d_b0,exceptions,24
-lorgues_l1d_b0,hold_slack_ns,0.00812
+lorgues_l1d_b0,hold_slack_ns,0.009275
 lorgues_l1d_b0,max_delays_ns,13.2407
 lorgues_l1d_b0,period_ns,0.7407
-lorgues_l1d_b0,power_mw,512.77
-lorgues_l1d_b0,setup_slack_ns,0.001463
-lorgues_l1d_b0,synth_cells,84204
-lorgues_l1d_b0,timed_endpoints,106772
-lorgues_l1d_b0,wire_length_um,3.53044e+06
+lorgues_l1d_b0,power_mw,512.757
+lorgues_l1d_b0,setup_slack_ns,0.002108
+lorgues_l1d_b0,synth_cells,83505
+lorgues_l1d_b0,timed_endpoints,106760
+lorgues_l1d_b0,wire_length_um,3.43011e+06

@@ -184,3 +184,56 @@ The routed top is pictured in ``runs/images/top_link_reset_routed.png``.
 ``runs/signoff.csv`` holds the A0 top's figures of this run (83,505
 synthesized cells, 512.6 mW); the partitions' runs recorded figures equal to
 those already there.
+
+5 Clean sign-off
+================
+
+Run "clean signoff" made the B0 top's whole run, and signed off both
+steppings in one ``make signoff``. CI of commit 3a21164 had failed after
+832 s: since commit ae5d84e the final stage reads the name of its source
+database from the flow, and the B0 partition's ECO stages did not give it,
+so a build from an empty folder stopped at the B0 partition's final
+database. The checkout of sections 3 and 4 had not shown it, since its B0
+partition's final database was written before that change and was not
+written again. Commit db75c76 names the routed database there.
+
+A clean clone of commit db75c76, its build folder empty, then ran
+``.ci/run`` with an empty home folder: it passed in 59 minutes (3,546 s,
+06:23 to 07:22 UTC on 2026-12-24), with at most 28 GB in use on the
+machine. Its build gave the final DEFs of runs "part keep", "b0 eco" and
+"swap twelve" byte for byte (sha256 beginning cc2054790bba, 883914c7d6d5
+and d9655dbfacb6). In that clone, ``make signoff`` then ran from 07:33 to
+11:26 UTC (3 hours 52 minutes); the layouts were built, so its flow steps
+built nothing. Its B0 flat timing (``make flat-routed-b0``) was made in the
+same clone while the partitions' runs went on, so the target's step found
+it made and gated its results again. All 27 steps passed
+(``runs/make_signoff_db75c76.txt``; excerpts of the four reports in
+``runs/signoff_db75c76_excerpts.txt``):
+
+==========================  ===============  ==================================
+Configuration               Time (UTC)       Verdict
+==========================  ===============  ==================================
+``l1d_partition``           07:35 to 08:09   SIGNOFF PASS, 28 checks
+``l1d_partition_b0``        07:35 to 08:10   SIGNOFF PASS, 29 checks
+``lorgues_l1d``             08:10 to 09:37   SIGNOFF PASS, 29 checks
+``lorgues_l1d_b0``          09:37 to 11:24   SIGNOFF PASS, 30 checks
+==========================  ===============  ==================================
+
+The partitions' figures equal those of run "reset signoff": setup +0.14
+and +1.03 ps at SS, hold +4.5 ps at FF, IR drop 0.79%, mutants 93% and 85%
+of control mutants, and for B0 257 cells added, 46 removed, 40 resized and
+none moved. So do the A0 top's: setup +2.1 ps at SS, hold +9.3 ps at FF,
+IR drop 1.23%, 512.6 mW, 83,505 synthesized cells, mutants 30 of 30 and 18
+of 20 (survivors 94 and 97). The B0 top's run passed its frozen check (no
+top cell added or moved), setup +2.1 ps at SS and hold +9.3 ps at FF, IR
+drop 1.23%, 512.8 mW, mutants 30 of 30 and 18 of 20 with the same two
+survivors, and drc, lvs and routing; its routing check, which re-checked
+tiles in smaller windows as the A0 top's did, ended last, 103 minutes into
+the run. The
+own scripts of the target passed on both steppings: scan shift (4 and 20
+chains) and reset simulations of the routed netlists, flat timing with the
+figures of section 4, the IR sum, the floorplan checks, the SLVT shares,
+the ECO cell count (257 of 400), and the hand-off views of both steppings.
+``runs/signoff.csv`` holds the figures that the four runs recorded; only
+the B0 top's changed, from those of release 1.0. The layouts are those
+pictured in ``runs/images/top_link_reset_routed.png``.
